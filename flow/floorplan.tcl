@@ -1,0 +1,205 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Core outline, macro columns, rows and tracks
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/settings.tcl
+
+# Design
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_timing_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Core size
+# ============================================================================
+
+# The core is sized for the netlist after the scan swap: every flop counted at
+# its scan twin's area, plus the scan_out gates. The clock tree and repair
+# buffers come on top of the 54%.
+set db          [ord::get_db]
+set macro_area  0.0
+set cell_area   0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth + ([$twin getWidth] * [$twin getHeight]) / double($dbu * $dbu) - $area}]
+    }
+}
+set gate [$db findMaster $scan_out_gate]
+set scan_growth [expr {$scan_growth + $scan_chain_count * [$gate getWidth] * [$gate getHeight] / double($dbu * $dbu)}]
+
+set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
+set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+
+# West column stack check
+proc master_um {name side} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[$master get$side] / double([[ord::get_db_block] getDefUnits])}
+}
+set sram_height    [master_um RM_IHPSG13_1P_256x64_c2_bm_bist Height]
+set channel_height [tcl::mathop::+ {*}[dict values $west_channels]]
+set west_stack     [expr {6 * $sram_height + $channel_height + 2 * $back_to_back_gap}]
+if {$core_height < $west_stack_min || $core_height < $west_stack} {
+    error [format "core height %.1f um is below the west column stack (%.1f um, at least %.1f um): change the floorplan before placement" \
+        $core_height $west_stack $west_stack_min]
+}
+
+set die_width  [expr {$core_width  + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_llx   $core_margin_x
+set core_lly   $core_margin_y
+set core_urx   [expr {$core_llx + $core_width}]
+set core_ury   [expr {$core_lly + $core_height}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+# ============================================================================
+# Tracks
+# ============================================================================
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+foreach {layer pitch} $top_tracks {
+    make_tracks $layer -x_offset [expr {$pitch / 2}] -x_pitch $pitch -y_offset [expr {$pitch / 2}] -y_pitch $pitch
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+proc snap {value pitch origin} {
+    expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+# The macros' pins sit off the track grid whatever the offset, so the lower-left
+# corner goes on the site and row grid instead, which keeps every macro's
+# straps in the same place relative to the rails.
+proc place_sram {inst x y orient} {
+    global site_width row_height core_llx core_lly dbu
+    set x [snap $x $site_width $core_llx]
+    set y [snap $y $row_height $core_lly]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+set snapshot0 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot0]
+set snapshot1 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot1]
+foreach bank {0 1 2 3} {
+    set twiddle$bank [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist bank$bank]
+}
+foreach buffer {0 1 2} {
+    set spectrum$buffer [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist buffer$buffer]
+}
+set psf [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist psf]
+
+# West column: the core height above the stack widens the three channels in
+# proportion to their minimums. R0 puts the pin edge south, MX north.
+set spare   [expr {$core_height - $west_stack}]
+set w1      [expr {[dict get $west_channels W1] * (1 + $spare / $channel_height)}]
+set w2      [expr {[dict get $west_channels W2] * (1 + $spare / $channel_height)}]
+set w3      [expr {[dict get $west_channels W3] * (1 + $spare / $channel_height)}]
+
+set y $core_lly
+place_sram $twiddle3  $core_llx $y MX
+set y [expr {$y + $sram_height + $w3}]
+place_sram $twiddle2  $core_llx $y R0
+set y [expr {$y + $sram_height + $back_to_back_gap}]
+place_sram $twiddle1  $core_llx $y MX
+set y [expr {$y + $sram_height + $w2}]
+place_sram $twiddle0  $core_llx $y R0
+set y [expr {$y + $sram_height + $back_to_back_gap}]
+place_sram $snapshot1 $core_llx $y MX
+set y [expr {$core_ury - $sram_height}]
+place_sram $snapshot0 $core_llx $y R0
+
+# East column, flush with the east core edge: E2 between spectrum 2 and the
+# PSF, E1 between spectrum 0 and spectrum 1.
+set buffer_height [master_um RM_IHPSG13_1P_64x64_c2_bm_bist Height]
+set east_x  [snap [expr {$core_urx - [master_um RM_IHPSG13_1P_64x64_c2_bm_bist Width]}] $site_width $core_llx]
+set east_channel [expr {($core_height - 4 * $buffer_height - $back_to_back_gap) / 2}]
+
+set y $core_lly
+place_sram $psf       $east_x $y MX
+set y [expr {$y + $buffer_height + $east_channel}]
+place_sram $spectrum2 $east_x $y R0
+set y [expr {$y + $buffer_height + $back_to_back_gap}]
+place_sram $spectrum1 $east_x $y MX
+set y [expr {$core_ury - $buffer_height}]
+place_sram $spectrum0 $east_x $y R0
+
+# ============================================================================
+# Rows and keep-outs
+# ============================================================================
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Back-to-back gaps: no pins face them, so cells there would only crowd the
+# straps and the macros' edges.
+proc block_gap {lower upper} {
+    set low  [[$lower getBBox] yMax]
+    set high [[$upper getBBox] yMin]
+    set xmin [tcl::mathfunc::min [[$lower getBBox] xMin] [[$upper getBBox] xMin]]
+    set xmax [tcl::mathfunc::max [[$lower getBBox] xMax] [[$upper getBBox] xMax]]
+    odb::dbBlockage_create [ord::get_db_block] $xmin $low $xmax $high
+}
+block_gap $twiddle2  $twiddle1
+block_gap $twiddle0  $snapshot1
+block_gap $spectrum2 $spectrum1
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {![$inst isPlaced]} {
+            error "macro [$inst getName] is not placed"
+        }
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+set macro_count [llength $macros]
+
+set report [open $report_dir/floorplan.rpt w]
+puts $report [format "%-28s %12.1f um2" "standard cells" $cell_area]
+puts $report [format "%-28s %12.1f um2" "scan growth allowed" $scan_growth]
+puts $report [format "%-28s %12.1f um2 (%d)" "macros" $macro_area $macro_count]
+puts $report [format "%-28s %12.1f x %.1f um" "core" $core_width $core_height]
+puts $report [format "%-28s %12.1f x %.1f um" "die" $die_width $die_height]
+puts $report [format "%-28s %12.1f um" "west column stack" $west_stack]
+puts $report [format "%-28s %12.1f / %.1f / %.1f um" "channels W1 / W2 / W3" $w1 $w2 $w3]
+puts $report [format "%-28s %12.1f um" "channels E1 and E2" $east_channel]
+puts $report [format "%-28s %12.1f %%" "utilization with scan" \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+foreach entry [lsort -index 0 $macros] {
+    set inst [lindex $entry 1]
+    set box  [$inst getBBox]
+    puts $report [format "%-36s %-4s %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+close $report
+
+write_stage floorplan

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitching and placement repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/settings.tcl
+read_stage pdn
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $repair_dont_use
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+if {$timing_driven} {
+    global_placement -density $place_density -timing_driven
+} else {
+    global_placement -density $place_density
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Unconstrained endpoints, unclocked registers and loops stop the flow here.
+with_output_to_variable setup_problems {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+if {[string trim $setup_problems] ne ""} {
+    puts $setup_problems
+    error "the constraints leave parts of the design untimed"
+}
+
+# ============================================================================
+# Reports, slow corner
+# ============================================================================
+
+estimate_parasitics -placement
+
+report_design_area                                                     > $report_dir/place_area.rpt
+report_wns -digits 3                                                   > $report_dir/place_timing.rpt
+report_tns -digits 3                                                  >> $report_dir/place_timing.rpt
+report_worst_slack -max -digits 3                                     >> $report_dir/place_timing.rpt
+report_worst_slack -min -digits 3                                     >> $report_dir/place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 3                                             >> $report_dir/place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3                                > $report_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators   > $report_dir/place_electrical.rpt
+
+# Ten worst setup paths over all groups
+set worst [open $report_dir/place_worst.rpt w]
+puts $worst [format "%8s  %-60s %s" slack startpoint endpoint]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 10 -sort_by_slack]
+foreach path [lrange $paths 0 9] {
+    puts $worst [format "%8.3f  %-60s %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst
+
+write_stage place

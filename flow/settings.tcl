@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Layout settings by flow stage
+# ----------------------------------------------------------------------------
+
+set design      digenite_dop
+set build_dir   $::env(BUILD_DIR)
+set report_dir  $build_dir/reports
+set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $report_dir
+
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The sign-off checks read the layout with the flow platform's technology and
+# cell LEFs, whose top via rules differ in name from the kit's own LEF.
+set platform_lef   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef       $platform_lef/sg13g2_tech.lef
+set cell_lef       $platform_lef/sg13g2_stdcell.lef
+set sram_masters   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set slow_libs      [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs      [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+set func_sdc       $::env(FUNC_SDC)
+set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization   0.54
+set core_aspect        1.6
+set core_margin_x      9.60
+set core_margin_y      7.56
+set site_name          CoreSite
+set site_width         0.48
+set row_height         3.78
+
+# West column stack, north to south, with the channel minimums of the plan.
+set west_channels      {W1 90.0 W2 150.0 W3 150.0}
+set back_to_back_gap   20.0
+set west_stack_min     1150.0
+
+# Rows stop this far from every macro edge; gaps between macro backs are blocked whole.
+set macro_halo         5.0
+
+# Tracks on the cell grid, Metal1 to Metal5; top metals keep their own pitch.
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set top_tracks         {TopMetal1 2.28 TopMetal2 4.0}
+
+# Scan twin of each flop that synthesis may use.
+set scan_twins {
+    sg13g2_dfrbpq_1    sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2    sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1     sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2     sg13g2_sdfrbp_2
+}
+set scan_out_gate      sg13g2_and2_1
+set scan_mode_buffer   sg13g2_buf_2
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_h        Metal3
+set pin_layer_v        Metal2
+set pin_size_h         {0.72 0.20}
+
+# clk and rst_n above the floor of channel W3
+set clk_pin_offset     4.0
+set rst_pin_offset     14.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width         0.44
+# Metal5 straps lie between two rails, so a strap never blocks the via stack
+# from a rail of the other net: pitch of ten rows, each strap centred mid-row.
+set m5_width           2.0
+set m5_pitch           37.8
+set m5_offset          [expr {2.5 * $row_height - $m5_width / 2}]
+set sram_m5_width      2.0
+set sram_m5_pitch      15.0
+set tm1_width          4.0
+set tm1_pitch          75.0
+set tm2_width          4.0
+set tm2_pitch          75.0
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set place_density      0.62
+
+# Timing-driven placement runs with the scan flops already in; the swap by
+# database edit has not upset it on this kit.
+set timing_driven      1
+
+# Repair sizes and buffers only; flops and clock gates stay as placed.
+set repair_dont_use    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_df*}
+set scan_chain_count   8
+set sync_first_stage   {\.stage1(\[[0-9]+\])?\$}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Metal1 carries the cell pins and rails, so signals route on Metal2 to Metal5.
+set signal_layers      Metal2-Metal5
+set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ============================================================================
+# Procedures shared by the stages
+# ============================================================================
+
+proc read_timing_views {} {
+    global slow_libs fast_libs wire_rc_file
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+    source $wire_rc_file
+}
+
+proc read_stage {stage} {
+    global build_dir func_sdc
+    read_db $build_dir/$stage.odb
+    read_timing_views
+    read_sdc $func_sdc
+}
+
+# Each role is found by its master and a word of its instance path.
+proc find_macro {master word} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp "\[._\]$word\\." [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master on a path holding $word, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Every supply pin of every instance is on VDD or VSS.
+proc check_supply_pins {} {
+    set open_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open_pins
+            }
+        }
+    }
+    if {$open_pins} {
+        error "$open_pins supply pins are unconnected"
+    }
+}
+
+proc write_stage {stage} {
+    global build_dir
+    write_db  $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
