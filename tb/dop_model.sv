@@ -289,7 +289,6 @@ package dop_model_pkg;
     int         sample_count;
     bit         written [512];
     bit [8:0]   segment;
-    int         segments_closed;
 
     dop_bin_job pending [$];
     bit [63:0]  expected [$];
@@ -410,7 +409,6 @@ package dop_model_pkg;
       sample_count = 0;
       foreach (written[i])
         written[i] = 1'b0;
-      segments_closed++;
       return 1'b1;
     endfunction
 
