@@ -97,13 +97,24 @@ module dop_ctrl_regs (
     // Control register clock gate
     // ------------------------------------------------------------------------
 
-    // Both gates also open while the reset is applied, so that a simulator
-    // that sees no reset edge at time zero still clears the gated flops.
+    // Both gates stay open through the reset and one cycle after it, so that a
+    // simulator that starts with the reset already low still clears the gated
+    // flops. The hold comes from a flop rather than the reset net, so
+    // that the gate enable is an ordinary timed path from a clk register.
+    reg reset_hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_hold <= 1'b1;
+        else
+            reset_hold <= 1'b0;
+    end
+
     wire ctrl_clk;
 
     dop_clock_gate u_ctrl_gate (
         .clk       (clk),
-        .enable    (start | running | ~rst_n),
+        .enable    (start | running | reset_hold),
         .scan_en   (scan_en),
         .gated_clk (ctrl_clk)
     );
@@ -204,19 +215,31 @@ module dop_ctrl_regs (
 
     dop_clock_gate u_threshold_gate (
         .clk       (clk),
-        .enable    (write_threshold | ~rst_n),
+        .enable    (write_threshold | reset_hold),
         .scan_en   (scan_en),
         .gated_clk (threshold_clk)
     );
 
-    reg [255:0] threshold;
+    // One register per zone with a decoded write, because a part-select
+    // written at a variable offset was simulated wrongly once converted to
+    // plain Verilog.
+    wire [255:0] threshold;
 
-    always @(posedge threshold_clk or negedge rst_n) begin
-        if (!rst_n)
-            threshold <= {256{1'b1}};
-        else if (write_threshold)
-            threshold[access_addr[2:0]*32 +: 32] <= access_wdata;
-    end
+    genvar zone;
+    generate
+        for (zone = 0; zone < 8; zone = zone + 1) begin : g_zone
+            reg [31:0] value;
+
+            always @(posedge threshold_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 32'hFFFF_FFFF;
+                else if (write_threshold && access_addr[2:0] == zone)
+                    value <= access_wdata;
+            end
+
+            assign threshold[zone*32 +: 32] = value;
+        end
+    endgenerate
 
     assign cfg_threshold = threshold;
 

@@ -67,11 +67,22 @@ module dop_segment_writer (
     reg        b_valid;
     wire       path_clk;
 
-    // The gate also opens while the reset is applied, so that a simulator
-    // that sees no reset edge at time zero still clears the written map.
+    // The gate stays open through the reset and one cycle after it, so that a
+    // simulator that starts with the reset already low still clears the
+    // written map. The hold comes from a flop rather than the reset net, so
+    // that the gate enable is an ordinary timed path from a clk register.
+    reg reset_hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_hold <= 1'b1;
+        else
+            reset_hold <= 1'b0;
+    end
+
     dop_clock_gate u_gate (
         .clk       (clk),
-        .enable    (in_valid | (skid_count != 2'd0) | b_valid | ~rst_n),
+        .enable    (in_valid | (skid_count != 2'd0) | b_valid | reset_hold),
         .scan_en   (scan_en),
         .gated_clk (path_clk)
     );
