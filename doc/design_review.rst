@@ -62,7 +62,8 @@ runs (``+test=NAME``).
        feeds the peak search.
      - Minor
      - The idle lane's writes and peak updates are suppressed in the last group.
-     - Synthesis and simulation of ``LANES`` = 3 in the first synthesis count
+     - Synthesis count of ``LANES`` = 3 (run r01). Three lanes were not
+       chosen, so the committed testbench runs two lanes only.
    * - 7
      - A = (-2^23, -2^23) with P = (0.6, -0.6) gives a product that wraps to
        +6,710,886 when rounded to 24 bits.
@@ -102,7 +103,7 @@ runs (``+test=NAME``).
        access could be lost or repeated.
      - Serious
      - Four-phase handshake.
-     - ``ctrl``, ``resets``
+     - ``control``, ``resets``
    * - 13
      - The port budgets left out the clock insertion delay, so a failing
        ``d_ready`` path could sign off.

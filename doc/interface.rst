@@ -70,6 +70,13 @@ while any of the conditions below holds.
 Every accepted sample is written and counted. No accepted sample is lost, so
 ``s_ready`` can be held high by a source that delivers one sample every cycle.
 
+A segment whose first sample has transferred is not stalled. While ENABLE is 1
+and the main domain is out of reset, ``s_ready`` is high in every cycle in which
+the open segment holds at least 1 and at most 510 samples, and in the cycle after
+its 511th sample transferred. This holds whether the other snapshot is free or
+not, so a source that holds ``s_valid`` high delivers a started segment at one
+sample per cycle.
+
 3.2 Segments
 ------------
 
@@ -160,17 +167,20 @@ access outstanding at a time. The sequence is given below.
 
 1. The master raises ``c_req`` with ``c_we``, ``c_addr`` and ``c_wdata`` valid,
    and holds all four unchanged until it samples ``c_ack`` high.
-2. The block raises ``c_ack`` once the access has been carried out. On a read,
-   ``c_rdata`` is valid from the same edge.
+2. The block raises ``c_ack`` once the access has been carried out. At the same
+   edge ``c_rdata`` is loaded, with the read data on a read and with 0 on a
+   write.
 3. The master lowers ``c_req`` after it has sampled ``c_ack`` high.
 4. ``c_ack`` stays high, with ``c_rdata`` unchanged, until the block samples
    ``c_req`` low. If ``c_req`` is low at edge e, ``c_ack`` is low after edge
    e + 1.
 5. The master raises ``c_req`` again only after it has sampled ``c_ack`` low.
 
-On a write ``c_rdata`` is not defined and is compared with nothing. The block
-samples ``c_we``, ``c_addr`` and ``c_wdata`` once, at an edge of its choosing
-while ``c_req`` is high, which is why the master holds them.
+``c_rdata`` changes only at an edge where ``c_ack`` rises, and holds its value
+at every other edge, through a reset of the main domain too. A control reset
+clears it to 0 (section 8.1). The block samples ``c_we``, ``c_addr`` and
+``c_wdata`` once, at an edge of its choosing while ``c_req`` is high, which is
+why the master holds them.
 
 5.2 Timing
 ----------

@@ -100,6 +100,7 @@ module dop_tb;
 
   int             busy_state;
   bit             enable_off_known;
+  bit             enable_on_known;
   realtime        rst_fall_time;
   realtime        rst_rise_time;
   realtime        c_rst_fall_time;
@@ -110,6 +111,7 @@ module dop_tb;
   int             source_gap_percent;
   bit             source_flush;
   longint         samples_accepted;
+  bit             last_taken;
 
   int             sink_mode;
   int             sink_percent;
@@ -121,6 +123,7 @@ module dop_tb;
   int             stalled_reset_count;
 
   logic           prev_c_ack;
+  logic [31:0]    prev_c_rdata;
   bit             master_active;
 
   // --------------------------------------------------------------------------
@@ -192,7 +195,17 @@ module dop_tb;
 
   always @(posedge clk) begin
     bit taken;
+
+    // A started segment is taken without a stall while ENABLE is 1
+    if (armed && enable_on_known && rst_n === 1'b1 && s_ready !== 1'b1) begin
+      if ((model.sample_count >= 1 && model.sample_count <= 510) ||
+          (model.sample_count == 511 && last_taken))
+        fail($sformatf("s_ready low with %0d samples of the open segment taken",
+                       model.sample_count));
+    end
+
     taken = (s_valid === 1'b1) && (s_ready === 1'b1);
+    last_taken = taken;
     if (taken) begin
       sample_t sample;
       sample = source_queue.pop_front();
@@ -305,10 +318,16 @@ module dop_tb;
             fail("c_ack rose with no transfer requested");
           if (rst_n === 1'b0 && $realtime - rst_fall_time > 3.0 * C_CLK_PERIOD)
             fail("c_ack rose while the main domain is in reset");
+          if (c_we === 1'b1 && c_rdata !== 32'h0)
+            fail($sformatf("c_rdata %h after a write, not 0", c_rdata));
+        end else if (c_rdata !== prev_c_rdata) begin
+          fail($sformatf("c_rdata changed from %h to %h without a rising c_ack",
+                         prev_c_rdata, c_rdata));
         end
       end
     end
-    prev_c_ack <= c_ack;
+    prev_c_ack   <= c_ack;
+    prev_c_rdata <= c_rdata;
   end
 
   // --------------------------------------------------------------------------
@@ -339,6 +358,8 @@ module dop_tb;
     epoch = ctrl_epoch;
     if (write && address == ADDR_CONTROL && wdata[0])
       enable_off_known = 1'b0;
+    if (write && address == ADDR_CONTROL && !wdata[0])
+      enable_on_known = 1'b0;
     master_active = 1'b1;
     c_req         = 1'b1;
     c_we          = write;
@@ -398,6 +419,8 @@ module dop_tb;
     model.write(address, data, busy_state == BUSY_HELD);
     if (address == ADDR_CONTROL && !data[0])
       enable_off_known = 1'b1;
+    if (address == ADDR_CONTROL && data[0])
+      enable_on_known = 1'b1;
   endtask
 
   task automatic read_reg(input bit [11:0] address, output bit [31:0] data);
@@ -624,11 +647,17 @@ module dop_tb;
       model.main_reset();
       source_flush     = 1'b1;
       enable_off_known = 1'b1;
+      enable_on_known  = 1'b0;
       busy_state       = BUSY_IDLE;
     end
+
+    // The master shares the control reset, so its other outputs take any value there
     if (kind != 0) begin
       c_rst_n         = 1'b0;
       c_req           = 1'b0;
+      c_we            = rng_ctrl.chance(50);
+      c_addr          = 12'(rng_ctrl.next());
+      c_wdata         = rng_ctrl.next();
       c_rst_fall_time = $realtime;
       ctrl_epoch++;
     end
@@ -662,6 +691,15 @@ module dop_tb;
       model.threshold[address[2:0]] = data;
   endfunction
 
+  function automatic int fullest_threshold();
+    int best;
+    best = 0;
+    for (int z = 1; z < 8; z++)
+      if ($countones(model.threshold[z]) > $countones(model.threshold[best]))
+        best = z;
+    return best;
+  endfunction
+
   // A reset that lands in a chosen c_clk cycle of one transfer, then the first access after it
   task automatic reset_in_transfer(input int kind, input int offset, input real length,
                                    input bit write, input bit [11:0] address, input bit [31:0] data);
@@ -674,6 +712,9 @@ module dop_tb;
     bit        either;
     realtime   ack_time;
     real       delay;
+
+    // A read first, so that c_rdata holds a word of many ones into the reset
+    read_check(ADDR_THRESHOLD + 12'(fullest_threshold()));
 
     before_value = peek(address);
     delay        = offset * C_CLK_PERIOD + 0.31 + rng_test.below(1900) / 100.0;
@@ -1052,15 +1093,27 @@ module dop_tb;
   // --------------------------------------------------------------------------
 
   localparam int FULL_SCALE_PAIR = 5;
+  localparam int TIE_ODD         = 1003;
+  localparam int TIE_EVEN        = 600;
 
-  // Chirps 0..3 serve the small cases; chirps 4..63 feed only the full-scale pair
+  // Chirps 0..3 serve the small cases; chirps 4..63 feed only the full-scale pair.
+  // Chirp 2 gives every hypothesis the power TIE_ODD^2 + TIE_EVEN^2, with I = +-TIE_ODD
+  // at h = 0 and h = 63 and either value elsewhere, so that the low bits of the tied
+  // powers' squares differ and only the tie rule picks h = 0.
   function automatic void plan_numeric_twiddles();
     foreach (twiddle_plan[e])
       twiddle_plan[e] = '0;
     for (int p = 0; p < 32; p++) begin
+      bit [11:0] value_odd;
+      bit [11:0] value_even;
       twiddle_plan[64 * p + 0] = rng_test.small_pair12(256);
       twiddle_plan[64 * p + 1] = rng_test.small_pair12(256);
-      twiddle_plan[64 * p + 2] = {rng_test.chance(50) ? 12'sd1000 : -12'sd1000, 12'd0};
+      value_odd  = 12'(rng_test.chance(50) ? TIE_ODD : -TIE_ODD);
+      value_even = 12'(rng_test.chance(50) ? TIE_EVEN : -TIE_EVEN);
+      if (p == 31 || (p % 3 != 0 && rng_test.chance(50)))
+        twiddle_plan[64 * p + 2] = {value_odd, value_even};
+      else
+        twiddle_plan[64 * p + 2] = {value_even, value_odd};
       twiddle_plan[64 * p + 3] = rng_test.pair12();
     end
     twiddle_plan[64 * 31 + 0] = {12'sd1024, 12'sd0};
@@ -1085,7 +1138,8 @@ module dop_tb;
 
   bit [31:0] numeric_values [512];
 
-  // Bin 0 full scale, 1 and 2 peak at h = 63 and 0, 3 all equal powers, 4 zero, 5 and 7 random
+  // Bin 0 full scale, 1 and 2 peak at h = 63 and 0, 3 all equal powers, 4 zero, 5 and 7 random.
+  // Bin 3 takes 1024 at chirp 2 alone, so that its spectrum is the chirp-2 twiddles exactly.
   function automatic void plan_numeric_segment();
     foreach (segment_values[i])
       segment_values[i] = '0;
@@ -1095,7 +1149,7 @@ module dop_tb;
     set_chirp(1, 1, 0, 30000);
     set_chirp(2, 0, 30000, 0);
     set_chirp(2, 1, 0, -30000);
-    set_chirp(3, 2, 12345, -2345);
+    set_chirp(3, 2, 1024, 0);
     for (int n = 0; n < 4; n++)
       segment_values[64 * 5 + n] = random_sample(0);
     for (int n = 4; n < 64; n++)
@@ -1123,6 +1177,7 @@ module dop_tb;
   function automatic void check_numeric_plan();
     dop_engine_model engine;
     longint          power_zero;
+    bit              tie_mixed;
     engine = model.engine;
 
     transform_numeric_bin(0);
@@ -1145,6 +1200,12 @@ module dop_tb;
     for (int h = 1; h < 64; h++)
       if (dop_engine_model::power(engine.spectrum_i[h], engine.spectrum_q[h]) != power_zero)
         fail($sformatf("bench: bin 3 power at %0d differs", h));
+    tie_mixed = 1'b0;
+    for (int h = 1; h < 64; h++)
+      if (engine.spectrum_i[h] * engine.spectrum_i[h] != engine.spectrum_i[0] * engine.spectrum_i[0])
+        tie_mixed = 1'b1;
+    if (engine.peak_index != 0 || !tie_mixed)
+      fail("bench: bin 3 is not a tie at h = 0 between differing components");
   endfunction
 
   task automatic test_numeric();
@@ -1259,6 +1320,21 @@ module dop_tb;
     send_random_segment(number + 9'd13, 0);
     wait_idle(100000);
     write_reg(ADDR_STATUS, 32'h3F);
+    read_check(ADDR_STATUS);
+
+    // A last sample tagged with the next segment's number, then a first sample tagged with
+    // another number than the 511 after it; each segment keeps its first sample's number
+    fill_random(2);
+    build_segment(number + 9'd14, 1'b1);
+    build_queue[511].bin[11:3] = number + 9'd15;
+    commit_segment();
+    fill_random(2);
+    build_segment(number + 9'd15, 1'b1);
+    build_queue[0].bin[11:3] = number + 9'd16;
+    commit_segment();
+    send_random_segment(number + 9'd17, 2);
+    wait_idle(100000);
+    write_reg(ADDR_STATUS, 32'h1 << FLAG_SEG_MISMATCH);
     read_check(ADDR_STATUS);
     check_registers();
   endtask
@@ -1376,10 +1452,13 @@ module dop_tb;
     watchdog_cycles    = 1_000_000;
     busy_state         = BUSY_IDLE;
     enable_off_known   = 1'b1;
+    enable_on_known    = 1'b0;
     main_reset_count   = 0;
     ctrl_epoch         = 0;
     master_active      = 1'b0;
     prev_c_ack         = 1'b0;
+    prev_c_rdata       = '0;
+    last_taken         = 1'b0;
     source_gap_percent = 0;
     source_flush       = 1'b0;
     samples_accepted   = 0;
