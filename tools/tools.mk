@@ -20,6 +20,16 @@ SYNTH_REFERENCE  = gatesyn ref
 # $(call PNR_RUN,SCRIPT,LOG)
 PNR_RUN          = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Tree builder options beyond OpenROAD's, and the settings hook of the later
+# stages. A skew bound of 0.3 ns came out at 0.48 ns on the routed layout,
+# against the cap of 0.6 ns; 0.15 ns came out at 0.24 ns.
+export CTS_TOOL_ARGS = -max_skew 0.15
+
+# Global routes stay on the tracks. Left to itself the router gives up on a
+# crowded die after a few rounds and routes the upper layers off the tracks.
+export GRT_TOOL_ARGS = -keep_to_tracks
+export LAYOUT_HOOK   = tools/layout_hook.tcl
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -39,3 +49,19 @@ EQUIV_RUN        = eqcheck --config $(1)
 # ============================================================================
 
 TOOL_VERSIONS    = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Four-state simulation with the kit's cell and SRAM models, timing off
+# $(call CHECK_SIM_RUN,FILE_LIST,TOP,PLUSARGS)
+CHECK_SIM_RUN    = poppy sim -f $(1) +define+FUNCTIONAL -nospecify --top $(2) --seed 1 --threads $(CHECK_THREADS) $(3)
+
+# Equivalence reference without the scan outputs, for the stitched netlist
+# $(call CHECK_REFERENCE_RUN,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES)
+CHECK_REFERENCE_RUN = gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(1)) --remove-port scan_out \
+                      --findings $(3) -o $(2) $(4)
+
+# Job template, filled in per netlist; the run needs its inputs one folder down
+EQUIV_TEMPLATE   = tools/equiv_job.yaml.in
