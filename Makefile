@@ -9,12 +9,16 @@ include tools/tools.mk
 DESIGN       = digenite_dop
 BUILD        = build/$(DESIGN)
 CLK_PERIOD  ?= 7.8
+# Synthesis maps for a shorter period than the layout's, so that it builds
+# fast adders and comparators that placement wires do not push over 7.5 ns.
+SYNTH_PERIOD ?= 6.5
 LANES       ?=
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC     = constraints/$(DESIGN)_func.sdc
 SHIFT_SDC    = constraints/$(DESIGN)_shift.sdc
 NETLIST      = $(BUILD)/synth/synth.v
 SIGNOFF_CFG  = signoff/$(DESIGN).toml
+FINAL        = $(BUILD)/final
 
 export DESIGN_TOP = $(DESIGN)
 export BUILD_DIR  = $(BUILD)
@@ -27,7 +31,8 @@ export CLK_PERIOD
 export LANES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pins scan_swap pdn place picture early versions clean FORCE
+.PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture early check-clock \
+        signoff-timing versions clean FORCE
 
 all: place
 
@@ -41,11 +46,12 @@ all: place
 define content_stamp
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "CLK_PERIOD=$(CLK_PERIOD) LANES=$(LANES)"; sha256sum $(2); } > $$@.new
+	@{ echo "CLK_PERIOD=$(CLK_PERIOD) SYNTH_PERIOD=$(SYNTH_PERIOD) LANES=$(LANES)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl
+FLOW_COMMON   = flow/settings.tcl
+TOOL_SETTINGS = tools/tools.mk $(LAYOUT_HOOK)
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)))
@@ -53,6 +59,9 @@ $(eval $(call content_stamp,pins,flow/pins.tcl $(FLOW_COMMON) $(BUILD)/floorplan
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/pins.odb))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb))
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb $(FUNC_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
+$(eval $(call content_stamp,gds,flow/gds.py $(FINAL)/final.def))
 $(eval $(call content_stamp,picture,flow/picture.tcl $(BUILD)/place.def))
 
 # ============================================================================
@@ -63,7 +72,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(BUILD)/synth \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(BUILD)/synth CLK_PERIOD=$(SYNTH_PERIOD) \
 	    $(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/logs/synth.log
 
@@ -76,6 +85,8 @@ pins:      $(BUILD)/pins.odb
 scan_swap: $(BUILD)/scan_swap.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb $(BUILD)/place.png
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
 
 $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@mkdir -p $(BUILD)/logs
@@ -83,6 +94,19 @@ $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# The route stage also writes the final database, DEF, netlist and SPEF.
+$(FINAL)/final.def: $(BUILD)/route.odb ;
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+gds: $(FINAL)/final.gds
+
+$(FINAL)/final.gds: $(BUILD)/stamps/gds.sha
+	FINAL_DIR=$(FINAL) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # ============================================================================
 # Pictures and early sign-off
@@ -93,6 +117,23 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# Insertion delay and skew of clk on the routed layout, at the slow corner,
+# against the specification's caps
+CHECK_CLOCK_DEF     ?= $(FINAL)/final.def
+CLOCK_INSERTION_MAX ?= 3.0
+CLOCK_SKEW_MAX      ?= 0.6
+
+check-clock: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(BUILD)/reports
+	@rm -f $(BUILD)/reports/clock_tree_check.rpt
+	BUILD_DIR=$(BUILD) CHECK_CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	    CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/check_clock.log \
+	    scripts/clock_tree_check.tcl > /dev/null 2>&1; status=$$?; \
+	    cat $(BUILD)/reports/clock_tree_check.rpt 2>/dev/null || tail -20 $(BUILD)/logs/check_clock.log; exit $$status
+
+signoff-timing: $(FINAL)/final.def $(FINAL)/final.gds
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff_timing
 
 early: $(BUILD)/place.def
 	@mkdir -p $(BUILD)/reports
@@ -108,3 +149,142 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Checks of the placed design
+# ============================================================================
+
+# Floorplan and scan targets, a scan shift through every chain, control
+# outputs after reset, and equivalence of the synthesized and placed netlists
+# with the RTL. Each target exits non-zero on a failure or a missing result.
+.PHONY: checks check-floorplan check-scan check-reset check-equiv check-equiv-synth check-equiv-place
+
+CHECK_DIR        = $(BUILD)/checks
+CHECK_THREADS   ?= 4
+CHECK_DEF       ?= $(BUILD)/place.def
+CHECK_SETTINGS  ?= flow/settings.tcl
+SCAN_CHAINS     ?= $(BUILD)/scan_chains.tsv
+SCAN_NETLIST    ?= $(CHECK_DIR)/place.v
+EQUIV_NETLIST   ?= $(CHECK_DIR)/place_noscan.v
+
+KIT_REF          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS     = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CELL_MODELS      = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SLOW_LIBERTY     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+checks: check-floorplan check-scan check-reset check-equiv
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(CHECK_DEF) $(SCAN_CHAINS) $(CHECK_SETTINGS)
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_SETTINGS=$(CHECK_SETTINGS) RTL_FILES="$(RTL_FILES)" \
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_DIR)/floorplan.log \
+	    scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|FLOORPLAN CHECK|Error)' $(CHECK_DIR)/floorplan.log; \
+	    [ $$status -eq 0 ] && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan.log
+
+# ----------------------------------------------------------------------------
+# Netlists of the placed layout
+# ----------------------------------------------------------------------------
+
+$(CHECK_DIR)/place.v $(CHECK_DIR)/place_noscan.v &: $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) NETLIST_FILE=$(CHECK_DIR)/place.v NETLIST_NOSCAN_FILE=$(CHECK_DIR)/place_noscan.v \
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_DIR)/netlist.log \
+	    scripts/write_netlist.tcl > /dev/null 2>&1 || { tail -5 $(CHECK_DIR)/netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Every chain shifts at once, 0 to 6 on clk and 7 on c_clk, with its length
+# from the chain file.
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECK_DIR)/scan
+	@printf '%s\n' tests/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) > $(CHECK_DIR)/scan/files.f
+	@lengths=$$(awk -F'\t' 'NR > 1 { count[$$1]++ } END { for (chain = 0; chain < 8; chain++) printf "+length%d=%d ", chain, count[chain] }' $(SCAN_CHAINS)); \
+	    $(call CHECK_SIM_RUN,$(CHECK_DIR)/scan/files.f,scan_shift_tb,$$lengths) > $(CHECK_DIR)/scan/shift.log 2>&1; status=$$?; \
+	    grep -E '^(chain|SCAN SHIFT|ERROR|FATAL)' $(CHECK_DIR)/scan/shift.log; \
+	    [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECK_DIR)/scan/shift.log
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset
+# ----------------------------------------------------------------------------
+
+check-reset:
+	@mkdir -p $(CHECK_DIR)/reset
+	@printf '%s\n' tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) > $(CHECK_DIR)/reset/files.f
+	@$(call CHECK_SIM_RUN,$(CHECK_DIR)/reset/files.f,reset_x_tb,) > $(CHECK_DIR)/reset/reset.log 2>&1; status=$$?; \
+	    grep -E '^(before|at|after|clk cycle|RESET X|ERROR|FATAL)' $(CHECK_DIR)/reset/reset.log; \
+	    [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(CHECK_DIR)/reset/reset.log
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+empty           :=
+space           := $(empty) $(empty)
+comma           := ,
+EQUIV_LIBERTY    = $(subst $(space),$(comma)$(space),$(foreach file,$(SLOW_LIBERTY),'$(file)'))
+
+# $(call equiv_job,NAME,REFERENCE,NETLIST,CONSTANTS)
+# The checker refuses a path through a symbolic link, and build/ is one, so
+# the job runs in the real folder with copies of its inputs one level down.
+define equiv_job
+	@rm -rf $(CHECK_DIR)/equiv_$(1)
+	@mkdir -p $(CHECK_DIR)/equiv_$(1)/inputs
+	@cp $(2) $(CHECK_DIR)/equiv_$(1)/inputs/reference.v
+	@cp $(2).boxes $(CHECK_DIR)/equiv_$(1)/inputs/reference.v.boxes
+	@cp $(3) $(CHECK_DIR)/equiv_$(1)/inputs/netlist.v
+	@cp -r $(BUILD)/synth/stages $(CHECK_DIR)/equiv_$(1)/inputs/stages
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@CONSTANTS@|$(4)|" \
+	    -e "s|@THREADS@|$(CHECK_THREADS)|" $(EQUIV_TEMPLATE) > $(CHECK_DIR)/equiv_$(1)/job.yaml
+	@cd $$(realpath $(CHECK_DIR)/equiv_$(1)) && $(call EQUIV_RUN,job.yaml) > run.log 2>&1; status=$$?; \
+	    grep -h -e 'Verdict' -e 'Found difference for' run.log | sed 's/^.*\] //; s/^/$(1): /'; \
+	    [ $$status -eq 0 ] || { echo "$(1): equivalence check exit $$status"; exit 1; }
+endef
+
+check-equiv: check-equiv-synth check-equiv-place
+
+check-equiv-synth: $(NETLIST)
+	$(call equiv_job,synth,$(BUILD)/synth/reference.v,$(NETLIST),{})
+
+# The stitched netlist is compared in functional use: scan_en held at 0 and
+# scan_out taken off both sides.
+$(CHECK_DIR)/reference_noscan.v: $(RTL_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@$(call CHECK_REFERENCE_RUN,$(SLOW_LIBERTY),$@,$(CHECK_DIR)/reference_noscan.findings,$(RTL_FILES)) \
+	    > $(CHECK_DIR)/reference_noscan.log 2>&1 || { tail -5 $(CHECK_DIR)/reference_noscan.log; exit 1; }
+
+check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
+	$(call equiv_job,place,$(CHECK_DIR)/reference_noscan.v,$(EQUIV_NETLIST),{scan_en: 0})
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Function checks of the sign-off command, then the flow through placement
+# with its own checks: floorplan and scan targets, equivalence of the placed
+# netlist, and the early constraint checks on the placed DEF.
+.PHONY: ci ci-function ci-flow
+
+SIGNOFF_OUT = build/signoff
+
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-flow: place
+	$(MAKE) check-floorplan
+	$(MAKE) check-equiv-place
+	$(MAKE) check-scan
+	$(MAKE) check-reset
+	$(MAKE) early

@@ -28,11 +28,40 @@ if {$timing_driven} {
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port meets a buffer of its own. buffer_ports passes over the
+# inputs held by case analysis (the scan ports) and over constant outputs, so
+# these get theirs one by one; the clock ports get the trunk and tree buffers.
+buffer_ports
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0]
+        if {![get_property $cell is_buffer]} {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+                -buffer_name port_buffer -net_name port_net
+            break
+        }
+    }
+}
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
 estimate_parasitics -placement
 repair_design
+
+# Setup only: hold waits for the clock tree, whose latency it depends on.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -28,6 +28,7 @@ foreach master $sram_masters {
 }
 
 set func_sdc       $::env(FUNC_SDC)
+set shift_sdc      $::env(SHIFT_SDC)
 set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # ============================================================================
@@ -107,7 +108,30 @@ set timing_driven      1
 # Repair sizes and buffers only; flops and clock gates stay as placed.
 set repair_dont_use    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_df*}
 set scan_chain_count   8
+set port_buffer        sg13g2_buf_2
 set sync_first_stage   {\.stage1(\[[0-9]+\])?\$}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk runs from the buffer at the clk pin east along W3 to the middle of
+# the corridor, then north to the middle of the core, with a buffer every step.
+set trunk_buffer       sg13g2_buf_16
+set trunk_step         350.0
+set trunk_layers       Metal4-Metal5
+set trunk_ndr          {Metal4:Metal5 *2}
+
+# Leaf clusters stay within the library's fanout limit of 8. Options that
+# only the layout tool takes, such as its skew bound, come from tools/.
+set sink_cluster_size  8
+set cts_tool_args      $::env(CTS_TOOL_ARGS)
+
+# Repair aims: setup at 7.5 ns while the clock stays at 7.8 ns, and hold into
+# the SRAMs, whose data hold is up to 0.94 ns at the slow corner.
+set setup_margin       0.30
+set hold_margin        0.10
+set eco_period         7.5
 
 # ============================================================================
 # Routing
@@ -116,6 +140,17 @@ set sync_first_stage   {\.stage1(\[[0-9]+\])?\$}
 # Metal1 carries the cell pins and rails, so signals route on Metal2 to Metal5.
 set signal_layers      Metal2-Metal5
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_tool_args      $::env(GRT_TOOL_ARGS)
+
+# Sign-off extracts the slow corner with maximum RC, about 11% over the
+# nominal rules that the flow extracts with, so slew and load keep a margin.
+set repair_slew_margin 10
+set repair_cap_margin  25
+
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # ============================================================================
 # Procedures shared by the stages
@@ -138,6 +173,36 @@ proc read_stage {stage} {
     read_db $build_dir/$stage.odb
     read_timing_views
     read_sdc $func_sdc
+}
+
+# Both modes at both corners, for the stages that repair hold.
+proc read_mode_views {} {
+    global slow_libs fast_libs wire_rc_file
+    foreach lib [concat $slow_libs $fast_libs] {
+        read_liberty $lib
+    }
+    read_mode_constraints
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+    set_mode func
+    source $wire_rc_file
+}
+
+# Port budgets count from the mean arrival at the registers once the tree
+# stands (::clock_tree_built), so the constraints are read again after it.
+proc read_mode_constraints {} {
+    global func_sdc shift_sdc
+    read_sdc -mode func  $func_sdc
+    read_sdc -mode shift $shift_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach mode {func shift} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
 }
 
 # Each role is found by its master and a word of its instance path.
@@ -168,6 +233,41 @@ proc check_supply_pins {} {
     }
     if {$open_pins} {
         error "$open_pins supply pins are unconnected"
+    }
+}
+
+# Worst slack, total negative slack and failing endpoints of each scene
+proc report_stage_timing {stage} {
+    global report_dir
+    set report [open $report_dir/${stage}_timing.rpt w]
+    puts $report [format "%-12s %-6s %9s %10s %8s" scene check worst total failing]
+    foreach scene [lmap scene [get_scenes] {get_property $scene name}] {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+            set total 0.0
+            set failing 0
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$slack >= 0} {
+                    break
+                }
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            set line [format "%-12s %-6s %9.3f %10.3f %8d" $scene $check $worst $total $failing]
+            puts $report $line
+            puts "$stage: $line"
+        }
+    }
+    close $report
+}
+
+# The layout tool's own settings, kept with the tool's commands
+proc source_layout_hook {} {
+    if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+        uplevel #0 [list source $::env(LAYOUT_HOOK)]
     }
 }
 

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global route, repair, antennas, fill and detailed route
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/settings.tcl
+set ::clock_tree_built 1
+read_db $build_dir/cts.odb
+read_mode_views
+source_layout_hook
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $repair_dont_use
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Overflow stops the flow here. Gcell edges over the adjusted capacity that
+# still have free tracks are listed in the congestion report.
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose {*}$grt_tool_args
+
+estimate_parasitics -global_routing
+report_stage_timing groute
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Routes around the macro columns are longer than the placement estimates,
+# so slew and load are repaired ahead of timing.
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
+
+# Setup repair moves cells along late paths, and a move across a macro column
+# can leave a long detour behind, so slew and load are repaired once more on
+# the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
+
+estimate_parasitics -global_routing
+report_stage_timing groute_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $report_dir/groute_antenna.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_stage groute
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+
+# Plain fill only: the decap cells break Metal1 spacing next to some cells.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $report_dir/route_antenna.rpt]
+
+write_stage route
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+file mkdir $build_dir/final
+write_db  $build_dir/final/final.odb
+write_def $build_dir/final/final.def
+write_verilog $build_dir/final/final.v
+
+# ============================================================================
+# Reports on extracted wires
+# ============================================================================
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final/final.spef
+read_spef  $build_dir/final/final.spef
+report_stage_timing route
+report_design_area                                                    > $report_dir/route_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators  > $report_dir/route_electrical.rpt
+report_clock_latency -clocks clk -scenes func_slow -digits 3          > $report_dir/route_clock.rpt
+
+# The ECO revision's reach: the same wires timed at its period
+set ::CLK_PERIOD $eco_period
+read_mode_constraints
+report_stage_timing route_eco_period
+
+set summary [open $report_dir/route_summary.rpt w]
+puts $summary [format "%-22s %d" "router violations" $router_violations]
+puts $summary [format "%-22s %d" "antenna violations" $antenna_violations]
+close $summary
+
+# The final views stay for a look, but the stage fails.
+if {$router_violations > 0 || $antenna_violations > 0} {
+    error "detailed route left $router_violations violations and $antenna_violations antenna violations"
+}
