@@ -58,7 +58,7 @@ $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIS
 $(eval $(call content_stamp,pins,flow/pins.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/pins.odb))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb))
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb $(FUNC_SDC)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(BUILD)/pdn.odb $(FUNC_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py $(FINAL)/final.def))

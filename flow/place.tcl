@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 read_stage pdn
+source_layout_hook
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -175,6 +175,13 @@ proc read_stage {stage} {
     read_sdc $func_sdc
 }
 
+# The sign-off modes hold scan_en by case analysis, and repair leaves a
+# constant net alone, so its tree would keep whatever slew the routing gives
+# it. The stages after placement free it, so that its tree is repaired.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Both modes at both corners, for the stages that repair hold.
 proc read_mode_views {} {
     global slow_libs fast_libs wire_rc_file
@@ -196,9 +203,10 @@ proc read_mode_constraints {} {
     global func_sdc shift_sdc
     read_sdc -mode func  $func_sdc
     read_sdc -mode shift $shift_sdc
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        foreach mode {func shift} {
-            set_mode $mode
+    foreach mode {func shift} {
+        set_mode $mode
+        free_scan_enable
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
     }
