@@ -51,3 +51,42 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl_port.req_level", "u_ctrl_regs.ack_level"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset.stage1", "u_main_reset.stage2"]
+modes  = ["func"]
+reason = "main reset asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["c_rst_n"]
+to     = ["u_ctrl_reset.stage1", "u_ctrl_reset.stage2"]
+modes  = ["func"]
+reason = "control reset asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ctrl_reset.stage2", "u_main_reset.stage2"]
+modes  = ["func"]
+reason = "each synchronized reset enters the other domain through a synchronizer of its own and clears only its handshake state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_port.held_we", "u_ctrl_port.held_addr", "u_ctrl_port.held_wdata"]
+reason = "request words held from before req_level rises until the acknowledge, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_regs.held_rdata"]
+reason = "read word held from before ack_level rises, taken when the synchronized acknowledge rises"
