@@ -22,9 +22,9 @@ set dbu   [$block getDefUnits]
 # Core size
 # ============================================================================
 
-# The core is sized for the netlist after the scan swap: every flop counted at
-# its scan twin's area, plus the scan_out gates. The clock tree and repair
-# buffers come on top of the 54%.
+# The core is sized for the netlist after the scan swap (every flop counted at
+# its scan twin's area, plus the scan_out gates) and the growth of the later
+# stages, so that the final layout fills 54% of it.
 set db          [ord::get_db]
 set macro_area  0.0
 set cell_area   0.0
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 set gate [$db findMaster $scan_out_gate]
 set scan_growth [expr {$scan_growth + $scan_chain_count * [$gate getWidth] * [$gate getHeight] / double($dbu * $dbu)}]
 
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
+set core_area   [expr {(($cell_area + $scan_growth) * (1.0 + $layout_growth) + $macro_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
 

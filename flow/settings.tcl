@@ -36,6 +36,10 @@ set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # ============================================================================
 
 set core_utilization   0.54
+# The clock tree, port buffers and timing and hold repair add about 10% to the
+# standard-cell area after the scan swap (run r06), so the core is sized for
+# 54% on the final layout.
+set layout_growth      0.08
 set core_aspect        1.6
 set core_margin_x      9.60
 set core_margin_y      7.56

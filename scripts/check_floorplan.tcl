@@ -8,8 +8,10 @@
 
 set target_aspect       1.6
 set aspect_tolerance    0.01
-set utilization_low     53.0
-set utilization_high    57.0
+# 54% on the final layout; a placed layout lacks the tree and hold buffers and
+# sits up to two points lower.
+set utilization_low     52.0
+set utilization_high    55.0
 set sram_height         118.78
 set west_channels       {W1 90.0 W2 150.0 W3 150.0}
 set back_to_back_gap    20.0
@@ -409,9 +411,11 @@ proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
 }
 
-# Cells that pass a signal on unchanged, as repair and hold fixing insert them
+# Cells that pass a signal on, as repair and hold fixing insert them. Repair
+# also uses inverter pairs; the polarity along a chain is left to the shift
+# simulation.
 proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]
 }
 
 proc driver_of {net} {
