@@ -288,3 +288,88 @@ ci-flow: place
 	$(MAKE) check-scan
 	$(MAKE) check-reset
 	$(MAKE) early
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, abstract, netlist, parasitics and both modes' constraints of the final
+# layout, with a timing view at each corner. Every corner's view is written in
+# a session of its own, from the functional constraints without their driving
+# cells, since a driving cell on clk would enter every arc of the view.
+.PHONY: views signoff signoff-checks
+
+VIEWS_DIR      = $(BUILD)/views
+VIEW_CORNERS   = slow typ fast
+VIEWS_SDC      = $(VIEWS_DIR)/work/$(DESIGN)_func_views.sdc
+VIEW_FILES     = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+                 $(DESIGN).v $(DESIGN).spef $(notdir $(FUNC_SDC)) $(notdir $(SHIFT_SDC))
+
+views: $(FINAL)/final.gds $(FINAL)/final.def
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
+	cp $(FINAL)/final.gds  $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FINAL)/final.v    $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FINAL)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
+	@for view in abstract $(VIEW_CORNERS); do \
+	    echo "writing view $$view"; \
+	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
+	        $(call PNR_RUN,flow/views.tcl,$(VIEWS_DIR)/logs/$$view.log) > /dev/null 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
+	done
+
+# View checks
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	        sta -no_splash -exit flow/views_liberty_check.tcl > $(VIEWS_DIR)/logs/check_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|LIBERTY CHECK|Error)' $(VIEWS_DIR)/logs/check_$$corner.log | sed "s/^/$$corner: /"; \
+	    [ $$status -eq 0 ] && grep -q '^LIBERTY CHECK PASS' $(VIEWS_DIR)/logs/check_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_DEF=$(FINAL)/final.def \
+	    openroad -exit -no_splash -threads 1 -log $(VIEWS_DIR)/logs/check_abstract.log \
+	    flow/views_lef_check.tcl > /dev/null 2>&1; status=$$?; \
+	grep -E '^(size|signal pins|PASS|FAIL|LEF CHECK|Error)' $(VIEWS_DIR)/logs/check_abstract.log | sed 's/^/abstract: /'; \
+	[ $$status -eq 0 ] && grep -q '^LEF CHECK PASS' $(VIEWS_DIR)/logs/check_abstract.log || failed="$$failed abstract"; \
+	[ -z "$$failed" ] || { echo "view checks failed:$$failed"; exit 1; }
+
+# File list
+	@cd $(VIEWS_DIR) && for file in $(VIEW_FILES); do \
+	    [ -s $$file ] || { echo "$$file is missing or empty"; exit 1; }; \
+	    stat -c '%12s  %n' $$file; \
+	done > files.txt; status=$$?; cat files.txt; exit $$status
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The level from the checkout to GDS, the sign-off command whole, then the
+# project's own checks on the final layout. Every part runs, and the target
+# fails at the end if any of them failed. The sign-off command stays on a line
+# of its own, away from $(MAKE), so that make -n never starts it.
+SIGNOFF_JOBS    ?= 12
+SIGNOFF_FAILED   = $(BUILD)/reports/signoff_failed.txt
+FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset
+FINAL_CHECK_DIR  = $(BUILD)/checks_final
+
+signoff: $(FINAL)/final.gds
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) || echo "signoff" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks || echo "own-checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+# The checks read the layout that sign-off judged, so -o keeps each of them
+# from rebuilding it. Their folder starts empty, because -o also keeps the
+# netlist written from an older final DEF.
+signoff-checks:
+	@rm -rf $(FINAL_CHECK_DIR)
+	@failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -o $(FINAL)/final.def CHECK_DEF=$(FINAL)/final.def \
+	        CHECK_CLOCK_DEF=$(FINAL)/final.def CHECK_DIR=$(FINAL_CHECK_DIR) $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
