@@ -105,32 +105,37 @@ stopped.
 5. Hand-off views
 =================
 
-``make views`` rebuilds both revisions from the checkout and writes their views
-under ``build/views/``, one folder per revision. The views are listed below.
+``make views`` writes the views of the base revision's final layout under
+``build/digenite_dop/views/``. The ECO revision is not built yet. The views are
+listed below.
 
 =============  ===================================================================
 View           Contents
 =============  ===================================================================
 GDS            Layout of the block, with the SRAM macros merged in
-LEF            Abstract with pins, outline and obstructions, the same for both
-               revisions
+LEF            Abstract with pins, outline and obstructions over every layer
 Liberty        Timing model at the slow, typical and fast corners
 Netlist        Routed Verilog netlist with the scan chains stitched
-SPEF           Parasitics at each corner (maximum RC slow, minimum RC fast,
-               typical)
+SPEF           Parasitics of the routed layout, extracted with nominal rules
 SDC            Constraints of the ``func`` and ``shift`` modes
 =============  ===================================================================
 
-The ECO revision shares the clock tree, the macro placement and the pins with
-the base revision, and differs only in resized, buffered or moved standard
-cells. Each revision's timing and IR summaries are delivered with its views.
+The three Liberty models are timed with the nominal parasitics of the routed
+layout, so they are estimates. The sign-off timing of the block itself uses
+maximum RC at the slow corner and minimum RC at the fast one. The timing model
+leaves out the exceptions that end on a clock (the bounds of the control-port
+crossing), so its arcs there may be tighter than the block's own constraints.
+
+The ECO revision will share the clock tree, the macro placement and the pins
+with the base revision, and differ only in resized, buffered or moved standard
+cells.
 
 6. Power
 ========
 
 The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner).
 Their pins are the block's east-west TopMetal2 straps, which run across the whole
-block at a pitch of 100 um. The SoC's TopMetal2 supply straps are aligned with
+block at a pitch of 75 um. The SoC's TopMetal2 supply straps are aligned with
 these pins and connect over their length. The block obstructs every other part
 of Metal1 to TopMetal2. The block's static IR drop is at most 3% per rail,
 counted from its pins. The SoC's own drop to the pins adds to it and must be

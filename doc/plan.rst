@@ -367,7 +367,8 @@ E2 next to the detection pins.
 ----------------------------------
 
 After RTL freeze the ECO may only resize, buffer or move standard cells, at most
-3% of instances, which is about 900 instances at 30,000. The frozen design must
+3% of instances, which is about 1,500 instances at the 51,000 of the routed
+layout (fill cells aside). The frozen design must
 therefore already be within reach of 7.5 ns. The RTL is frozen only when placed
 timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in,
 meets 7.5 ns with a WNS of zero or better.
@@ -385,6 +386,12 @@ most about 300 endpoints failing at 7.5 ns. Hold is repaired with a margin of
 endpoint count at 7.5 ns on the routed base layout and the ECO's changed-instance
 count are recorded with the runs.
 
+Synthesis maps the RTL for 6.5 ns while every later stage uses the real period.
+Mapped at 7.5 ns, the peak search's 48-bit compare came out as a ripple chain
+that placement wires pushed 0.056 ns over 7.5 ns. At 6.5 ns synthesis builds
+fast adders and comparators for 1.9% more cells, and the frozen RTL places
+with 1.27 ns to spare at 7.5 ns.
+
 10. Floorplan
 =============
 
@@ -396,15 +403,33 @@ so that standard cells and macros fill 54% of it. With A_c the standard-cell
 area of the first synthesis (section 7), the core follows from the relations
 below.
 
-* Core area: A_core = (A_c + 671,720 um2) / 0.54.
+* Core area: A_core = ((A_c + A_s) x 1.08 + 671,720 um2) / 0.54.
 * Core height: H = sqrt(A_core / 1.6), rounded up to whole rows of 3.78 um.
 * Core width: W = 1.6 H, rounded up to whole sites of 0.48 um.
 
+A_s is the growth from the scan swap (each flop at its scan twin's area, and
+the eight ``scan_out`` gates). The factor 1.08 allows for the clock tree, port
+buffers and repair, which added about 10% to the standard-cell area of the
+first routed layout, so that the final layout fills 54%.
+
 The die adds a margin of 9.60 um on the west and east and 7.56 um (two rows) on
 the north and south, which holds the pins. At the planning estimate of
-A_c = 550,000 um2 the core is 2.26 mm2, about 1,903 um by 1,189 um. The outline
-is recomputed from the measured A_c and frozen at RTL freeze, when it joins the
-sign-off limits.
+A_c = 550,000 um2 the core would be 2.26 mm2, about 1,903 um by 1,189 um.
+
+The outline is frozen at RTL freeze with the values in the table below, from
+A_c = 619,091 um2 and A_s = 76,669 um2 of the frozen RTL's synthesis.
+
+.. table:: Frozen outline
+
+   ===========  ====================  =====================
+   Item         Size (um)             Area (um2)
+   ===========  ====================  =====================
+   Core         2,056.8 x 1,285.2     2,643,399
+   Die          2,076.0 x 1,300.3     2,699,423
+   ===========  ====================  =====================
+
+The final layout of the freeze fills 53.9% of the core (754,241 um2 of
+standard cells without fill and 671,717 um2 of macros).
 
 10.2 Macro columns
 ------------------
@@ -533,16 +558,17 @@ either is over its cap.
 
 The supply nets are ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` pins join ``VDD``, and ``VSS!`` joins ``VSS``. The grid layers are
-given below, with their starting sizes.
+given below as built.
 
 ==========  ===========  ==============================================================
 Layer       Direction    Use
 ==========  ===========  ==============================================================
 Metal1      East-west    Cell rails (followpins), 0.44 um
-Metal5      East-west    Straps of 2 um at 40 um pitch over the cell rows, and at 15 um
-                         pitch over every macro, crossing its Metal4 supply pins
-TopMetal1   North-south  Straps of 4 um at 100 um pitch
-TopMetal2   East-west    Straps of 4 um at 100 um pitch, which are the supply pins
+Metal5      East-west    Straps of 2 um at 37.8 um pitch over the cell rows, each
+                         centred between two rails, and at 15 um pitch over every
+                         macro, crossing its Metal4 supply pins
+TopMetal1   North-south  Straps of 4 um at 75 um pitch
+TopMetal2   East-west    Straps of 4 um at 75 um pitch, which are the supply pins
 ==========  ===========  ==============================================================
 
 The static IR drop is at most 3% per rail, which is 36 mV at 1.2 V. The drop is
@@ -583,6 +609,6 @@ stitched netlist and entered below.
    ============  ==========  ======================================
    Chain         Clock       Flops (measured after stitching)
    ============  ==========  ======================================
-   0 to 6        ``clk``
-   7             ``c_clk``
+   0 to 6        ``clk``     734 or 735 each, 5,144 in all
+   7             ``c_clk``   133
    ============  ==========  ======================================
