@@ -31,7 +31,7 @@ export CLK_PERIOD
 export LANES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture early check-clock \
+.PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture picture-final early check-clock \
         signoff-timing versions clean FORCE
 
 all: place
@@ -113,6 +113,10 @@ $(FINAL)/final.gds: $(BUILD)/stamps/gds.sha
 # ============================================================================
 
 picture: $(BUILD)/place.png
+
+picture-final: $(FINAL)/final.def
+	FINAL_DIR=$(FINAL) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture_final.log \
+	    flow/picture_final.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/picture_final.log; exit 1; }
 
 $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
