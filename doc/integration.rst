@@ -55,8 +55,8 @@ measured mean arrival of each revision is given below for the SoC's tree.
    =============  ======================================  ======================================
    Revision       Slow corner (ns, measured at sign-off)  Fast corner (ns, measured at sign-off)
    =============  ======================================  ======================================
-   Base (7.8 ns)
-   ECO (7.5 ns)
+   Base (7.8 ns)  1.833 (run r11)                         0.809 (run r11)
+   ECO (7.5 ns)   not built yet                           not built yet
    =============  ======================================  ======================================
 
 3. Port budgets

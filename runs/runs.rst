@@ -1,0 +1,51 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of the deciding runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Table
+========
+
+Every run that decided something is listed below, with the commit whose
+scripts made it. Timing is at the slow corner (1.08 V, 125 C) in functional
+mode with scan flops, clock gates, 5% derates and 250 ps of setup uncertainty.
+Placement runs use ideal clocks, so their hold figures are before hold repair.
+
+=====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
+Run    Commit    Stage reached    Period  WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)     Record
+=====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
+r01    a0e57ef   synthesis        7.8     n/a        n/a       n/a        n/a       n/a    1,284,563      `r01_first_synthesis.rst`_
+r02    a0e57ef+  placement        7.8     -0.985     -25.07    n/r        n/a       n/a    n/r            `r02_placement.rst`_
+r03    0498de3   placement        7.8     +0.375     0.000     -0.613     n/a       n/a    1,400,108      `r02_placement.rst`_
+r04    0498de3   placement        7.5     +0.133     0.000     -0.627     n/a       n/a    1,401,483      `r02_placement.rst`_
+r06    e5ea948   route            7.8     +0.485     0.000     +0.061     0         0      n/r            `r06_routing.rst`_
+r07    e5ea948   sign-off         7.8     +0.943     0.000     +0.040     0         0      1,433,237      `r07_first_signoff.rst`_
+r08    945e437   route            7.8     +1.196     0.000     +0.060     0         n/r    n/r            `r07_first_signoff.rst`_
+r09a   acae728+  placement        7.5     -0.056     -0.057    -0.670     n/a       n/a    1,404,671      `r09_synthesis_margin.rst`_
+r09b   e5ea948   placement        7.5     +1.101     0.000     -0.647     n/a       n/a    1,404,675      `r09_synthesis_margin.rst`_
+r09c   1cf5108   placement        7.5     +1.271     0.000     -0.614     n/a       n/a    1,401,783      `r09_synthesis_margin.rst`_
+r10    1cf5108   route            7.8     +1.024     0.000     +0.067     0         0      1,425,958      `r10_utilization.rst`_
+r11    1cf5108   sign-off         7.8     +0.971     0.000     +0.056     0         0      1,425,958      `r11_signoff.rst`_
+=====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
+
+n/a marks a figure that the stage does not have, and n/r one that the run did
+not report. Area is the design area with the macros (671,717 um2), and for
+routed runs the standard cells without fill plus the macros. Overflow counts
+real tracks. DRC is the router's count on the routed layout, and the sign-off
+deck's where a sign-off run was made. Routed figures of the flow use nominal
+extraction, and those of sign-off runs maximum RC at the slow corner. A commit
+marked + had flow changes not yet committed, which the next commit took in.
+The project's own checks and their failing inputs are recorded in
+`r05_own_checks.rst`_.
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_placement.rst: r02_placement.rst
+.. _r06_routing.rst: r06_routing.rst
+.. _r07_first_signoff.rst: r07_first_signoff.rst
+.. _r09_synthesis_margin.rst: r09_synthesis_margin.rst
+.. _r10_utilization.rst: r10_utilization.rst
+.. _r11_signoff.rst: r11_signoff.rst
+.. _r05_own_checks.rst: r05_own_checks.rst
