@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ----------------------------------------------------------------------------
+
 ==========================
 Digenite-DOP Design Review
 ==========================

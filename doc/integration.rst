@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Notes for the SoC integration
+.. ----------------------------------------------------------------------------
+
 ==============================
 Digenite-DOP Integration Notes
 ==============================

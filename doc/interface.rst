@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and behaviour at the boundary
+.. ----------------------------------------------------------------------------
+
 ======================
 Digenite-DOP Interface
 ======================

@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
 ==========================
 Digenite-DOP Specification
 ==========================

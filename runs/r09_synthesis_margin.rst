@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r08_synthesis_margin.rst  Placed timing at 7.5 ns and the synthesis period
+.. r09_synthesis_margin.rst  Placed timing at 7.5 ns and the synthesis period
 .. ----------------------------------------------------------------------------
 
 ===============================================
