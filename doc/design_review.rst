@@ -101,7 +101,9 @@ runs (``+test=NAME``).
      - Serious
      - The other domain's reset is synchronized on both edges and used only as a
        synchronous clear of handshake state. The held words are unchanged.
-     - ``resets``
+     - ``resets``, and the sign-off crossings check, which holds each raw
+       reset to its own synchronizers (a zero-delay simulation cannot show
+       the asynchronous hazard itself)
    * - 12
      - The control handshake did not say how ``c_req`` and ``c_ack`` end, so an
        access could be lost or repeated.
