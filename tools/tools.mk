@@ -11,7 +11,6 @@ THREADS         ?= 8
 # Reads DESIGN_TOP, RTL_FILES, SYNTH_SDC, SYNTH_DIR, THREADS and LANES (optional)
 SYNTH_SCRIPT     = tools/synth.tcl
 SYNTH_RUN        = gatesyn $(SYNTH_SCRIPT)
-SYNTH_REFERENCE  = gatesyn ref
 
 # ============================================================================
 # Layout
@@ -29,13 +28,6 @@ export CTS_TOOL_ARGS = -max_skew 0.15
 # crowded die after a few rounds and routes the upper layers off the tracks.
 export GRT_TOOL_ARGS = -keep_to_tracks
 export LAYOUT_HOOK   = tools/layout_hook.tcl
-
-# ============================================================================
-# Simulation
-# ============================================================================
-
-SIM_RUN          = poppy sim
-SIM_VERILATE     = poppy verilate
 
 # ============================================================================
 # Equivalence
