@@ -353,7 +353,7 @@ Ports      External delay       Inside at 7.8 ns  Inside at 7.5 ns  Source or de
 The SoC balances ``clk`` with the range-FFT block and the other neighbours, so
 their registers are clocked at the same time as ours. The port delays are
 therefore set against the mean clock arrival at the block's registers
-(``at_mean_arrival`` of the sign-off's SDC helper), which takes the external
+(``at_mean_arrival`` of the sign-off command's SDC procedures), which takes the external
 clock as balanced with ours at every corner and in both revisions. This keeps
 the block's own insertion delay of up to 3.0 ns out of the port paths, where an
 ideal external clock would have given it to every input path as false credit.
