@@ -30,6 +30,7 @@ r09c   1cf5108   placement        7.5     +1.271     0.000     -0.614     n/a   
 r10    1cf5108   route            7.8     +1.024     0.000     +0.067     0         0      1,425,958      `r10_utilization.rst`_
 r11    1cf5108   sign-off         7.8     +0.971     0.000     +0.056     0         0      1,425,958      `r11_signoff.rst`_
 r12    1cf5108   sign-off slack   7.5     +0.671     0.000     +0.056     0         0      1,425,958      `r12_base_at_7p5.rst`_
+r13    a255073   sign-off         7.8     +0.971     0.000     +0.056     0         0      1,425,958      `r13_clean_signoff.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -50,4 +51,5 @@ The project's own checks and their failing inputs are recorded in
 .. _r10_utilization.rst: r10_utilization.rst
 .. _r11_signoff.rst: r11_signoff.rst
 .. _r12_base_at_7p5.rst: r12_base_at_7p5.rst
+.. _r13_clean_signoff.rst: r13_clean_signoff.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
