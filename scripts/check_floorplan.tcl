@@ -447,7 +447,7 @@ proc source_port {net} {
         }
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        if {[is_buffer $inst]} {
             set input [$inst findITerm A]
         } elseif {[regexp {^sg13g2_(s?lgcp)} $master]} {
             set input [$inst findITerm CLK]
