@@ -59,3 +59,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_bin"
 max = 1168
+
+[[goal]]
+figure = "die_area_um2"
+max = 2699500
