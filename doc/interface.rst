@@ -61,8 +61,8 @@ Port               Dir   Width  Clock        Function
 A sample transfers at a rising ``clk`` edge where ``s_valid`` and ``s_ready`` are
 both high. The block places no other rule on the source, so ``s_valid`` may fall
 and ``s_data``, ``s_bin`` and ``s_chirp`` may change while ``s_ready`` is low.
-``s_ready`` comes from a register behind a two-entry skid buffer, and it is low
-while any of the conditions below holds.
+``s_ready`` comes from a register, and it is low while any of the conditions
+below holds.
 
 * The main domain is in reset, or the 3rd ``clk`` edge after ``rst_n`` rises
   has not yet come.

@@ -45,7 +45,7 @@ registers. The units are listed below, one module per file.
 =================  ===========================================  ==================================================
 Unit               Module                                       Contents
 =================  ===========================================  ==================================================
-Segment writer     ``dop_segment_writer``                       Input register, two-entry skid buffer, tag decode,
+Segment writer     ``dop_segment_writer``                       Input register, write register, tag decode,
                                                                 512-sample count, written map, ping-pong ownership
 Snapshot buffers   ``dop_snapshot_store``                       Snapshots 0 and 1 with their capture registers
 Twiddle store      ``dop_twiddle_store``                        Banks 0 to 3, per-bank capture registers, bank mux
@@ -338,9 +338,10 @@ macro's pin edge. Inputs to the SRAMs have about 5 ns to spare.
 Every input is registered before any logic and every output is driven from a
 register. The one exception is ``d_ready``, which drives the load enable of the
 detection output register and the FIFO pop in the same cycle, as valid/ready
-needs. The sample input has a two-entry skid buffer so that ``s_ready`` comes
-from a register. The budgets are given below, and the control budgets are
-against ``c_clk``.
+needs. ``s_ready`` comes from a register that is raised only while the writer's
+snapshots have room for every sample already in flight, so every accepted sample
+is written without a wait and no skid buffer is needed. The budgets are given
+below, and the control budgets are against ``c_clk``.
 
 =========  ===================  ================  ================  =========================================
 Ports      External delay       Inside at 7.8 ns  Inside at 7.5 ns  Source or destination
@@ -473,7 +474,7 @@ and the first place to look at congestion. Its height is derived below.
 Item                                                       Height (um)
 =========================================================  ===========
 Six macros of 118.78 um                                    712.7
-W1 (writer, skid buffer, written map, snapshot capture)    90
+W1 (writer, written map, snapshot capture)                 90
 W2 and W3 (one lane each)                                  150 + 150
 Two back-to-back gaps                                      20 + 20
 Stack                                                      1,143

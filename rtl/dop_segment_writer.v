@@ -63,9 +63,8 @@ module dop_segment_writer (
     // Clock gate for the sample path
     // ------------------------------------------------------------------------
 
-    reg  [1:0] skid_count;
-    reg        b_valid;
-    wire       path_clk;
+    reg  b_valid;
+    wire path_clk;
 
     // The gate stays open through the reset and one cycle after it, so that a
     // simulator that starts with the reset already low still clears the
@@ -82,7 +81,7 @@ module dop_segment_writer (
 
     dop_clock_gate u_gate (
         .clk       (clk),
-        .enable    (in_valid | (skid_count != 2'd0) | b_valid | reset_hold),
+        .enable    (in_valid | b_valid | reset_hold),
         .scan_en   (scan_en),
         .gated_clk (path_clk)
     );
@@ -108,74 +107,24 @@ module dop_segment_writer (
 
     wire closing    = b_valid & (sample_count == 9'd511);
     wire other_free = ~full[~write_sel];
-    wire accept_ok  = closing ? other_free : ~full[write_sel];
-
-    // ------------------------------------------------------------------------
-    // Skid buffer
-    // ------------------------------------------------------------------------
-
-    reg  [49:0] skid0;
-    reg  [49:0] skid1;
-
-    wire        head_valid = in_valid | (skid_count != 2'd0);
-    wire [49:0] head_word  = (skid_count == 2'd0) ? in_word : skid0;
-    wire        take       = head_valid & accept_ok;
-
-    reg  [1:0]  skid_count_next;
-
-    always @(*) begin
-        skid_count_next = skid_count;
-        if (in_valid & ~(take & (skid_count == 2'd0)))
-            skid_count_next = skid_count_next + 2'd1;
-        if (take & (skid_count != 2'd0))
-            skid_count_next = skid_count_next - 2'd1;
-    end
-
-    always @(posedge path_clk) begin
-        case (skid_count)
-            2'd0: begin
-                if (in_valid & ~take)
-                    skid0 <= in_word;
-            end
-            2'd1: begin
-                if (in_valid & take)
-                    skid0 <= in_word;
-                if (in_valid & ~take)
-                    skid1 <= in_word;
-            end
-            default: begin
-                if (take)
-                    skid0 <= skid1;
-                if (in_valid & take)
-                    skid1 <= in_word;
-            end
-        endcase
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            skid_count <= 2'd0;
-        else
-            skid_count <= skid_count_next;
-    end
 
     // ------------------------------------------------------------------------
     // Ready for the next cycle
     // ------------------------------------------------------------------------
 
     // Samples already accepted but not yet counted, including one that may
-    // transfer at this edge, must all fit in the buffer and in the
-    // snapshots owned by the writer before s_ready is raised again.
-    wire [2:0] pending    = {2'b00, b_valid} + {1'b0, skid_count} + {2'b00, in_valid} + {2'b00, s_ready};
-    wire [9:0] fill_level = {1'b0, sample_count} + {7'd0, pending};
-    wire       room_ok    = ({1'b0, skid_count_next} + {2'b00, s_ready}) <= 3'd1;
+    // transfer at this edge, must all fit in the snapshots owned by the
+    // writer before s_ready is raised again. Every sample that transfers is
+    // then written two cycles later without a wait, so no buffer is needed.
+    wire [1:0] pending    = {1'b0, b_valid} + {1'b0, in_valid} + {1'b0, s_ready};
+    wire [9:0] fill_level = {1'b0, sample_count} + {8'd0, pending};
     wire       space_ok   = other_free | (~full[write_sel] & (fill_level <= 10'd511));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             s_ready <= 1'b0;
         else
-            s_ready <= cfg_enable & room_ok & space_ok;
+            s_ready <= cfg_enable & space_ok;
     end
 
     // ------------------------------------------------------------------------
@@ -186,12 +135,12 @@ module dop_segment_writer (
         if (!rst_n)
             b_valid <= 1'b0;
         else
-            b_valid <= take;
+            b_valid <= in_valid;
     end
 
     always @(posedge path_clk) begin
-        if (take)
-            b_word <= head_word;
+        if (in_valid)
+            b_word <= in_word;
     end
 
     assign wr_enable = b_valid;
