@@ -22,9 +22,9 @@ set dbu   [$block getDefUnits]
 # Core size
 # ============================================================================
 
-# The core is sized for the netlist after the scan swap (every flop counted at
-# its scan twin's area, plus the scan_out gates) and the growth of the later
-# stages, so that the final layout fills 54% of it.
+# The netlist after the scan swap (every flop counted at its scan twin's area,
+# plus the scan_out gates) and the growth of the later stages must fill the
+# frozen core within the utilization band.
 set db          [ord::get_db]
 set macro_area  0.0
 set cell_area   0.0
@@ -45,9 +45,12 @@ foreach inst [$block getInsts] {
 set gate [$db findMaster $scan_out_gate]
 set scan_growth [expr {$scan_growth + $scan_chain_count * [$gate getWidth] * [$gate getHeight] / double($dbu * $dbu)}]
 
-set core_area   [expr {(($cell_area + $scan_growth) * (1.0 + $layout_growth) + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set projected [expr {(($cell_area + $scan_growth) * (1.0 + $layout_growth) + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_band band_low band_high
+if {$projected < $band_low || $projected > $band_high} {
+    error [format "the netlist would fill %.1f%% of the frozen core (band %.0f%% to %.0f%%): it needs another outline" \
+        [expr {100.0 * $projected}] [expr {100.0 * $band_low}] [expr {100.0 * $band_high}]]
+}
 
 # West column stack check
 proc master_um {name side} {
@@ -192,6 +195,7 @@ puts $report [format "%-28s %12.1f x %.1f um" "die" $die_width $die_height]
 puts $report [format "%-28s %12.1f um" "west column stack" $west_stack]
 puts $report [format "%-28s %12.1f / %.1f / %.1f um" "channels W1 / W2 / W3" $w1 $w2 $w3]
 puts $report [format "%-28s %12.1f um" "channels E1 and E2" $east_channel]
+puts $report [format "%-28s %12.1f %%" "projected final utilization" [expr {100.0 * $projected}]]
 puts $report [format "%-28s %12.1f %%" "utilization with scan" \
     [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 foreach entry [lsort -index 0 $macros] {

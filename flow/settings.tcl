@@ -35,12 +35,16 @@ set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # Floorplan
 # ============================================================================
 
-set core_utilization   0.54
+# Outline frozen at RTL freeze (run r11, 53.9% on the final layout). The
+# floorplan stops when the netlist, grown as below, would fill it outside the
+# band, since that netlist needs another outline.
+set core_width         2056.8
+set core_height        1285.2
+set utilization_band   {0.52 0.56}
+
 # The clock tree, port buffers and timing and hold repair add about 10% to the
-# standard-cell area after the scan swap (run r06), so the core is sized for
-# 54% on the final layout.
+# standard-cell area after the scan swap (run r06).
 set layout_growth      0.08
-set core_aspect        1.6
 set core_margin_x      9.60
 set core_margin_y      7.56
 set site_name          CoreSite
