@@ -73,6 +73,8 @@ below holds.
 
 Every accepted sample is written and counted. No accepted sample is lost, so
 ``s_ready`` can be held high by a source that delivers one sample every cycle.
+The testbench measures this rate in its workload run as the figure
+``samples_per_cycle``, which is 1 while a snapshot is free.
 
 A segment whose first sample has transferred is not stalled. While ENABLE is 1
 and the main domain is out of reset, ``s_ready`` is high in every cycle in which
@@ -381,10 +383,21 @@ two-flop synchronizer and the cycle in which its synchronous clear acts. The
 same length applies to both resets together.
 
 After ``rst_n`` rises, ``s_ready`` may rise, and the control port may complete a
-transfer, from the 3rd ``clk`` edge on. After ``c_rst_n`` rises, a request is
-accepted from the 3rd ``c_clk`` edge on. A request raised in the first cycle
-after either reset ends is therefore valid. It is held until the block can take
-it, and the master only waits for ``c_ack``.
+transfer, from the 3rd ``clk`` edge on.
+
+After ``c_rst_n`` rises, the rising ``c_clk`` edges are counted from the first
+one after the release. The first request taken is one with ``c_req`` high at
+edge 4, and it is captured into the held words at edge 5. Two edges release the
+control reset synchronizer, and two more bring the main domain's reset state
+through its synchronizer in the ``c_clk`` domain, which the control reset also
+clears. The level of ``c_req`` at edges 1 to 3 is not used, so a request that is
+high only there is ignored, and a request raised earlier and held is taken at
+edge 4. A release close to a ``c_clk`` edge may be counted from the following
+edge. These edges apply when ``rst_n`` has risen no later than ``c_rst_n``.
+Otherwise the request is also held until the main domain is out of reset.
+
+A request raised in the first cycle after either reset ends is valid. It is
+held until the block can take it, and the master only waits for ``c_ack``.
 
 9. Scan and modes
 =================

@@ -36,7 +36,14 @@ module dop_tb;
 
   logic [7:0]  scan_out;
 
+  // A lane count other than the top's default comes from a define
+`ifdef DOP_LANES
+  digenite_dop #(
+    .LANES (`DOP_LANES)
+  ) dut (
+`else
   digenite_dop dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .s_valid   (s_valid),
@@ -112,6 +119,8 @@ module dop_tb;
   bit             source_flush;
   longint         samples_accepted;
   bit             last_taken;
+  bit             intake_log;
+  longint         take_cycles [$];
 
   int             sink_mode;
   int             sink_percent;
@@ -212,6 +221,8 @@ module dop_tb;
       if (model.accept(sample.data, sample.bin, sample.chirp))
         busy_state = BUSY_UNKNOWN;
       samples_accepted++;
+      if (intake_log)
+        take_cycles.push_back(clk_cycles);
     end
 
     if (source_flush) begin
@@ -775,6 +786,72 @@ module dop_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Control reset release
+  // --------------------------------------------------------------------------
+
+  // Edges count from the first rising c_clk edge after c_rst_n rises. The first request
+  // taken is one high at edge 4, which the port captures at edge 5.
+  localparam int CTRL_FIRST_EDGE = 4;
+
+  // The request is high at one edge only, an exception to the handshake, so that the run
+  // shows which edge the port first reads. Below edge 4 it must be ignored.
+  task automatic release_probe(input int kind, input int edge_number);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit        taken;
+    bit        acknowledged;
+    int        waited;
+
+    while (c_ack !== 1'b0)
+      @(posedge c_clk);
+
+    // Release half a c_clk period away from both edges
+    @(negedge c_clk);
+    reset_pulse(kind, 4.0 * C_CLK_PERIOD);
+
+    taken   = (edge_number >= CTRL_FIRST_EDGE);
+    address = ADDR_THRESHOLD + 12'(rng_test.below(8));
+    data    = rng_test.next();
+    if (data == peek(address))
+      data = ~data;
+
+    repeat (edge_number - 1)
+      @(posedge c_clk);
+    #(DRIVE_DELAY);
+    master_active = 1'b1;
+    c_req         = 1'b1;
+    c_we          = 1'b1;
+    c_addr        = address;
+    c_wdata       = data;
+    @(posedge c_clk);
+    #(DRIVE_DELAY);
+    c_req = 1'b0;
+
+    acknowledged = 1'b0;
+    for (waited = 0; waited < 40 && !acknowledged; waited++) begin
+      @(posedge c_clk);
+      acknowledged = (c_ack === 1'b1);
+    end
+    if (acknowledged && !taken)
+      fail($sformatf("request at c_clk edge %0d after c_rst_n rose was taken (reset kind %0d)",
+                     edge_number, kind));
+    if (!acknowledged && taken)
+      fail($sformatf("request at c_clk edge %0d after c_rst_n rose was ignored (reset kind %0d)",
+                     edge_number, kind));
+
+    // With c_req already low, c_ack falls at the next edge
+    if (acknowledged) begin
+      @(posedge c_clk);
+      @(posedge c_clk);
+      if (c_ack !== 1'b0)
+        fail("c_ack stays high after a one-edge request");
+      model.write(address, data, busy_state == BUSY_HELD);
+    end
+    master_active = 1'b0;
+    read_check(address);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Power-up
   // --------------------------------------------------------------------------
 
@@ -806,6 +883,34 @@ module dop_tb;
   // Sustained workload at 16 iterations
   // --------------------------------------------------------------------------
 
+  // Samples per cycle with s_valid held high while a snapshot is free. Segments 0 and 1
+  // fill both snapshots back to back, across the switch; segments 2 and 3 each start once
+  // the transform has released a snapshot.
+  function automatic void check_intake_rate();
+    int     window_first [3];
+    int     window_last  [3];
+    longint span [3];
+    real    lowest;
+
+    window_first = '{0, 1024, 1536};
+    window_last  = '{1023, 1535, 2047};
+    if (take_cycles.size() != 2048)
+      fail($sformatf("workload took %0d samples, not 2048", take_cycles.size()));
+
+    lowest = 1.0;
+    foreach (span[w]) begin
+      span[w] = take_cycles[window_last[w]] - take_cycles[window_first[w]] + 1;
+      if (real'(window_last[w] - window_first[w] + 1) / real'(span[w]) < lowest)
+        lowest = real'(window_last[w] - window_first[w] + 1) / real'(span[w]);
+    end
+    $display("FIGURE samples_per_cycle %0.4f", lowest);
+
+    foreach (span[w])
+      if (span[w] != window_last[w] - window_first[w] + 1)
+        fail($sformatf("samples %0d to %0d took %0d cycles with a snapshot free",
+                       window_first[w], window_last[w], span[w]));
+  endfunction
+
   task automatic test_workload();
     bit [31:0] thresholds [8];
     bit [8:0]  first;
@@ -826,10 +931,14 @@ module dop_tb;
     write_reg(ADDR_CONTROL, 32'h1);
     first = 9'(rng_test.range(0, 500));
     $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+    take_cycles.delete();
+    intake_log = 1'b1;
     for (int s = 0; s < 4; s++)
       send_random_segment(first + 9'(s), 0);
     wait_idle(200000);
+    intake_log = 1'b0;
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+    check_intake_rate();
 
     bin_count = last_word_cycle.size();
     if (bin_count != 32 || words_received != 32 * 16)
@@ -882,6 +991,58 @@ module dop_tb;
   // Control port: registers, memories, errors
   // --------------------------------------------------------------------------
 
+  // While idle, the port registers c_addr and c_wdata with the request and captures them
+  // into its held words at the next edge. The master here changes them right after that
+  // edge, against the handshake, and the access must still use the first words. The gap
+  // moves the c_clk phase against clk, and so the edge at which the main domain reads them.
+  task automatic change_after_capture(input int gap);
+    bit [11:0] first_address;
+    bit [11:0] second_address;
+    bit [31:0] first_data;
+    int        waited;
+
+    first_address  = ADDR_THRESHOLD + 12'(rng_test.below(8));
+    second_address = ADDR_THRESHOLD + 12'((int'(first_address[2:0]) + rng_test.range(1, 7)) % 8);
+    first_data     = rng_test.next();
+
+    // Long enough for the last acknowledge to have returned low through its synchronizer
+    repeat (12 + gap)
+      @(posedge c_clk);
+    #(DRIVE_DELAY);
+    master_active = 1'b1;
+    c_req         = 1'b1;
+    c_we          = 1'b1;
+    c_addr        = first_address;
+    c_wdata       = first_data;
+    @(posedge c_clk);
+    #(DRIVE_DELAY);
+    c_addr  = second_address;
+    c_wdata = rng_test.next();
+
+    waited = 0;
+    do begin
+      @(posedge c_clk);
+      waited++;
+      if (waited > CTRL_TIMEOUT)
+        fail($sformatf("no c_ack for the write to %h", first_address));
+    end while (c_ack !== 1'b1);
+    #(DRIVE_DELAY);
+    c_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge c_clk);
+      waited++;
+      if (waited > CTRL_TIMEOUT)
+        fail($sformatf("c_ack never fell after the write to %h", first_address));
+    end while (c_ack !== 1'b0);
+    master_active = 1'b0;
+
+    model.write(first_address, first_data, busy_state == BUSY_HELD);
+    read_check(first_address);
+    read_check(second_address);
+  endtask
+
   task automatic test_control();
     bit [11:0] unmapped [$];
     bit [31:0] thresholds [8];
@@ -890,6 +1051,10 @@ module dop_tb;
 
     bad_values = '{32'd0, 32'd17, 32'd31};
     check_registers();
+
+    // Request words changed after the capture
+    for (int gap = 0; gap < 8; gap++)
+      change_after_capture(gap);
 
     // Registers
     for (int z = 0; z < 8; z++)
@@ -1024,6 +1189,12 @@ module dop_tb;
     plan_realistic_psf();
     load_twiddles();
     load_psf();
+
+    // First request after a control reset, alone and with the main reset
+    for (int kind = 1; kind < 3; kind++) begin
+      release_probe(kind, CTRL_FIRST_EDGE - 1);
+      release_probe(kind, CTRL_FIRST_EDGE);
+    end
 
     // Every c_clk cycle of a transfer, each reset kind, at the minimum length
     for (int kind = 0; kind < 3; kind++) begin
@@ -1414,11 +1585,11 @@ module dop_tb;
     if (s_ready === 1'b1)
       fail("s_ready high with both snapshots and the output full");
 
-    // Two segments fill both snapshots; the skid buffer may hold one more sample that was
-    // in flight as s_ready fell, never two.
-    if (samples_accepted - backlog_start > 1025)
-      fail($sformatf("%0d samples taken with neither snapshot free",
-                     samples_accepted - backlog_start - 1024));
+    // Two segments fill both snapshots. s_ready reserves room for every sample in flight and
+    // the writer holds no buffer, so one sample more than 1024 would be lost.
+    if (samples_accepted - backlog_start != 1024)
+      fail($sformatf("%0d samples taken while both snapshots filled, not 1024",
+                     samples_accepted - backlog_start));
     busy_state = BUSY_HELD;
     read_check(ADDR_STATUS);
     busy_state = BUSY_UNKNOWN;
@@ -1459,6 +1630,7 @@ module dop_tb;
     prev_c_ack         = 1'b0;
     prev_c_rdata       = '0;
     last_taken         = 1'b0;
+    intake_log         = 1'b0;
     source_gap_percent = 0;
     source_flush       = 1'b0;
     samples_accepted   = 0;
