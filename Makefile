@@ -32,7 +32,7 @@ export LANES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture picture-final early check-clock \
-        signoff-timing versions clean FORCE
+        signoff-timing parasitics versions clean FORCE
 
 all: place
 
@@ -96,7 +96,7 @@ $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
 # The route stage also writes the final database, DEF, netlist and SPEF.
-$(FINAL)/final.def: $(BUILD)/route.odb ;
+$(FINAL)/final.def $(FINAL)/final.odb $(FINAL)/final.v $(FINAL)/final.spef: $(BUILD)/route.odb ;
 
 # ============================================================================
 # GDS
@@ -107,6 +107,33 @@ gds: $(FINAL)/final.gds
 $(FINAL)/final.gds: $(BUILD)/stamps/gds.sha
 	FINAL_DIR=$(FINAL) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+# ============================================================================
+# Sign-off parasitics
+# ============================================================================
+
+# The sign-off command's extraction of the final layout, one SPEF a corner
+# (maximum RC at slow, nominal at typical, minimum at fast). The ECO round
+# and the hand-off views time the layout with these.
+PARASITIC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# $(call signoff_parasitics,CONFIG,FOLDER)
+define signoff_parasitics
+	signoff run $(1) --only parasitics -j 4 --out $(2) > $(2).log 2>&1; status=$$?; \
+	    tail -3 $(2).log; [ $$status -eq 0 ] || exit 1
+	@for corner in $(PARASITIC_CORNERS); do \
+	    [ -s $(2)/parasitics/$$corner.spef ] || { echo "$(2)/parasitics/$$corner.spef is missing or empty"; exit 1; }; \
+	done
+endef
+
+$(eval $(call content_stamp,parasitics,$(FINAL)/final.def $(SIGNOFF_CFG)))
+
+parasitics: $(BUILD)/parasitics/stamp
+
+$(BUILD)/parasitics/stamp: $(BUILD)/stamps/parasitics.sha
+	@mkdir -p $(BUILD)
+	$(call signoff_parasitics,$(SIGNOFF_CFG),$(BUILD)/parasitics)
+	@cd $(BUILD)/parasitics && sha256sum $(addprefix parasitics/,$(addsuffix .spef,$(PARASITIC_CORNERS))) > stamp
 
 # ============================================================================
 # Pictures and early sign-off
@@ -125,16 +152,17 @@ $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 # Insertion delay and skew of clk on the routed layout, at the slow corner,
 # against the specification's caps
 CHECK_CLOCK_DEF     ?= $(FINAL)/final.def
+CHECK_CLOCK_BUILD   ?= $(BUILD)
 CLOCK_INSERTION_MAX ?= 3.0
 CLOCK_SKEW_MAX      ?= 0.6
 
 check-clock: $(CHECK_CLOCK_DEF)
-	@mkdir -p $(BUILD)/reports
-	@rm -f $(BUILD)/reports/clock_tree_check.rpt
-	BUILD_DIR=$(BUILD) CHECK_CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
-	    CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/check_clock.log \
+	@mkdir -p $(CHECK_CLOCK_BUILD)/reports $(CHECK_CLOCK_BUILD)/logs
+	@rm -f $(CHECK_CLOCK_BUILD)/reports/clock_tree_check.rpt
+	BUILD_DIR=$(CHECK_CLOCK_BUILD) CHECK_CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	    CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) openroad -exit -no_splash -threads $(THREADS) -log $(CHECK_CLOCK_BUILD)/logs/check_clock.log \
 	    scripts/clock_tree_check.tcl > /dev/null 2>&1; status=$$?; \
-	    cat $(BUILD)/reports/clock_tree_check.rpt 2>/dev/null || tail -20 $(BUILD)/logs/check_clock.log; exit $$status
+	    cat $(CHECK_CLOCK_BUILD)/reports/clock_tree_check.rpt 2>/dev/null || tail -20 $(CHECK_CLOCK_BUILD)/logs/check_clock.log; exit $$status
 
 signoff-timing: $(FINAL)/final.def $(FINAL)/final.gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff_timing
@@ -161,7 +189,7 @@ clean:
 # Floorplan and scan targets, a scan shift through every chain, control
 # outputs after reset, and equivalence of the synthesized and placed netlists
 # with the RTL. Each target exits non-zero on a failure or a missing result.
-.PHONY: checks check-floorplan check-scan check-reset check-equiv check-equiv-synth check-equiv-place
+.PHONY: checks check-floorplan check-scan check-reset check-equiv check-equiv-synth check-equiv-place bench-lanes
 
 CHECK_DIR        = $(BUILD)/checks
 CHECK_THREADS   ?= 4
@@ -230,6 +258,38 @@ check-reset:
 	    [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(CHECK_DIR)/reset/reset.log
 
 # ----------------------------------------------------------------------------
+# Bench at three lanes
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs the bench at the top's default of two lanes, and
+# its mutant runs cannot take a parameter, so the largest lane count that the
+# specification accepts runs here: every bench run at LANES = 3 against the
+# model, with the kit's cell and SRAM models.
+BENCH_LANES     ?= 3
+BENCH_FILES      = tb/dop_model.sv tb/dop_tb.sv
+
+bench-lanes:
+	@mkdir -p $(CHECK_DIR)/lanes$(BENCH_LANES)
+	@printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(CELL_MODELS) > $(CHECK_DIR)/lanes$(BENCH_LANES)/files.f
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(CHECK_DIR)/lanes$(BENCH_LANES)/runs.txt; \
+	[ -s $(CHECK_DIR)/lanes$(BENCH_LANES)/runs.txt ] || { echo "no bench runs found in design.json"; exit 1; }; \
+	failed=0; count=0; \
+	while read -r plusargs; do \
+	    count=$$((count + 1)); \
+	    log=$(CHECK_DIR)/lanes$(BENCH_LANES)/run$$count.log; \
+	    $(call CHECK_SIM_RUN,$(CHECK_DIR)/lanes$(BENCH_LANES)/files.f,dop_tb,+define+DOP_LANES=$(BENCH_LANES) $$plusargs +period_ns=$$period) \
+	        > $$log 2>&1 < /dev/null; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS  $$plusargs  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    else \
+	        echo "FAIL  $$plusargs  (exit $$status, see $$log)"; grep -m3 -E 'ERROR|FAIL|mismatch' $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(CHECK_DIR)/lanes$(BENCH_LANES)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "BENCH LANES=$(BENCH_LANES) PASS: $$count runs"; \
+	else echo "BENCH LANES=$(BENCH_LANES) FAIL: $$failed of $$count runs"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
@@ -267,8 +327,10 @@ $(CHECK_DIR)/reference_noscan.v: $(RTL_FILES)
 	@$(call CHECK_REFERENCE_RUN,$(SLOW_LIBERTY),$@,$(CHECK_DIR)/reference_noscan.findings,$(RTL_FILES)) \
 	    > $(CHECK_DIR)/reference_noscan.log 2>&1 || { tail -5 $(CHECK_DIR)/reference_noscan.log; exit 1; }
 
+EQUIV_NAME      ?= place
+
 check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
-	$(call equiv_job,place,$(CHECK_DIR)/reference_noscan.v,$(EQUIV_NETLIST),{scan_en: 0})
+	$(call equiv_job,$(EQUIV_NAME),$(CHECK_DIR)/reference_noscan.v,$(EQUIV_NETLIST),{scan_en: 0})
 
 # ============================================================================
 # Continuous integration
@@ -285,6 +347,7 @@ ci: ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) --no-print-directory bench-lanes
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -294,6 +357,59 @@ ci-flow: place
 	$(MAKE) early
 
 # ============================================================================
+# Timing ECO revision
+# ============================================================================
+
+# The ECO revision is a script on the routed base database: the base's RTL,
+# netlist, placement of the macros and clock tree stay as they are, and the
+# round resizes, buffers or moves standard cells only. It makes no functional
+# change, so eco/ holds no RTL or test patch, and a patch placed there stops
+# the build rather than being left out.
+.PHONY: eco check-equiv-eco
+
+ECO_DESIGN      = $(DESIGN)_eco
+ECO_BUILD       = build/$(ECO_DESIGN)
+ECO_FINAL       = $(ECO_BUILD)/final
+ECO_CFG         = signoff/$(ECO_DESIGN).toml
+ECO_PERIOD      = 7.5
+ECO_SETUP_GUARD = 0.10
+ECO_CHANGED_MAX_PCT = 3.0
+
+ifneq ($(wildcard eco/*.patch),)
+$(error eco/ holds a functional patch, which this revision's round cannot apply)
+endif
+
+$(eval $(call content_stamp,eco_round,eco/eco_round.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
+    $(FINAL)/final.odb $(BUILD)/parasitics/stamp))
+
+eco: $(ECO_FINAL)/final.gds
+	@$(MAKE) --no-print-directory check-equiv-eco
+
+$(ECO_FINAL)/final.def: $(BUILD)/stamps/eco_round.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $(ECO_FINAL)/final.def
+	ECO_DIR=$(ECO_BUILD) ECO_PARASITICS=$(BUILD)/parasitics/parasitics ECO_PERIOD=$(ECO_PERIOD) \
+	    ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_CHANGED_MAX_PCT=$(ECO_CHANGED_MAX_PCT) \
+	    $(call PNR_RUN,eco/eco_round.tcl,$(ECO_BUILD)/logs/eco_round.log) > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/eco_round.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_changes.rpt | head -8
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(eval $(call content_stamp,eco_gds,flow/gds.py $(ECO_FINAL)/final.def))
+
+$(ECO_FINAL)/final.gds: $(BUILD)/stamps/eco_gds.sha
+	FINAL_DIR=$(ECO_FINAL) $(PYTHON_EXE) flow/gds.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+# Each round's netlist is proved equal to the RTL in functional use, as the
+# placed netlist is.
+ECO_CHECK_DIR = $(ECO_BUILD)/checks
+
+check-equiv-eco: $(ECO_FINAL)/final.def
+	$(MAKE) --no-print-directory -o $(ECO_FINAL)/final.def CHECK_DEF=$(ECO_FINAL)/final.def \
+	    EQUIV_NETLIST=$(ECO_CHECK_DIR)/place_noscan.v CHECK_DIR=$(ECO_CHECK_DIR) EQUIV_NAME=eco check-equiv-place
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -301,7 +417,7 @@ ci-flow: place
 # layout, with a timing view at each corner. Every corner's view is written in
 # a session of its own, from the functional constraints without their driving
 # cells, since a driving cell on clk would enter every arc of the view.
-.PHONY: views signoff signoff-checks
+.PHONY: views signoff signoff-checks signoff-checks-eco
 
 VIEWS_DIR      = $(BUILD)/views
 VIEW_CORNERS   = slow typ fast
@@ -349,11 +465,13 @@ views: $(FINAL)/final.gds $(FINAL)/final.def
 # Sign-off
 # ============================================================================
 
-# The level from the checkout to GDS, the sign-off command whole, then the
-# project's own checks on the final layout. Every part runs, and the target
-# fails at the end if any of them failed. The sign-off command stays on a line
+# Both revisions from the checkout to GDS, the base first and the ECO round
+# on it after, each with the sign-off command whole and the project's own
+# checks on its final layout. Every part runs, and the target fails at the
+# end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The sign-off command stays on a line
 # of its own, away from $(MAKE), so that make -n never starts it.
 SIGNOFF_JOBS    ?= 12
+SIGNOFF_FLAGS   ?=
 SIGNOFF_FAILED   = $(BUILD)/reports/signoff_failed.txt
 FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset
 FINAL_CHECK_DIR  = $(BUILD)/checks_final
@@ -361,19 +479,30 @@ FINAL_CHECK_DIR  = $(BUILD)/checks_final
 signoff: $(FINAL)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) || echo "signoff" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory signoff-checks || echo "own-checks" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks || echo "own-checks-$(DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco || echo "build-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-eco || echo "own-checks-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them
 # from rebuilding it. Their folder starts empty, because -o also keeps the
 # netlist written from an older final DEF.
-signoff-checks:
-	@rm -rf $(FINAL_CHECK_DIR)
+# $(call own_checks,FINAL_DEF,BUILD,CHECK_DIR,CHECKS)
+define own_checks
+	@rm -rf $(3)
 	@failed=""; \
-	for check in $(FINAL_CHECKS); do \
+	for check in $(4); do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory -o $(FINAL)/final.def CHECK_DEF=$(FINAL)/final.def \
-	        CHECK_CLOCK_DEF=$(FINAL)/final.def CHECK_DIR=$(FINAL_CHECK_DIR) $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory -o $(1) CHECK_DEF=$(1) CHECK_CLOCK_DEF=$(1) CHECK_CLOCK_BUILD=$(2) \
+	        CHECK_DIR=$(3) $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+endef
+
+signoff-checks:
+	$(call own_checks,$(FINAL)/final.def,$(BUILD),$(FINAL_CHECK_DIR),$(FINAL_CHECKS))
+
+signoff-checks-eco:
+	$(call own_checks,$(ECO_FINAL)/final.def,$(ECO_BUILD),$(ECO_BUILD)/checks_final,$(FINAL_CHECKS))
