@@ -413,34 +413,93 @@ check-equiv-eco: $(ECO_FINAL)/final.def
 # Hand-off views
 # ============================================================================
 
-# GDS, abstract, netlist, parasitics and both modes' constraints of the final
-# layout, with a timing view at each corner. Every corner's view is written in
-# a session of its own, from the functional constraints without their driving
-# cells, since a driving cell on clk would enter every arc of the view.
-.PHONY: views signoff signoff-checks signoff-checks-eco
+# GDS, abstract, netlist, each corner's parasitics and timing view, and both
+# modes' constraints of one revision's final layout. REVISION=eco takes the
+# ECO revision's layout, sign-off configuration and period.
+.PHONY: views views-eco views-check summary signoff signoff-checks signoff-checks-eco
 
-VIEWS_DIR      = $(BUILD)/views
-VIEW_CORNERS   = slow typ fast
-VIEWS_SDC      = $(VIEWS_DIR)/work/$(DESIGN)_func_views.sdc
-VIEW_FILES     = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
-                 $(DESIGN).v $(DESIGN).spef $(notdir $(FUNC_SDC)) $(notdir $(SHIFT_SDC))
+REVISION        ?= base
+ifeq ($(REVISION),base)
+VIEWS_BUILD     ?= $(BUILD)
+VIEWS_CONFIG     = $(SIGNOFF_CFG)
+VIEWS_PERIOD     = $(CLK_PERIOD)
+else ifeq ($(REVISION),eco)
+VIEWS_BUILD     ?= $(ECO_BUILD)
+VIEWS_CONFIG     = $(ECO_CFG)
+VIEWS_PERIOD     = $(ECO_PERIOD)
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
 
-views: $(FINAL)/final.gds $(FINAL)/final.def
+VIEWS_FINAL      = $(VIEWS_BUILD)/final
+VIEWS_DIR       ?= $(VIEWS_BUILD)/views
+VIEWS_PARASITICS ?= $(VIEWS_BUILD)/parasitics
+VIEW_CORNERS     = slow typ fast
+VIEW_MODES       = func shift
+VIEWS_SDC        = $(VIEWS_DIR)/work/$(DESIGN)_func_views.sdc
+VIEW_FILES       = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+                   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+                   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) \
+                   $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+
+# Each view corner with its sign-off extraction, and each mode with its
+# constraints, as VIEW:FILE
+view_spef        = $(VIEWS_PARASITICS)/parasitics/$(filter $(1)_%,$(PARASITIC_CORNERS)).spef
+VIEW_SPEFS       = $(foreach corner,$(VIEW_CORNERS),$(corner):$(call view_spef,$(corner)))
+VIEW_MODE_SDCS   = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEWS_ENV        = BUILD_DIR=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) CLK_PERIOD=$(VIEWS_PERIOD)
+
+# The ECO revision's extraction. The base revision's comes from the sign-off
+# parasitics target.
+ifeq ($(REVISION),eco)
+$(VIEWS_PARASITICS)/stamp: $(VIEWS_FINAL)/final.def
+	@mkdir -p $(VIEWS_BUILD)
+	$(call signoff_parasitics,$(VIEWS_CONFIG),$(VIEWS_PARASITICS))
+	@touch $@
+endif
+
+views-eco:
+	@$(MAKE) --no-print-directory views REVISION=eco
+
+views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/stamp
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
-	cp $(FINAL)/final.gds  $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(FINAL)/final.v    $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FINAL)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	cp $(VIEWS_FINAL)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEWS_FINAL)/final.v   $(VIEWS_DIR)/$(DESIGN).v
+	@echo "writing view abstract"
+	@VIEW=abstract $(VIEWS_ENV) $(call PNR_RUN,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log) > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+
+# Timing views
+# Each corner is written in a session of its own, with only its own Liberty
+# and extraction loaded: with several corners in one session the fast view
+# takes the slow clock-to-output and hides hold misses at the top. The
+# driving cells are dropped, since one on clk would enter every arc.
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
-	@for view in abstract $(VIEW_CORNERS); do \
-	    echo "writing view $$view"; \
-	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
+	@for pair in $(VIEW_SPEFS); do \
+	    view=$${pair%%:*}; spef=$${pair#*:}; \
+	    echo "writing view $$view from $$spef"; \
+	    cp $$spef $(VIEWS_DIR)/$(DESIGN)_$$view.spef || exit 1; \
+	    VIEW=$$view VIEWS_SPEF=$$spef VIEWS_SDC=$(VIEWS_SDC) $(VIEWS_ENV) \
 	        $(call PNR_RUN,flow/views.tcl,$(VIEWS_DIR)/logs/$$view.log) > /dev/null 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
 	done
 
-# View checks
+# Constraints
+# Each mode is timed at the slow corner with its sign-off extraction, and its
+# port delays are written against the clock edge at the port.
+	@for pair in $(VIEW_MODE_SDCS); do \
+	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    echo "writing constraints of mode $$mode from $$sdc"; \
+	    VIEW_MODE=$$mode VIEWS_MODE_SDC=$$sdc VIEWS_SPEF=$(call view_spef,slow) $(VIEWS_ENV) \
+	        $(call PNR_RUN,flow/views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$$mode.log) > /dev/null 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views-check
+
+# Checks of the views in VIEWS_DIR; every check runs, and the target fails at
+# the end if any of them failed.
+views-check:
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
@@ -448,18 +507,54 @@ views: $(FINAL)/final.gds $(FINAL)/final.def
 	    grep -E '^(PASS|FAIL|LIBERTY CHECK|Error)' $(VIEWS_DIR)/logs/check_$$corner.log | sed "s/^/$$corner: /"; \
 	    [ $$status -eq 0 ] && grep -q '^LIBERTY CHECK PASS' $(VIEWS_DIR)/logs/check_$$corner.log || failed="$$failed $$corner"; \
 	done; \
-	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_DEF=$(FINAL)/final.def \
+	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_DEF=$(VIEWS_FINAL)/final.def \
 	    openroad -exit -no_splash -threads 1 -log $(VIEWS_DIR)/logs/check_abstract.log \
 	    flow/views_lef_check.tcl > /dev/null 2>&1; status=$$?; \
 	grep -E '^(size|signal pins|PASS|FAIL|LEF CHECK|Error)' $(VIEWS_DIR)/logs/check_abstract.log | sed 's/^/abstract: /'; \
 	[ $$status -eq 0 ] && grep -q '^LEF CHECK PASS' $(VIEWS_DIR)/logs/check_abstract.log || failed="$$failed abstract"; \
+	for mode in $(VIEW_MODES); do \
+	    period=""; [ $$mode = func ] && period="VIEW_PERIOD=$(VIEWS_PERIOD)"; \
+	    env $$period VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	        VIEW_RAW_SDC=$(VIEWS_DIR)/work/$${mode}_raw.sdc VIEW_FACTS=$(VIEWS_DIR)/work/$${mode}_sdc_facts.tcl \
+	        VIEW_SDC_REWRITTEN=$(VIEWS_DIR)/work/$${mode}_read_back.sdc \
+	        sta -no_splash -exit flow/views_sdc_check.tcl > $(VIEWS_DIR)/logs/check_sdc_$$mode.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|SDC CHECK|Error)' $(VIEWS_DIR)/logs/check_sdc_$$mode.log | sed "s/^/$$mode: /"; \
+	    [ $$status -eq 0 ] && grep -q '^SDC CHECK PASS' $(VIEWS_DIR)/logs/check_sdc_$$mode.log || failed="$$failed $$mode"; \
+	done; \
 	[ -z "$$failed" ] || { echo "view checks failed:$$failed"; exit 1; }
 
 # File list
-	@cd $(VIEWS_DIR) && for file in $(VIEW_FILES); do \
-	    [ -s $$file ] || { echo "$$file is missing or empty"; exit 1; }; \
-	    stat -c '%12s  %n' $$file; \
-	done > files.txt; status=$$?; cat files.txt; exit $$status
+	@cd $(VIEWS_DIR) || exit 1; status=0; \
+	for file in $(VIEW_FILES); do \
+	    if [ -s $$file ]; then stat -c '%12s  %n' $$file; else echo "$$file is missing or empty"; status=1; fi; \
+	done > files.txt; cat files.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing and IR summary
+# ----------------------------------------------------------------------------
+
+# Each revision's whole sign-off run and the project's own reports, with the
+# run id and commit that name its figures. REVISION=eco adds the ECO revision
+# after the base.
+SUMMARY_DOC          = doc/timing_summary.rst
+SUMMARY_REVISIONS    = base $(filter eco,$(REVISION))
+SUMMARY_COMMIT      ?= $(shell git rev-parse --short HEAD)
+SUMMARY_RUN_base    ?= build/signoff/$(DESIGN)
+SUMMARY_RUN_eco     ?= build/signoff/$(ECO_DESIGN)
+SUMMARY_LAYOUT_base ?= $(BUILD)
+SUMMARY_LAYOUT_eco  ?= $(ECO_BUILD)
+SUMMARY_CONFIG_base  = $(SIGNOFF_CFG)
+SUMMARY_CONFIG_eco   = $(ECO_CFG)
+SUMMARY_ID_base     ?= $(notdir $(SUMMARY_RUN_base))
+SUMMARY_ID_eco      ?= $(notdir $(SUMMARY_RUN_eco))
+SUMMARY_COMMIT_base ?= $(SUMMARY_COMMIT)
+SUMMARY_COMMIT_eco  ?= $(SUMMARY_COMMIT)
+
+summary:
+	$(PYTHON_EXE) scripts/write_summary.py --output $(SUMMARY_DOC) \
+	    $(foreach revision,$(SUMMARY_REVISIONS),--revision $(revision) $(SUMMARY_RUN_$(revision)) \
+	        $(SUMMARY_LAYOUT_$(revision)) $(SUMMARY_CONFIG_$(revision)) $(SUMMARY_ID_$(revision)) \
+	        $(SUMMARY_COMMIT_$(revision)))
 
 # ============================================================================
 # Sign-off

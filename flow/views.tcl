@@ -39,10 +39,8 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 
-# The route stage's extraction, on nominal rules, serves every corner. The
-# kit's rules for maximum RC put two to three times its capacitance on the
-# same wires, far beyond what sign-off extracts, so they are not used here.
-read_spef $build_dir/final/final.spef
+# Sign-off extraction of this corner
+read_spef $::env(VIEWS_SPEF)
 
 # ============================================================================
 # Constraints
