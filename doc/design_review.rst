@@ -12,8 +12,9 @@ corners, the clock and power plans, and the design's own hazards. Only faults
 that could be shown with a failing case were kept. A second review read the
 specification without running anything. Every fault was fixed in the
 specification before the RTL was written. The first ten rows below come from the
-first review and the last five from the second. Test names are the testbench's
-runs (``+test=NAME``).
+first review and the next five from the second. Rows 16 to 21 come from a review
+of the signed-off base revision, and were closed before the ECO revision was
+started from it. Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +38,8 @@ runs (``+test=NAME``).
        ``s_ready`` takes a 513th sample with nowhere to go.
      - Serious
      - ``d_ready`` drives the output register's load enable and the FIFO pop in
-       the same cycle. A two-entry skid buffer lets ``s_ready`` come from a
-       register.
+       the same cycle. ``s_ready`` comes from a register that reserves room
+       for every sample in flight (row 16).
      - ``stalls``, ``traffic``
    * - 3
      - A control reset changes ``c_addr`` while the main side samples it, and a
@@ -66,8 +67,8 @@ runs (``+test=NAME``).
        feeds the peak search.
      - Minor
      - The idle lane's writes and peak updates are suppressed in the last group.
-     - Synthesis count of ``LANES`` = 3 (run r01). Three lanes were not
-       chosen, so the committed testbench runs two lanes only.
+     - Synthesis count of ``LANES`` = 3 (run r01), and every bench run at
+       three lanes in CI (``make bench-lanes``, row 17)
    * - 7
      - A = (-2^23, -2^23) with P = (0.6, -0.6) gives a product that wraps to
        +6,710,886 when rounded to 24 bits.
@@ -130,3 +131,60 @@ runs (``+test=NAME``).
      - Minor
      - The lowest index wins in both peak searches.
      - ``numeric`` (64 equal powers)
+   * - 16
+     - The segment writer's two-entry skid buffer is never entered, because
+       ``s_ready`` already reserves room for every sample in flight. Its 102
+       flops serve no function, its branches are uncovered and a mutant
+       survives there.
+     - Minor
+     - The buffer is removed. A registered ``s_ready`` loses no rate, since
+       every accepted sample is written two cycles later without a wait.
+     - ``workload`` measures ``samples_per_cycle`` = 1 over 2,048 samples,
+       across the snapshot switch, and still 1,154 cycles per bin; ``stalls``
+       counts exactly 1,024 samples into two full snapshots (run r14)
+   * - 17
+     - ``LANES`` = 3 is accepted, but only a smoke run outside the repository
+       compared it with the model, so a fault in the third lane's bank select
+       survives.
+     - Minor
+     - Every bench run is repeated at ``LANES`` = 3 with the simulator, because
+       the sign-off command's mutant runs cannot take a parameter.
+     - ``make bench-lanes`` in CI. A wrong bank-1 select passes at two lanes
+       and fails all 12 runs at three (run r14). The mutant of that select
+       still survives the sign-off command's mutant check, which runs two
+       lanes only.
+   * - 18
+     - A control reset released one ``c_clk`` cycle early survives the resets
+       run, because the first cycle that accepts a request was not stated.
+     - Minor
+     - The specification states it: a request high at the 4th ``c_clk`` edge
+       after ``c_rst_n`` rises is the first one taken.
+     - ``resets`` probes edges 3 and 4 after a control reset alone and with
+       the main reset. A synchronizer one stage short or long fails, and the
+       early-release mutant is caught.
+   * - 19
+     - Mutants stood exactly at the bar (26 of 30).
+     - Minor
+     - Tests that observe each survivor's change, with the design and the
+       draw unchanged: the intake rate, the release edge and the request words
+       changed after their capture.
+     - 29 of 30 and 16 of 20 (run r14). The five survivors change nothing at
+       the ports: two add unused SRAM reads or a write-through of a buffer that
+       is never read back, two change state that is overwritten before it is
+       read under the stated reset length, and one is the three-lane bank
+       select of row 17.
+   * - 20
+     - ``planned_cells`` in the pending list was not a miss: the locked cell
+       count is the size ceiling, twice the first estimate.
+     - Minor
+     - The row is dropped. The planned size of about 43,000 cells stays in the
+       specification.
+     - Sign-off ``size`` check (run r14)
+   * - 21
+     - The floorplan recomputed the outline from the netlist after the outline
+       was frozen, so an RTL change could move the outline and the macros.
+     - Serious
+     - The floorplan builds the frozen core and die, and stops when the grown
+       netlist would fill the core outside 52 to 56%.
+     - Run r14 (53.4% projected, every macro in its r11 place). A band of 60 to
+       70% stops the floorplan.

@@ -9,6 +9,31 @@ Digenite-DOP Integration Notes
 1. Instances
 ============
 
+Two revisions of the block are handed over. The base revision runs ``clk`` at
+7.8 ns (128.2 MHz). The ECO revision runs it at 7.5 ns (133.3 MHz) for the B
+stepping, and was made from the base's routed layout by a timing ECO round that
+only added, resized or moved standard cells. Both revisions have the same
+netlist function, pins, outline, macro placement and clock tree, so either one
+drops into the same place in the SoC. The differences are given below.
+
+.. table:: Differences between the revisions
+
+   ==============================  ===========================  ===========================
+   Item                            Base (``digenite_dop``)      ECO (``digenite_dop_eco``)
+   ==============================  ===========================  ===========================
+   ``clk`` period                  7.8 ns                       7.5 ns
+   Changed instances               none (the start)             908 added hold buffers,
+                                                                88 resized cells, 12 of
+                                                                them moved (1.97%)
+   Hold slack, fast corner         +0.064 ns                    +0.142 ns
+   Setup slack, slow corner        +0.875 ns at 7.8 ns          +0.575 ns at 7.5 ns
+   Power on the workload           30.8 mW at 7.8 ns            31.7 mW at 7.5 ns
+   Views                           ``make views``               ``make views-eco``
+   ==============================  ===========================  ===========================
+
+The figures come from sign-off runs r14 (base) and r16 (ECO), which the
+repository's ``runs/`` folder records.
+
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
 virtual channels over 256 range bins, which is 4,096 bins a frame. The channel
 field ``s_bin[11:8]`` carries the channel number within the instance (0 to 15),
@@ -22,7 +47,7 @@ The pins are placed by function, as given below.
 =========================  =========  =============================================================
 Ports                      Edge       Position
 =========================  =========  =============================================================
-``clk``, ``rst_n``         West       About 125 um above the southwest corner
+``clk``, ``rst_n``         West       135 um and 145 um above the southwest corner
 ``s_*``                    West       Upper part, between the snapshot memories
 ``d_*``                    East       Along the CLEAN side
 ``c_*``, ``scan_*``        South      Middle of the edge, under the control block
@@ -56,12 +81,21 @@ measured mean arrival of each revision is given below for the SoC's tree.
 
 .. table:: Mean clock arrival at the block's registers
 
-   =============  ======================================  ======================================
-   Revision       Slow corner (ns, measured at sign-off)  Fast corner (ns, measured at sign-off)
-   =============  ======================================  ======================================
-   Base (7.8 ns)  1.833 (run r11)                         0.809 (run r11)
-   ECO (7.5 ns)   not built yet                           not built yet
-   =============  ======================================  ======================================
+   =============  =========  ===============  ===============  ===============
+   Revision       Clock      Slow (ns)        Typical (ns)     Fast (ns)
+   =============  =========  ===============  ===============  ===============
+   Base (7.8 ns)  ``clk``    1.863            1.195            0.819
+   Base (7.8 ns)  ``c_clk``  0.409            0.262            0.181
+   ECO (7.5 ns)   ``clk``    1.863            1.195            0.819
+   ECO (7.5 ns)   ``c_clk``  0.409            0.262            0.181
+   =============  =========  ===============  ===============  ===============
+
+The arrivals were measured by the sign-off runs r14 and r16 on extracted wires,
+with maximum RC at the slow corner and minimum RC at the fast one. The ECO round
+held the clock tree, so both revisions give the same arrivals to within 1 ps.
+The block's own clock check reads an insertion delay of 2.085 ns and a skew of
+0.264 ns at the slow corner over every ``clk`` sink, the ten SRAM clock pins
+included.
 
 3. Port budgets
 ===============
@@ -109,30 +143,43 @@ stopped.
 5. Hand-off views
 =================
 
-``make views`` writes the views of the base revision's final layout under
-``build/digenite_dop/views/``. The ECO revision is not built yet. The views are
-listed below.
+``make views`` writes the views of the base revision under
+``build/digenite_dop/views/``, and ``make views-eco`` those of the ECO revision
+under ``build/digenite_dop_eco/views/``. Each target prints the file list with
+sizes at its end, and fails on a missing or empty view. The views are listed
+below.
 
 =============  ===================================================================
 View           Contents
 =============  ===================================================================
 GDS            Layout of the block, with the SRAM macros merged in
 LEF            Abstract with pins, outline and obstructions over every layer
-Liberty        Timing model at the slow, typical and fast corners
+Liberty        Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+               and fast (1.32 V, -40 C) corners
 Netlist        Routed Verilog netlist with the scan chains stitched
-SPEF           Parasitics of the routed layout, extracted with nominal rules
+SPEF           Parasitics of each corner: maximum RC at slow, nominal at
+               typical, minimum RC at fast
 SDC            Constraints of the ``func`` and ``shift`` modes
 =============  ===================================================================
 
-The three Liberty models are timed with the nominal parasitics of the routed
-layout, so they are estimates. The sign-off timing of the block itself uses
-maximum RC at the slow corner and minimum RC at the fast one. The timing model
-leaves out the exceptions that end on a clock (the bounds of the control-port
-crossing), so its arcs there may be tighter than the block's own constraints.
+Each Liberty model is written in a session that holds only its own corner, with
+that corner's parasitics from the sign-off extraction, and from constraints
+without a driving cell on the clock port, because a driving cell would enter
+every arc. The models are abstracts of the block, so timing at the SoC from
+them is an estimate until the SoC's own flat or hierarchical sign-off. They
+leave out the exceptions that end on a clock (the bounds of the control-port
+crossing), so their arcs there may be tighter than the block's own constraints.
 
-The ECO revision will share the clock tree, the macro placement and the pins
-with the base revision, and differ only in resized, buffered or moved standard
-cells.
+The hand-off SDC is written from a timed session at the slow corner. The
+block's own constraints set each port delay against the mean clock arrival at
+its registers (section 2). In the hand-off SDC every delay is a plain number
+against the clock edge at the block's clock port: the slow-corner mean arrival
+is added to each input delay and taken from each output delay, and the header
+of the file states the arrivals used. Because the number is fixed, it does not
+carry the 5% on-chip variation that the block's own sign-off applies to the
+clock path, so input paths of ``clk`` read about 0.12 ns more slack, and those
+of ``c_clk`` about 0.03 ns more, than the block's sign-off gives. The bound on
+``rst_n`` reads about 1.86 ns tighter, since it ignores clock latency.
 
 6. Power
 ========
@@ -141,9 +188,15 @@ The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal (1.08 V at the slow corner
 Their pins are the block's east-west TopMetal2 straps, which run across the whole
 block at a pitch of 75 um. The SoC's TopMetal2 supply straps are aligned with
 these pins and connect over their length. The block obstructs every other part
-of Metal1 to TopMetal2. The block's static IR drop is at most 3% per rail,
-counted from its pins. The SoC's own drop to the pins adds to it and must be
-budgeted by the SoC.
+of Metal1 to TopMetal2.
+
+The static IR drop is computed at the workload's power with each rail fed over
+all 51 of its TopMetal2 pin shapes, which assumes the SoC's straps join them
+along their length. It is 0.87 mV (0.07%) in the base revision and 0.90 mV
+(0.07%) in the ECO revision, against the limit of 3% per rail. The SoC's own
+drop to the pins adds to it and must be budgeted by the SoC. Power on the
+sustained workload at the typical corner is 30.8 mW at 7.8 ns and 31.7 mW at
+7.5 ns, 2.1 mW of it in the SRAMs, whose power comes from their Liberty tables.
 
 7. Scan
 =======
@@ -155,3 +208,27 @@ in functional use, where ``scan_out`` is held low. ``scan_en`` is 1 while
 shifting and also enables every clock gate. In scan mode the reset pins reach the
 registers directly. The chain lengths are listed in the Digenite-DOP
 Specification, section 13, and the chain order is that of the hand-off netlist.
+
+8. Control port crossing
+========================
+
+The control port runs on ``c_clk``, asynchronous to ``clk``. Each access is a
+four-phase handshake on ``c_req`` and ``c_ack``, whose levels cross between the
+clocks through two-flop synchronizers. The request words and the read word are
+held stable from before their level rises until the acknowledge, so they need
+no synchronizer. After ``c_rst_n`` rises, the first request taken is one that is
+high at the 4th ``c_clk`` edge. The block's constraints bound every path between
+the two clocks, in both directions, to one ``clk`` period, and the paths from
+``rst_n`` and ``c_rst_n`` to one period of their own clock.
+
+9. Not checked
+==============
+
+The items below were not checked by the block's sign-off, and are the SoC's.
+
+* DRC density rules, which the chip checks after its fill.
+* The inside of the ten SRAMs, which are black boxes to DRC and LVS.
+* Glitches on clocks and resets in the equivalence proofs, and the crossing
+  paths at the SoC level beyond the bounds above.
+* Timing of the block inside the SoC with the SoC's clock tree. Figures from
+  the Liberty models are estimates.

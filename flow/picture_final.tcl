@@ -18,4 +18,6 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 2.0 {*}$hidden $final_dir/final.png
+set picture_file       [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$final_dir/final.png"}]
+set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $picture_resolution {*}$hidden $picture_file

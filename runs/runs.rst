@@ -31,6 +31,9 @@ r10    1cf5108   route            7.8     +1.024     0.000     +0.067     0     
 r11    1cf5108   sign-off         7.8     +0.971     0.000     +0.056     0         0      1,425,958      `r11_signoff.rst`_
 r12    1cf5108   sign-off slack   7.5     +0.671     0.000     +0.056     0         0      1,425,958      `r12_base_at_7p5.rst`_
 r13    a255073   sign-off         7.8     +0.971     0.000     +0.056     0         0      1,425,958      `r13_clean_signoff.rst`_
+r14    009d3a6   sign-off         7.8     +0.875     0.000     +0.064     0         0      1,419,500      `r14_base_review_fixes.rst`_
+r15    10dccb0+  ECO round        7.5     +0.537     0.000     +0.058     n/a       n/a    1,419,500      `r15_eco_first_round.rst`_
+r16    009d3a6   ECO sign-off     7.5     +0.575     0.000     +0.140     0         0      1,426,282      `r16_eco_hold_round.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -38,7 +41,8 @@ not report. Area is the design area with the macros (671,717 um2), and for
 routed runs the standard cells without fill plus the macros. Overflow counts
 real tracks. DRC is the router's count on the routed layout, and the sign-off
 deck's where a sign-off run was made. Routed figures of the flow use nominal
-extraction, and those of sign-off runs maximum RC at the slow corner. A commit
+extraction, those of sign-off runs maximum RC at the slow corner, and those of
+ECO rounds the sign-off extraction at every corner. A commit
 marked + had flow changes not yet committed, which the next commit took in.
 The project's own checks and their failing inputs are recorded in
 `r05_own_checks.rst`_.
@@ -52,4 +56,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r11_signoff.rst: r11_signoff.rst
 .. _r12_base_at_7p5.rst: r12_base_at_7p5.rst
 .. _r13_clean_signoff.rst: r13_clean_signoff.rst
+.. _r14_base_review_fixes.rst: r14_base_review_fixes.rst
+.. _r15_eco_first_round.rst: r15_eco_first_round.rst
+.. _r16_eco_hold_round.rst: r16_eco_hold_round.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
