@@ -391,6 +391,14 @@ most about 300 endpoints failing at 7.5 ns. Hold is repaired with a margin of
 endpoint count at 7.5 ns on the routed base layout and the ECO's changed-instance
 count are recorded with the runs.
 
+On the routed base layout no endpoint fails at 7.5 ns (+0.537 ns at the slow
+corner by the ECO round's timing on the sign-off parasitics). The base keeps
+64 ps of hold at the fast corner on those parasitics, less than the 0.1 ns that
+its own repair aims for on the flow's nominal extraction. The ECO round therefore repairs hold to 0.1 ns
+at every corner on the sign-off parasitics, with the clock tree held, and
+repairs setup under a guard band of 0.1 ns, which nothing reaches. It adds 908
+hold buffers and resizes 88 cells, 1.97% of the base's instances.
+
 Synthesis maps the RTL for 6.5 ns while every later stage uses the real period.
 Mapped at 7.5 ns, the peak search's 48-bit compare came out as a ripple chain
 that placement wires pushed 0.056 ns over 7.5 ns. At 6.5 ns synthesis builds
@@ -434,7 +442,12 @@ A_c = 619,091 um2 and A_s = 76,669 um2 of the frozen RTL's synthesis.
    ===========  ====================  =====================
 
 The final layout of the freeze fills 53.9% of the core (754,241 um2 of
-standard cells without fill and 671,717 um2 of macros).
+standard cells without fill and 671,717 um2 of macros). From the freeze on, the
+floorplan builds this core and die directly. It computes the fill that the
+netlist will reach by the relation above, and stops when that lies outside 52
+to 56%, because such a netlist needs another outline. After the skid buffer was
+removed from the segment writer the netlist projects to 53.4%, and the final
+layouts fill 53.7% (base) and 54.0% (ECO).
 
 10.2 Macro columns
 ------------------
