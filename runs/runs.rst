@@ -34,6 +34,8 @@ r13    a255073   sign-off         7.8     +0.971     0.000     +0.056     0     
 r14    009d3a6   sign-off         7.8     +0.875     0.000     +0.064     0         0      1,419,500      `r14_base_review_fixes.rst`_
 r15    10dccb0+  ECO round        7.5     +0.537     0.000     +0.058     n/a       n/a    1,419,500      `r15_eco_first_round.rst`_
 r16    009d3a6   ECO sign-off     7.5     +0.575     0.000     +0.140     0         0      1,426,282      `r16_eco_hold_round.rst`_
+r17    e0b35ea   release, base    7.8     +0.875     0.000     +0.064     0         0      1,419,500      `r17_release.rst`_
+r17    e0b35ea   release, ECO     7.5     +0.575     0.000     +0.140     0         0      1,426,282      `r17_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -59,4 +61,5 @@ The project's own checks and their failing inputs are recorded in
 .. _r14_base_review_fixes.rst: r14_base_review_fixes.rst
 .. _r15_eco_first_round.rst: r15_eco_first_round.rst
 .. _r16_eco_hold_round.rst: r16_eco_hold_round.rst
+.. _r17_release.rst: r17_release.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
