@@ -62,7 +62,28 @@ The own clock check read an insertion delay of 2.085 ns and a skew of 0.264 ns
 on the base, and 2.086 ns and 0.265 ns on the ECO layout. The timing and IR
 summary of both revisions was generated from this run's reports.
 
-4. Not checked
+4. Failing inputs of the view checks
+====================================
+
+Each check of the views was seen to fail on a bad input while the views target
+was written, on copies in a scratch folder. The inputs and what failed are
+listed below.
+
+==========================================  ==================================================
+Bad input                                   Failure
+==========================================  ==================================================
+Empty typical Liberty model                 Liberty check (syntax error)
+Empty LEF abstract                          LEF CHECK FAIL
+The block's own functional SDC as hand-off  SDC check: reference to the sign-off helper and a
+                                            sourced file
+Shift SDC without the ``s_valid`` delays    SDC check: missing delay, port count 107 for 108
+Misspelt port name in the SDC               SDC check: read warning and three checks after it
+7.8 ns views checked at 7.5 ns              SDC check: period
+Empty fast-corner SPEF                      File list (missing or empty view)
+Summary with a DEF the run did not judge    Generator exits 1
+==========================================  ==================================================
+
+5. Not checked
 ==============
 
 The decks' density rules were not run, and the SRAMs are black boxes to DRC and
