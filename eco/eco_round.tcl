@@ -22,10 +22,6 @@ set dbu   [$block getDefUnits]
 
 # Each corner is timed on the sign-off command's extraction of the base
 # layout: maximum RC at slow, nominal at typical, minimum at fast.
-set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters {
-    lappend typ_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 set corner_spef [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 

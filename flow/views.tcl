@@ -23,11 +23,6 @@ if {$view eq "abstract"} {
 # Corner
 # ============================================================================
 
-set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters {
-    lappend typ_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
-
 switch $view {
     slow    { set corner_libs $slow_libs }
     typ     { set corner_libs $typ_libs }
