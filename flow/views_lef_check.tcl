@@ -7,17 +7,8 @@ set signal_count   219
 set pin_layers     {Metal2 Metal3}
 set supply_layer   TopMetal2
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set failures       0
 
-proc record {passed message} {
-    global failures
-    if {$passed} {
-        puts "PASS $message"
-    } else {
-        puts "FAIL $message"
-        incr failures
-    }
-}
+source flow/views_check_record.tcl
 
 proc pin_layers {mterm} {
     set layers {}

@@ -5,17 +5,8 @@
 set design    digenite_dop
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set view_file $::env(VIEW_LIBERTY)
-set failures  0
 
-proc record {passed message} {
-    global failures
-    if {$passed} {
-        puts "PASS $message"
-    } else {
-        puts "FAIL $message"
-        incr failures
-    }
-}
+source flow/views_check_record.tcl
 
 # Bits with their directions; a bus is listed by its bits alone.
 proc port_bits {ports} {

@@ -5,17 +5,8 @@
 set design   digenite_dop
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sdc_file $::env(VIEW_SDC)
-set failures 0
 
-proc record {passed message} {
-    global failures
-    if {$passed} {
-        puts "PASS $message"
-    } else {
-        puts "FAIL $message"
-        incr failures
-    }
-}
+source flow/views_check_record.tcl
 
 proc give_up {message} {
     puts "FAIL $message"
