@@ -117,13 +117,17 @@ $(FINAL)/final.gds: $(BUILD)/stamps/gds.sha
 # and the hand-off views time the layout with these.
 PARASITIC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# The stamp holds the SPEFs' hashes, so that what reads them reruns on a
+# change of their content alone.
 # $(call signoff_parasitics,CONFIG,FOLDER)
 define signoff_parasitics
+	@mkdir -p $(dir $(2))
 	signoff run $(1) --only parasitics -j 4 --out $(2) > $(2).log 2>&1; status=$$?; \
 	    tail -3 $(2).log; [ $$status -eq 0 ] || exit 1
 	@for corner in $(PARASITIC_CORNERS); do \
 	    [ -s $(2)/parasitics/$$corner.spef ] || { echo "$(2)/parasitics/$$corner.spef is missing or empty"; exit 1; }; \
 	done
+	@cd $(2) && sha256sum $(addprefix parasitics/,$(addsuffix .spef,$(PARASITIC_CORNERS))) > stamp
 endef
 
 $(eval $(call content_stamp,parasitics,$(FINAL)/final.def $(SIGNOFF_CFG)))
@@ -131,9 +135,7 @@ $(eval $(call content_stamp,parasitics,$(FINAL)/final.def $(SIGNOFF_CFG)))
 parasitics: $(BUILD)/parasitics/stamp
 
 $(BUILD)/parasitics/stamp: $(BUILD)/stamps/parasitics.sha
-	@mkdir -p $(BUILD)
 	$(call signoff_parasitics,$(SIGNOFF_CFG),$(BUILD)/parasitics)
-	@cd $(BUILD)/parasitics && sha256sum $(addprefix parasitics/,$(addsuffix .spef,$(PARASITIC_CORNERS))) > stamp
 
 # ============================================================================
 # Pictures and early sign-off
@@ -408,11 +410,19 @@ $(ECO_FINAL)/final.gds: $(BUILD)/stamps/eco_gds.sha
 	FINAL_DIR=$(ECO_FINAL) $(PYTHON_EXE) flow/gds.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 
+# The ECO revision's own extraction, for its hand-off views
+$(eval $(call content_stamp,eco_parasitics,$(ECO_FINAL)/final.def $(ECO_CFG)))
+
+$(ECO_BUILD)/parasitics/stamp: $(BUILD)/stamps/eco_parasitics.sha
+	$(call signoff_parasitics,$(ECO_CFG),$(ECO_BUILD)/parasitics)
+
 # Each round's netlist is proved equal to the RTL in functional use, as the
-# placed netlist is.
+# placed netlist is. The netlists are written again every time, because -o
+# would keep ones written from an earlier round's DEF.
 ECO_CHECK_DIR = $(ECO_BUILD)/checks
 
 check-equiv-eco: $(ECO_FINAL)/final.def
+	@rm -f $(ECO_CHECK_DIR)/place.v $(ECO_CHECK_DIR)/place_noscan.v
 	$(MAKE) --no-print-directory -o $(ECO_FINAL)/final.def CHECK_DEF=$(ECO_FINAL)/final.def \
 	    EQUIV_NETLIST=$(ECO_CHECK_DIR)/place_noscan.v CHECK_DIR=$(ECO_CHECK_DIR) EQUIV_NAME=eco check-equiv-place
 
@@ -428,11 +438,9 @@ check-equiv-eco: $(ECO_FINAL)/final.def
 REVISION        ?= base
 ifeq ($(REVISION),base)
 VIEWS_BUILD     ?= $(BUILD)
-VIEWS_CONFIG     = $(SIGNOFF_CFG)
 VIEWS_PERIOD     = $(CLK_PERIOD)
 else ifeq ($(REVISION),eco)
 VIEWS_BUILD     ?= $(ECO_BUILD)
-VIEWS_CONFIG     = $(ECO_CFG)
 VIEWS_PERIOD     = $(ECO_PERIOD)
 else
 $(error REVISION is base or eco, not $(REVISION))
@@ -455,15 +463,6 @@ view_spef        = $(VIEWS_PARASITICS)/parasitics/$(filter $(1)_%,$(PARASITIC_CO
 VIEW_SPEFS       = $(foreach corner,$(VIEW_CORNERS),$(corner):$(call view_spef,$(corner)))
 VIEW_MODE_SDCS   = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 VIEWS_ENV        = BUILD_DIR=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) CLK_PERIOD=$(VIEWS_PERIOD)
-
-# The ECO revision's extraction. The base revision's comes from the sign-off
-# parasitics target.
-ifeq ($(REVISION),eco)
-$(VIEWS_PARASITICS)/stamp: $(VIEWS_FINAL)/final.def
-	@mkdir -p $(VIEWS_BUILD)
-	$(call signoff_parasitics,$(VIEWS_CONFIG),$(VIEWS_PARASITICS))
-	@touch $@
-endif
 
 views-eco:
 	@$(MAKE) --no-print-directory views REVISION=eco
@@ -570,8 +569,9 @@ summary:
 # Both revisions from the checkout to GDS, the base first and the ECO round
 # on it after, each with the sign-off command whole and the project's own
 # checks on its final layout. Every part runs, and the target fails at the
-# end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The sign-off command stays on a line
-# of its own, away from $(MAKE), so that make -n never starts it.
+# end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The
+# sign-off command stays on a line of its own, away from $(MAKE), so that
+# make -n never starts it.
 SIGNOFF_JOBS    ?= 12
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FAILED   = $(BUILD)/reports/signoff_failed.txt

@@ -39,8 +39,14 @@ Share of 50,675 base cells     1.97%
 =============================  ========
 
 The sign-off command's goal sums the four kinds over its own count of placed
-cells (51,573), so the 12 moved cells count twice there (1.95%). The ECO
-netlist was proved equal to the RTL with ``scan_en`` held at 0.
+cells (51,573), so the 12 moved cells count twice there (1.95%). The sign-off
+command's equiv and rtl checks passed on the ECO netlist. The project's own
+equivalence proof of this run did not: ``make eco`` reused the netlists written
+from run r15's DEF in the same build folder (102,462 cells dropped in the
+candidate, the count of the unchanged layout), so it proved the earlier round.
+The target now writes them again every time. The proof of this round's netlist
+stands in run r17, from a clean checkout (102,165 dropped), and again on the
+mended target.
 
 2. Sign-off
 ===========
