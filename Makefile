@@ -16,6 +16,7 @@ LANES       ?=
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC     = constraints/$(DESIGN)_func.sdc
 SHIFT_SDC    = constraints/$(DESIGN)_shift.sdc
+RULES_SDC    = constraints/$(DESIGN)_design_rules.sdc
 NETLIST      = $(BUILD)/synth/synth.v
 SIGNOFF_CFG  = signoff/$(DESIGN).toml
 FINAL        = $(BUILD)/final
@@ -25,6 +26,7 @@ export BUILD_DIR  = $(BUILD)
 export FLOW_DIR   = flow
 export FUNC_SDC
 export SHIFT_SDC
+export RULES_SDC
 export NETLIST
 export THREADS
 export CLK_PERIOD
@@ -60,7 +62,8 @@ $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb))
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(BUILD)/pdn.odb $(FUNC_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(RULES_SDC) \
+    $(TOOL_SETTINGS)))
 $(eval $(call content_stamp,gds,flow/gds.py $(FINAL)/final.def))
 $(eval $(call content_stamp,picture,flow/picture.tcl $(BUILD)/place.def))
 
@@ -388,7 +391,7 @@ ifneq ($(wildcard eco/*.patch),)
 $(error eco/ holds a functional patch, which this revision's round cannot apply)
 endif
 
-$(eval $(call content_stamp,eco_round,eco/eco_round.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
+$(eval $(call content_stamp,eco_round,eco/eco_round.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(RULES_SDC) \
     $(FINAL)/final.odb $(BUILD)/parasitics/stamp))
 
 eco: $(ECO_FINAL)/final.gds

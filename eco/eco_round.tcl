@@ -34,6 +34,7 @@ dict for {corner spef} $corner_spef {
 
 read_sdc -mode func  $func_sdc
 read_sdc -mode shift $shift_sdc
+read_design_rules
 foreach mode {func shift} {
     dict for {corner libs} $corner_libs {
         define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
 read_db $build_dir/cts.odb
 read_mode_views
+read_design_rules
 source_layout_hook
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -32,20 +33,28 @@ report_stage_timing groute
 # Routes around the macro columns are longer than the placement estimates,
 # so slew and load are repaired ahead of timing.
 global_route -start_incremental
+free_scan_mode
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+hold_scan_mode
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
 
 # Setup repair moves cells along late paths, and a move across a macro column
-# can leave a long detour behind, so slew and load are repaired once more on
-# the new routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
+# can leave a long detour behind, so slew and load are repaired again on the
+# new routes. Each reroute detours some nets around the macros afresh, so the
+# repair runs a few times. Hold comes last in each pass, because the slew
+# repair sizes up drivers and so takes hold margin from the paths it speeds up.
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    free_scan_mode
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    hold_scan_mode
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
+}
 
 estimate_parasitics -global_routing
 report_stage_timing groute_repair
@@ -103,6 +112,7 @@ report_clock_latency -clocks clk -scenes func_slow -digits 3          > $report_
 # The ECO revision's reach: the same wires timed at its period
 set ::CLK_PERIOD $eco_period
 read_mode_constraints
+read_design_rules
 report_stage_timing route_eco_period
 
 set summary [open $report_dir/route_summary.rpt w]

@@ -31,6 +31,7 @@ foreach master $sram_masters {
 
 set func_sdc       $::env(FUNC_SDC)
 set shift_sdc      $::env(SHIFT_SDC)
+set rules_sdc      $::env(RULES_SDC)
 set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # ============================================================================
@@ -153,8 +154,10 @@ set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_tool_args      $::env(GRT_TOOL_ARGS)
 
 # Sign-off extracts the slow corner with maximum RC, about 11% over the
-# nominal rules that the flow extracts with, so slew and load keep a margin.
-set repair_slew_margin 10
+# nominal rules that the flow extracts with, and detailed routes run longer
+# than global ones, so slew and load keep a margin.
+set repair_slew_margin 20
+set slew_passes        3
 set repair_cap_margin  25
 
 set antenna_diode      sg13g2_antennanp
@@ -219,6 +222,37 @@ proc read_mode_constraints {} {
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
+    }
+    set_mode func
+}
+
+# The specification's transition limit. The stages after the clock tree read
+# it, so that the placement and the tree stay as released and the routing
+# stage repairs slew to it.
+proc read_design_rules {} {
+    global rules_sdc
+    foreach mode {func shift} {
+        set_mode $mode
+        read_sdc -mode $mode $rules_sdc
+    }
+    set_mode func
+}
+
+# scan_mode is held by case analysis in both modes, so repair would leave its
+# net to the scan_out gates alone. It is freed for the repair of slew and load
+# and held again, at each mode's value, for timing repair.
+proc free_scan_mode {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_mode]
+    }
+    set_mode func
+}
+
+proc hold_scan_mode {} {
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_mode]
     }
     set_mode func
 }

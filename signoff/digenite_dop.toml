@@ -21,12 +21,21 @@ gds   = "build/digenite_dop/final/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/digenite_dop_func.sdc"]
+sdc  = ["constraints/digenite_dop_func.sdc", "constraints/digenite_dop_design_rules.sdc"]
 vars = { CLK_PERIOD = "7.8" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/digenite_dop_shift.sdc"]
+sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_rules.sdc"]
+
+# ============================================================================
+# Design rules
+# ============================================================================
+
+# The specification's transition limit on data, scan and reset nets, which
+# both modes' constraints set
+[timing]
+max_slew_ns = 1.0
 
 # ============================================================================
 # Macros

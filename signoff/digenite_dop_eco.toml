@@ -22,12 +22,12 @@ gds   = "build/digenite_dop_eco/final/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/digenite_dop_func.sdc"]
+sdc  = ["constraints/digenite_dop_func.sdc", "constraints/digenite_dop_design_rules.sdc"]
 vars = { CLK_PERIOD = "7.5" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/digenite_dop_shift.sdc"]
+sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_rules.sdc"]
 
 # ============================================================================
 # Frozen from the base
@@ -62,6 +62,15 @@ workload = "test=workload +period_ns=7.5"
 figure = "changed_instances_pct"
 value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max    = 3.0
+
+# ============================================================================
+# Design rules
+# ============================================================================
+
+# The specification's transition limit on data, scan and reset nets, which
+# both modes' constraints set
+[timing]
+max_slew_ns = 1.0
 
 # ============================================================================
 # Macros
