@@ -40,7 +40,13 @@ EQUIV_RUN        = eqcheck --config $(1)
 # Versions
 # ============================================================================
 
+TOOL_COMMANDS    = gatesyn laypnr poppy eqcheck
 TOOL_VERSIONS    = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Stops, naming the tool, where one of the four prints no version
+TOOL_VERSION_CHECK = for tool in $(TOOL_COMMANDS); do \
+                         $$tool --version > /dev/null 2>&1 || { echo "$$tool did not print its version"; exit 1; }; \
+                     done
 
 # ============================================================================
 # Checks
