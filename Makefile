@@ -34,7 +34,7 @@ export LANES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture picture-final picture-doc early check-clock \
-        signoff-timing parasitics versions clean FORCE
+        signoff-timing parasitics versions tools-check clean FORCE
 
 all: place
 
@@ -190,6 +190,22 @@ early: $(BUILD)/place.def
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Every command that the build's own steps run, looked up before the first
+# step, so that a missing one stops the build at once with its name. Each of
+# the four tools of tools/ must also print its version.
+BUILD_COMMANDS = $(TOOL_COMMANDS) openroad sta signoff python3 sha256sum $(PYTHON_EXE)
+
+tools-check:
+	@missing=""; \
+	for command in $(BUILD_COMMANDS); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	[ -n "$(PYTHON_EXE)" ] || missing="$$missing PYTHON_EXE"; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
+	@$(PYTHON_EXE) -c 'import klayout.db' || { echo "missing tool: the klayout module of $(PYTHON_EXE)"; exit 1; }
+	@$(TOOL_VERSION_CHECK)
+	@echo "tools found: $(BUILD_COMMANDS)"
 
 clean:
 	rm -rf $(BUILD)
@@ -355,7 +371,7 @@ check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
 
 SIGNOFF_OUT = build/signoff
 
-ci: ci-function ci-flow
+ci: tools-check ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
