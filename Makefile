@@ -184,6 +184,57 @@ early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def 2>&1 | tee $(BUILD)/reports/early.log; \
 	    exit $${PIPESTATUS[0]}
 
+# ----------------------------------------------------------------------------
+# Labelled pictures of both revisions
+# ----------------------------------------------------------------------------
+
+# Each revision's placement (cells, SRAMs, pins and supply grid, without the
+# signal and clock routing) and routed layout, and the ECO round's changed
+# cells over the dimmed ECO layout. The pictures are drawn from the final DEFs
+# and the change report as they stand: a missing input stops the picture, and
+# no layout is built for it, so the DEFs are not prerequisites.
+.PHONY: pictures
+
+FIGURES                  = doc/figures
+PICTURE_RESOLUTION      ?= 2.2
+PICTURE_THREADS         ?= 2
+PICTURE_FINAL_base       = $(FINAL)
+PICTURE_FINAL_eco        = $(ECO_FINAL)
+PICTURE_BUILD_base       = $(BUILD)
+PICTURE_BUILD_eco        = $(ECO_BUILD)
+PICTURE_NAME_base        = Base revision
+PICTURE_NAME_eco         = ECO revision
+PICTURE_TITLE_placement  = placement and supply grid
+PICTURE_TITLE_routed     = routed layout
+PICTURE_TITLE_changes    = cells changed by the ECO round
+PLACEMENT_PICTURES       = $(FIGURES)/base_placement.png $(FIGURES)/eco_placement.png
+ROUTED_PICTURES          = $(FIGURES)/base_routed.png $(FIGURES)/eco_routed.png
+PICTURES                 = $(PLACEMENT_PICTURES) $(ROUTED_PICTURES) $(FIGURES)/eco_changes.png
+
+pictures: $(PICTURES)
+	@stat -c '%10s  %n' $(PICTURES)
+
+# $(call draw_picture,VIEW,REVISION)
+# The log takes the viewer's output and the script's errors alike.
+define draw_picture
+	@mkdir -p $(FIGURES) $(PICTURE_BUILD_$(2))/logs
+	PICTURE_VIEW=$(1) PICTURE_DEF=$(PICTURE_FINAL_$(2))/final.def PICTURE_FILE=$@ \
+	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_TITLE="$(PICTURE_NAME_$(2)), $(PICTURE_TITLE_$(1))" \
+	    ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.rpt QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(PICTURE_THREADS) flow/pictures.tcl \
+	    > $(PICTURE_BUILD_$(2))/logs/picture_$(notdir $(basename $@)).log 2>&1 \
+	    || { tail -3 $(PICTURE_BUILD_$(2))/logs/picture_$(notdir $(basename $@)).log; exit 1; }
+endef
+
+$(PLACEMENT_PICTURES): $(FIGURES)/%_placement.png: FORCE
+	$(call draw_picture,placement,$*)
+
+$(ROUTED_PICTURES): $(FIGURES)/%_routed.png: FORCE
+	$(call draw_picture,routed,$*)
+
+$(FIGURES)/eco_changes.png: FORCE
+	$(call draw_picture,changes,eco)
+
 # ============================================================================
 # Housekeeping
 # ============================================================================

@@ -1,0 +1,311 @@
+# ----------------------------------------------------------------------------
+# pictures.tcl  Labelled pictures of a revision's final layout
+# ----------------------------------------------------------------------------
+
+set view       $::env(PICTURE_VIEW)
+set def_file   $::env(PICTURE_DEF)
+set picture    [file normalize $::env(PICTURE_FILE)]
+set resolution $::env(PICTURE_RESOLUTION)
+set title      $::env(PICTURE_TITLE)
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+if {$view ni {placement routed changes}} {
+    error "PICTURE_VIEW is placement, routed or changes, not '$view'"
+}
+
+proc require_file {file} {
+    if {![file isfile $file] || [file size $file] == 0} {
+        error "$file is missing or empty"
+    }
+}
+
+proc box_centre {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+}
+
+# ============================================================================
+# ECO change list
+# ============================================================================
+
+# The report opens with its counts, one a line, then names one changed
+# instance a line. Every line must be one of these, and every count must
+# match its list, so that a changed report format stops the picture.
+if {$view eq "changes"} {
+    set changes_file $::env(ECO_CHANGES)
+    require_file $changes_file
+
+    set counts [dict create]
+    set lists  [dict create added {} removed {} resized {} moved {}]
+    set report [open $changes_file]
+    set line_number 0
+    while {[gets $report line] >= 0} {
+        incr line_number
+        if {[regexp {^(base instances \(no fill\)|added|removed|resized|moved|changed)\s{2,}(\d+)$} $line -> key count]} {
+            dict set counts $key $count
+        } elseif {[regexp {^share of the base\s+[0-9.]+ %} $line]} {
+            continue
+        } elseif {[regexp {^(added|removed|resized|moved) (\S+)$} $line -> kind name]} {
+            dict lappend lists $kind $name
+        } else {
+            close $report
+            error "$changes_file line $line_number is not understood: '$line'"
+        }
+    }
+    close $report
+
+    foreach kind {added removed resized moved changed} {
+        if {![dict exists $counts $kind]} {
+            error "$changes_file gives no count of $kind instances"
+        }
+    }
+    foreach kind {added removed resized moved} {
+        if {[llength [dict get $lists $kind]] != [dict get $counts $kind]} {
+            error "$changes_file counts [dict get $counts $kind] $kind instances but lists [llength [dict get $lists $kind]]"
+        }
+    }
+    set changed [lsort -unique [concat {*}[dict values $lists]]]
+    if {[llength $changed] != [dict get $counts changed]} {
+        error "$changes_file counts [dict get $counts changed] changed instances but lists [llength $changed]"
+    }
+    if {[llength $changed] == 0} {
+        error "$changes_file lists no changed instance"
+    }
+}
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+set lef_files [list $platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef]
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+}
+foreach file [concat $lef_files [list $def_file]] {
+    require_file $file
+}
+
+foreach file $lef_files {
+    read_lef $file
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM roles
+# ============================================================================
+
+# Each macro's role comes from its instance path, which names its memory.
+set sram_count 10
+set sram_labels {}
+set roles {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {snapshot(\d)} $name -> index]} {
+        set role "Snapshot $index"
+    } elseif {[regexp {twiddle.*bank(\d)} $name -> index]} {
+        set role "Twiddle bank $index"
+    } elseif {[regexp {spectrum.*buffer(\d)} $name -> index]} {
+        set role "Spectrum buffer $index"
+    } elseif {[regexp {psf} $name]} {
+        set role "PSF"
+    } else {
+        error "macro $name has no known role"
+    }
+    if {$role in $roles} {
+        error "two macros have the role $role"
+    }
+    lappend roles $role
+    lappend sram_labels [box_centre [$inst getBBox]] $role
+}
+if {[llength $roles] != $sram_count} {
+    error "found [llength $roles] SRAMs, not $sram_count"
+}
+
+# ============================================================================
+# Pin groups
+# ============================================================================
+
+# Ports are grouped by the word before their first underscore (s_*, d_*, c_*,
+# scan_*), and a group of one port keeps its own name (clk, rst_n).
+set groups [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box  [$bterm getBBox]
+    set port [regsub {\[\d+\]$} [$bterm getName] {}]
+    set distances [dict create \
+        west  [expr {[$box xMin] - [$die xMin]}] \
+        east  [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] \
+        north [expr {[$die yMax] - [$box yMax]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    lassign [box_centre $box] x y
+    set along [expr {$edge in {west east} ? $y : $x}]
+    set key [list $edge [lindex [split $port _] 0]]
+    dict lappend groups $key [list $port $along]
+}
+if {[dict size $groups] == 0} {
+    error "$def_file has no signal pins"
+}
+
+# The viewer draws pin markers at a fixed size in pixels, so the labels keep
+# clear of them by a distance in pixels.
+set pin_text_size 13
+set pin_offset    [expr {26 * $resolution}]
+set pin_labels    {}
+foreach key [dict keys $groups] {
+    lassign $key edge prefix
+    set ports     [lsort -unique [lmap pin [dict get $groups $key] {lindex $pin 0}]]
+    set positions [lsort -real [lmap pin [dict get $groups $key] {lindex $pin 1}]]
+    set text      [expr {[llength $ports] == 1 ? [lindex $ports 0] : "${prefix}_*"}]
+    set along     [expr {([lindex $positions 0] + [lindex $positions end]) / 2.0}]
+    dict lappend pin_labels $edge [list $along $text]
+}
+
+# Labels on one edge are pushed apart along it where they would overlap. The
+# width of a label is estimated from its character count.
+set line_pitch [expr {1.5 * $pin_text_size * $resolution}]
+set char_width [expr {0.7 * $pin_text_size * $resolution}]
+set pin_label_places {}
+dict for {edge labels} $pin_labels {
+    set previous_end -1e9
+    foreach label [lsort -real -index 0 $labels] {
+        lassign $label along text
+        set extent [expr {$edge in {west east} ? $line_pitch : ([string length $text] + 2) * $char_width}]
+        set along  [expr {max($along, $previous_end + $extent / 2.0)}]
+        set previous_end [expr {$along + $extent / 2.0}]
+        switch $edge {
+            west  { set place [list [expr {[$die xMin] / $dbu - $pin_offset}] $along] ; set anchor "right center" }
+            east  { set place [list [expr {[$die xMax] / $dbu + $pin_offset}] $along] ; set anchor "left center" }
+            south { set place [list $along [expr {[$die yMin] / $dbu - $pin_offset}]] ; set anchor "top center" }
+            north { set place [list $along [expr {[$die yMax] / $dbu + $pin_offset}]] ; set anchor "bottom center" }
+        }
+        lappend pin_label_places $place $anchor $text
+    }
+}
+
+# ============================================================================
+# Changed cells
+# ============================================================================
+
+set marker_colours {added "#ff3030" resized "#ffd000" moved "#00e0ff"}
+set markers        {}
+set legend         {}
+if {$view eq "changes"} {
+    # A removed cell is not in the revision's layout, so it has no marker.
+    # A cell that is both resized and moved takes the later colour.
+    foreach kind {added resized moved} {
+        foreach name [dict get $lists $kind] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "$kind instance $name is not in $def_file"
+            }
+            lappend markers [box_centre [$inst getBBox]] [dict get $marker_colours $kind]
+        }
+        if {[dict get $counts $kind] > 0} {
+            lappend legend [dict get $marker_colours $kind] "\u25a0 $kind [dict get $counts $kind]"
+        }
+    }
+    if {[dict get $counts removed] > 0} {
+        lappend legend white "removed [dict get $counts removed] (not drawn)"
+    }
+}
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The margins around the die hold the pin labels, the title, the legend and
+# a scale bar; they are sized in pixels like the text.
+set margin_side   [expr {80 * $resolution}]
+set margin_bottom [expr {56 * $resolution}]
+set margin_top    [expr {36 * $resolution}]
+set area [list [expr {[$die xMin] / $dbu - $margin_side}] [expr {[$die yMin] / $dbu - $margin_bottom}] \
+               [expr {[$die xMax] / $dbu + $margin_side}] [expr {[$die yMax] / $dbu + $margin_top}]]
+set top_line [list [expr {[$die xMin] / $dbu}] [expr {[$die yMax] / $dbu + 0.55 * $margin_top}]]
+
+file delete -force $picture
+
+gui::show {
+    foreach control {"Instances/Physical/Fill cell" "Misc/Instances/Names" "Misc/Instances/Pins"} {
+        gui::set_display_controls $control visible false
+    }
+
+    switch $view {
+        placement {
+            # Signal and clock wires are hidden, the supply grid stays. The
+            # Metal1 rails are hidden too, because at this scale they would
+            # cover every cell; the upper straps are drawn translucent.
+            gui::set_display_controls "Shape Types/Routing/*" visible false
+            gui::set_display_controls "Layers/Metal1"         visible false
+            gui::set_display_controls "Layers/Metal5"         color   "#c0a00060"
+            gui::set_display_controls "Layers/TopMetal1"      color   "#40c0ff60"
+            gui::set_display_controls "Layers/TopMetal2"      color   "#ff608060"
+            set sram_text_colour black
+        }
+        routed {
+            # Signal and clock routing over the cells, without the supply grid
+            foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2} {
+                gui::set_display_controls $control visible false
+            }
+            set sram_text_colour black
+        }
+        changes {
+            # The routed layout in dark grey, without the supply grid and the
+            # cell outlines, so that the markers of the changed cells stand out
+            foreach control {Nets/Power Nets/Ground "Instances/StdCells/*"} {
+                gui::set_display_controls $control visible false
+            }
+            gui::set_display_controls "Layers/*" color "#3c3c3c"
+            set sram_text_colour white
+        }
+    }
+
+    # SRAM roles
+    foreach {place role} $sram_labels {
+        add_label -position $place -anchor center -color $sram_text_colour -size 15 $role
+    }
+
+    # Pin groups
+    foreach {place anchor text} $pin_label_places {
+        add_label -position $place -anchor $anchor -color white -size $pin_text_size $text
+    }
+
+    # Changed cells
+    # Each marker is a square glyph about 9 pixels wide, far larger than the
+    # cell, so that a single buffer shows at the picture's scale.
+    foreach {place colour} $markers {
+        add_label -position $place -anchor center -color $colour -size 7 "\u25a0"
+    }
+
+    # Title and legend
+    set title_char [expr {0.7 * 14 * $resolution}]
+    add_label -position $top_line -anchor "left center" -color white -size 14 $title
+    set legend_x [expr {[lindex $top_line 0] + ([string length $title] + 4) * $title_char}]
+    foreach {colour text} $legend {
+        add_label -position [list $legend_x [lindex $top_line 1]] -anchor "left center" -color $colour -size 14 $text
+        set legend_x [expr {$legend_x + ([string length $text] + 4) * $title_char}]
+    }
+
+    # Scale bar
+    set scale_y [expr {[$die yMin] / $dbu - 0.7 * $margin_bottom}]
+    set scale_end [expr {[$die xMin] / $dbu + 500.0}]
+    gui::add_ruler [expr {[$die xMin] / $dbu}] $scale_y $scale_end $scale_y ""
+    add_label -position [list [expr {$scale_end + 6 * $resolution}] $scale_y] -anchor "left center" -color white \
+        -size $pin_text_size "um"
+
+    save_image -resolution $resolution -area $area $picture
+} false
+
+# A picture that cannot be written is only a warning of the viewer.
+require_file $picture
+puts "picture $picture: [file size $picture] bytes"
