@@ -405,6 +405,35 @@ that placement wires pushed 0.056 ns over 7.5 ns. At 6.5 ns synthesis builds
 fast adders and comparators for 1.9% more cells, and the frozen RTL places
 with 1.27 ns to spare at 7.5 ns.
 
+9.4 Transition limit
+--------------------
+
+Every data, scan and reset net is held to a maximum transition of 1.0 ns at
+the slow corner, in both modes and both revisions. The cells' characterized
+tables reach about 2.5 ns at that corner, so every delay and power figure stays
+well inside them, and edges keep their noise margin. Clock nets keep the tree's
+own target, which is far tighter: sign-off holds the register clock pins to
+150 ps at the typical corner. A constraints file that both modes read sets the
+limit, and sign-off judges it on the extracted layout with maximum RC at the
+slow corner.
+
+The placement and clock tree stages repair slew to the cells' own limits, so
+the tree's cells stay as built for release 1.0. The routing stage then repairs
+every net to 1.0 ns with a margin of 30%, which covers sign-off's maximum RC
+and the detours of detailed routing. Each reroute detours a few nets around
+the macros afresh, so the repair runs three times. Two kinds of net were left
+over 1.0 ns in release 1.0 because the layout tool's timer takes them for
+constants, and both are mended in the routing stage.
+
+* ``scan_mode`` is held by case analysis in both modes, so its net to the eight
+  ``scan_out`` gates (2.48 ns at the slow corner) was never repaired. It is
+  freed from case analysis for the slew repair.
+* Synthesis ties the reset pin of each of the 4,009 flops without a reset to
+  one tie cell, and the placement stage's fanout repair buffered that net into
+  a tree of 731 buffers and inverters across the die, with reset pins at up to
+  1.9 ns. The tree is taken out, and its loads are tied again in groups of at
+  most eight within a 40 um square, each group to a tie cell of its own.
+
 10. Floorplan
 =============
 

@@ -16,6 +16,107 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $repair_dont_use
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis ties the reset pin of every flop without a reset to one tie cell,
+# and the placement stage's fanout repair buffered that constant net into a
+# tree across the die. The timer takes the whole tree for a constant, so no
+# repair ever sees its slew. The tree is taken out, and its loads are tied
+# again in small groups, each to a tie cell of the level it had, placed
+# among them. The other tie cells stay as they are.
+proc constant_loads {net level} {
+    global constant_cells
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            lappend constant_cells $inst
+            set next [expr {$kind eq "inv" ? !$level : $level}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[constant_loads [$output getNet] $next]
+                }
+            }
+        } else {
+            lappend loads [list $iterm $level]
+        }
+    }
+    return $loads
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set constant_cells {}
+set tied_loads {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list $tie_high $tie_low]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set before [llength $constant_cells]
+            set loads [constant_loads [$output getNet] [expr {$master eq $tie_high}]]
+            if {[llength $constant_cells] > $before} {
+                lappend tied_loads {*}$loads
+            }
+        }
+    }
+}
+
+foreach inst $constant_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            odb::dbNet_destroy [$iterm getNet]
+        }
+    }
+}
+foreach inst $constant_cells {
+    odb::dbInst_destroy $inst
+}
+
+# Loads are grouped by level and by square of the grid, a group at most the
+# fanout of a tie cell.
+set groups [dict create]
+foreach load $tied_loads {
+    lassign $load iterm level
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x y
+    set square [list $level [expr {$x / int($tie_square * $dbu)}] [expr {$y / int($tie_square * $dbu)}]]
+    dict lappend groups $square $iterm
+}
+set tie_count 0
+dict for {square iterms} $groups {
+    set level [lindex $square 0]
+    set master [[ord::get_db] findMaster [expr {$level ? $tie_high : $tie_low}]]
+    for {set first 0} {$first < [llength $iterms]} {incr first $tie_fanout} {
+        set members [lrange $iterms $first [expr {$first + $tie_fanout - 1}]]
+        set tie [odb::dbInst_create $block $master tie_group_$tie_count]
+        set net [odb::dbNet_create $block tie_net_$tie_count]
+        [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $tie setPlacementStatus PLACED
+        incr tie_count
+    }
+}
+puts "tie trees: [llength $constant_cells] buffers and inverters taken out, [llength $tied_loads] loads on $tie_count tie cells"
+detailed_placement
+global_connect
+
+# ============================================================================
 # Global route
 # ============================================================================
 

@@ -75,6 +75,10 @@ set scan_twins {
     sg13g2_dfrbp_2     sg13g2_sdfrbp_2
 }
 set scan_out_gate      sg13g2_and2_1
+set tie_high           sg13g2_tiehi
+set tie_low            sg13g2_tielo
+set tie_fanout         8
+set tie_square         40.0
 set scan_mode_buffer   sg13g2_buf_2
 
 # ============================================================================
@@ -156,7 +160,7 @@ set grt_tool_args      $::env(GRT_TOOL_ARGS)
 # Sign-off extracts the slow corner with maximum RC, about 11% over the
 # nominal rules that the flow extracts with, and detailed routes run longer
 # than global ones, so slew and load keep a margin.
-set repair_slew_margin 20
+set repair_slew_margin 30
 set slew_passes        3
 set repair_cap_margin  25
 
