@@ -500,10 +500,10 @@ check-equiv-eco: $(ECO_FINAL)/final.def
 # Hand-off views
 # ============================================================================
 
-# GDS, abstract, netlist, each corner's parasitics and timing view, and both
-# modes' constraints of one revision's final layout. REVISION=eco takes the
-# ECO revision's layout, sign-off configuration and period.
-.PHONY: views views-eco views-check summary signoff signoff-checks signoff-checks-eco
+# GDS, abstract, netlist, and each corner's parasitics, timing view and
+# constraints of both modes, of one revision's final layout. REVISION=eco takes
+# the ECO revision's layout, sign-off configuration and period.
+.PHONY: views views-eco views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
 
 REVISION        ?= base
 ifeq ($(REVISION),base)
@@ -525,7 +525,7 @@ VIEWS_SDC        = $(VIEWS_DIR)/work/$(DESIGN)_func_views.sdc
 VIEW_FILES       = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
                    $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
                    $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) \
-                   $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 
 # Each view corner with its sign-off extraction, and each mode with its
 # constraints, as VIEW:FILE
@@ -562,19 +562,30 @@ views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/sta
 	done
 
 # Constraints
-# Each mode is timed at the slow corner with its sign-off extraction, and its
-# port delays are written against the clock edge at the port.
+# Each mode is written at each corner in a session of its own, with only that
+# corner's Liberty and extraction, so that every port delay holds that
+# corner's early or late clock arrival at its reference register. These
+# sessions run in OpenROAD, where the sign-off times the constraints. The
+# layout tool takes another branch of the sign-off helper, which picked another
+# reference register there, with arrivals up to 4 ps apart at the slow corner.
 	@for pair in $(VIEW_MODE_SDCS); do \
 	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
-	    echo "writing constraints of mode $$mode from $$sdc"; \
-	    VIEW_MODE=$$mode VIEWS_MODE_SDC=$$sdc VIEWS_SPEF=$(call view_spef,slow) $(VIEWS_ENV) \
-	        $(call PNR_RUN,flow/views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$$mode.log) > /dev/null 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	    for corner_pair in $(VIEW_SPEFS); do \
+	        view=$${corner_pair%%:*}; spef=$${corner_pair#*:}; \
+	        echo "writing constraints of mode $$mode at corner $$view"; \
+	        VIEW_MODE=$$mode VIEW=$$view VIEW_CORNER=$$(basename $$spef .spef) VIEWS_MODE_SDC=$$sdc \
+	            VIEWS_SPEF=$$spef $(VIEWS_ENV) openroad -exit -no_splash -threads $(THREADS) \
+	            -log $(VIEWS_DIR)/logs/sdc_$${mode}_$$view.log flow/views_sdc.tcl > /dev/null 2>&1 \
+	            || { tail -20 $(VIEWS_DIR)/logs/sdc_$${mode}_$$view.log; exit 1; }; \
+	    done; \
 	done
 	@$(MAKE) --no-print-directory views-check
 
 # Checks of the views in VIEWS_DIR; every check runs, and the target fails at
-# the end if any of them failed.
+# the end if any of them failed. The constraint checks run on a line of their
+# own, away from the others, so that make -n starts none of them.
+VIEWS_FAILED = $(VIEWS_DIR)/logs/checks_failed.txt
+
 views-check:
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \
@@ -588,15 +599,9 @@ views-check:
 	    flow/views_lef_check.tcl > /dev/null 2>&1; status=$$?; \
 	grep -E '^(size|signal pins|PASS|FAIL|LEF CHECK|Error)' $(VIEWS_DIR)/logs/check_abstract.log | sed 's/^/abstract: /'; \
 	[ $$status -eq 0 ] && grep -q '^LEF CHECK PASS' $(VIEWS_DIR)/logs/check_abstract.log || failed="$$failed abstract"; \
-	for mode in $(VIEW_MODES); do \
-	    period=""; [ $$mode = func ] && period="VIEW_PERIOD=$(VIEWS_PERIOD)"; \
-	    env $$period VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	        VIEW_RAW_SDC=$(VIEWS_DIR)/work/$${mode}_raw.sdc VIEW_FACTS=$(VIEWS_DIR)/work/$${mode}_sdc_facts.tcl \
-	        VIEW_SDC_REWRITTEN=$(VIEWS_DIR)/work/$${mode}_read_back.sdc \
-	        sta -no_splash -exit flow/views_sdc_check.tcl > $(VIEWS_DIR)/logs/check_sdc_$$mode.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL|SDC CHECK|Error)' $(VIEWS_DIR)/logs/check_sdc_$$mode.log | sed "s/^/$$mode: /"; \
-	    [ $$status -eq 0 ] && grep -q '^SDC CHECK PASS' $(VIEWS_DIR)/logs/check_sdc_$$mode.log || failed="$$failed $$mode"; \
-	done; \
+	echo "$$failed" > $(VIEWS_FAILED)
+	@$(MAKE) --no-print-directory views-check-sdc || echo " constraints" >> $(VIEWS_FAILED)
+	@failed=$$(tr -d '\n' < $(VIEWS_FAILED)); \
 	[ -z "$$failed" ] || { echo "view checks failed:$$failed"; exit 1; }
 
 # File list
@@ -604,6 +609,42 @@ views-check:
 	for file in $(VIEW_FILES); do \
 	    if [ -s $$file ]; then stat -c '%12s  %n' $$file; else echo "$$file is missing or empty"; status=1; fi; \
 	done > files.txt; cat files.txt; exit $$status
+
+# Each mode's hand-off constraints at each corner, read back in a fresh
+# session and timed on the final netlist with that corner's Liberty and
+# extraction, against the block's own constraints timed the same way in a
+# session of their own. The checks run four at a time, one thread each.
+VIEW_SDC_CHECKS  = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SDC_LOGS    = $(VIEW_SDC_CHECKS:%=$(VIEWS_DIR)/logs/check_sdc_%.log)
+VIEW_OWN_func    = $(FUNC_SDC) $(RULES_SDC)
+VIEW_OWN_shift   = $(SHIFT_SDC) $(RULES_SDC)
+
+views-check-sdc:
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@$(MAKE) --no-print-directory -j 4 $(VIEW_SDC_LOGS)
+	@failed=""; \
+	for check in $(VIEW_SDC_CHECKS); do \
+	    log=$(VIEWS_DIR)/logs/check_sdc_$$check.log; \
+	    grep -E '^(FAIL|SLACK|SDC CHECK|Error)' $$log | sed "s/^/$$check: /"; \
+	    grep -q '^SDC CHECK PASS' $$log || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "constraint checks failed:$$failed"; exit 1; }
+
+# The log holds the verdict, so the recipe always ends well and the log stays.
+$(VIEW_SDC_LOGS): $(VIEWS_DIR)/logs/check_sdc_%.log: FORCE
+	@mode=$(word 1,$(subst _, ,$*)); view=$(word 2,$(subst _, ,$*)); \
+	period=""; [ $$mode = func ] && period="VIEW_PERIOD=$(VIEWS_PERIOD)"; \
+	session="VIEW_MODE=$$mode VIEW_CORNER=$$view VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$view.spef"; \
+	rm -f $(VIEWS_DIR)/work/$*_own_slacks.tsv $(VIEWS_DIR)/work/$*_slacks.tsv; \
+	env $$session CLK_PERIOD=$(VIEWS_PERIOD) VIEW_OWN_SDC="$(VIEW_OWN_$(word 1,$(subst _, ,$*)))" \
+	    VIEW_SLACKS=$(VIEWS_DIR)/work/$*_own_slacks.tsv \
+	    openroad -exit -no_splash -threads 1 flow/views_sdc_check.tcl > $(VIEWS_DIR)/logs/check_own_$*.log 2>&1; \
+	env $$session $$period VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$*.sdc \
+	    VIEW_RAW_SDC=$(VIEWS_DIR)/work/$*_raw.sdc VIEW_FACTS=$(VIEWS_DIR)/work/$*_sdc_facts.tcl \
+	    VIEW_SDC_REWRITTEN=$(VIEWS_DIR)/work/$*_read_back.sdc VIEW_SLACKS=$(VIEWS_DIR)/work/$*_slacks.tsv \
+	    VIEW_OWN_SLACKS=$(VIEWS_DIR)/work/$*_own_slacks.tsv \
+	    openroad -exit -no_splash -threads 1 flow/views_sdc_check.tcl > $@ 2>&1; true
 
 # ----------------------------------------------------------------------------
 # Timing and IR summary

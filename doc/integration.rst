@@ -159,7 +159,8 @@ Liberty        Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 Netlist        Routed Verilog netlist with the scan chains stitched
 SPEF           Parasitics of each corner: maximum RC at slow, nominal at
                typical, minimum RC at fast
-SDC            Constraints of the ``func`` and ``shift`` modes
+SDC            Constraints of the ``func`` and ``shift`` modes, one file for
+               each mode and corner
 =============  ===================================================================
 
 Each Liberty model is written in a session that holds only its own corner, with
@@ -170,16 +171,53 @@ them is an estimate until the SoC's own flat or hierarchical sign-off. They
 leave out the exceptions that end on a clock (the bounds of the control-port
 crossing), so their arcs there may be tighter than the block's own constraints.
 
-The hand-off SDC is written from a timed session at the slow corner. The
-block's own constraints set each port delay against the mean clock arrival at
-its registers (section 2). In the hand-off SDC every delay is a plain number
-against the clock edge at the block's clock port: the slow-corner mean arrival
-is added to each input delay and taken from each output delay, and the header
-of the file states the arrivals used. Because the number is fixed, it does not
-carry the 5% on-chip variation that the block's own sign-off applies to the
-clock path, so input paths of ``clk`` read about 0.12 ns more slack, and those
-of ``c_clk`` about 0.03 ns more, than the block's sign-off gives. The bound on
-``rst_n`` reads about 1.86 ns tighter, since it ignores clock latency.
+The hand-off SDC is given as one file for each mode and corner, named
+``digenite_dop_<mode>_<corner>.sdc``. Each file serves only the corner that it
+names, and was written in a session that held only that corner, as listed below.
+
+==================================  ======================  ===============================
+File                                Corner                  Liberty and parasitics
+==================================  ======================  ===============================
+``digenite_dop_<mode>_slow.sdc``    Slow (1.08 V, 125 C)    Slow, maximum RC extraction
+``digenite_dop_<mode>_typ.sdc``     Typical (1.20 V, 25 C)  Typical, nominal RC extraction
+``digenite_dop_<mode>_fast.sdc``    Fast (1.32 V, -40 C)    Fast, minimum RC extraction
+==================================  ======================  ===============================
+
+The block's own constraints set each port delay against the clock arrival at a
+reference register, the register nearest the mean arrival of section 2. In the
+hand-off SDC every delay is a plain number against the clock edge at the
+block's clock port, and it holds the reference register's arrival at the
+file's own corner. The arrival at the fast corner is less than half of that at
+the slow corner, so a file applied at another corner shifts every port delay
+by up to 1.1 ns. The slow corner's figures applied at the fast corner would
+show about 1.1 ns of input hold slack that the block does not have.
+
+The on-chip variation of the clock path is carried by the early and late
+arrivals, which include the block's 5% derates. An input's ``-max`` delay holds
+the late arrival and its ``-min`` delay the early one, as the block's own
+timing takes them. An output's ``-max`` delay holds the early arrival and its
+``-min`` delay the late one, which are the edges that a register outside the
+block sees first for setup and last for hold. A delay that the block sets for
+both sides is written as a ``-max`` and a ``-min`` delay, and every figure is
+rounded away from the optimistic side. The header of each file gives the mode,
+the corner, the clock periods, the reference registers and their arrivals.
+
+Every other constraint of the mode is kept as the block is signed off with it.
+These are the clocks and their uncertainty, the derates, the case analysis,
+the exceptions, the transition limit, the 20 fF output load and the
+``sg13g2_buf_4`` driving cell on every input. The driving cell stays on the
+clock ports too, because the arrivals were measured with it.
+
+The views check times each file on the final netlist with its own corner's
+Liberty and extraction, and times the block's own constraints in a separate
+session in the same way. It compares the worst setup and hold slack of every
+port, and fails where the hand-off reads more than 10 ps more slack than the
+block's own constraints, or where only one of the two sessions times a path.
+Input paths read the same slack under both. Output paths read up to 0.24 ns
+less slack at the slow corner and 0.12 ns less at the fast corner, which is the
+spread between the reference register's early and late arrival, because the
+block's own timing takes the late arrival for an output's setup check and the
+early one for its hold check.
 
 6. Power
 ========
