@@ -444,12 +444,12 @@ ci-flow: place
 # round resizes, buffers or moves standard cells only. It makes no functional
 # change, so eco/ holds no RTL or test patch, and a patch placed there stops
 # the build rather than being left out.
-.PHONY: eco check-equiv-eco
+.PHONY: eco check-eco-frozen check-eco-timing check-equiv-eco
 
 ECO_DESIGN      = $(DESIGN)_eco
 ECO_BUILD       = build/$(ECO_DESIGN)
 ECO_FINAL       = $(ECO_BUILD)/final
-ECO_CFG         = signoff/$(ECO_DESIGN).toml
+ECO_CFG        ?= signoff/$(ECO_DESIGN).toml
 ECO_PERIOD      = 7.5
 ECO_SETUP_GUARD = 0.10
 ECO_CHANGED_MAX_PCT = 3.0
@@ -458,10 +458,14 @@ ifneq ($(wildcard eco/*.patch),)
 $(error eco/ holds a functional patch, which this revision's round cannot apply)
 endif
 
-$(eval $(call content_stamp,eco_round,eco/eco_round.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(RULES_SDC) \
-    $(FINAL)/final.odb $(BUILD)/parasitics/stamp))
+$(eval $(call content_stamp,eco_round,eco/eco_round.tcl eco/eco_timing.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) \
+    $(SHIFT_SDC) $(RULES_SDC) $(FINAL)/final.odb $(BUILD)/parasitics/stamp))
 
+# The layout is checked against the configuration's frozen exceptions first,
+# then timed on its own sign-off extraction, then proved equal to the RTL.
 eco: $(ECO_FINAL)/final.gds
+	@$(MAKE) --no-print-directory check-eco-frozen
+	@$(MAKE) --no-print-directory check-eco-timing
 	@$(MAKE) --no-print-directory check-equiv-eco
 
 $(ECO_FINAL)/final.def: $(BUILD)/stamps/eco_round.sha
@@ -471,7 +475,7 @@ $(ECO_FINAL)/final.def: $(BUILD)/stamps/eco_round.sha
 	    ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_CHANGED_MAX_PCT=$(ECO_CHANGED_MAX_PCT) \
 	    $(call PNR_RUN,eco/eco_round.tcl,$(ECO_BUILD)/logs/eco_round.log) > /dev/null 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/eco_round.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/eco_changes.rpt | head -8
+	@cat $(ECO_BUILD)/reports/eco_before_after.rpt
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(eval $(call content_stamp,eco_gds,flow/gds.py $(ECO_FINAL)/final.def))
@@ -485,6 +489,23 @@ $(eval $(call content_stamp,eco_parasitics,$(ECO_FINAL)/final.def $(ECO_CFG)))
 
 $(ECO_BUILD)/parasitics/stamp: $(BUILD)/stamps/eco_parasitics.sha
 	$(call signoff_parasitics,$(ECO_CFG),$(ECO_BUILD)/parasitics)
+
+# The frozen placement's exceptions name exactly the cells that the round
+# moved or removed, since sign-off fails on any other cell off its place and
+# an exception that matches nothing would hide a later move.
+check-eco-frozen: $(ECO_FINAL)/final.def
+	python3 scripts/check_frozen_except.py $(ECO_CFG) $(ECO_BUILD)/reports/eco_changes.rpt
+
+# Hold at the round's aim and setup at its guard band in every mode and
+# corner, and no slew, load or fanout violation, on the sign-off command's
+# extraction of the ECO layout, where the round could only estimate the wires
+# of its new cells.
+check-eco-timing: $(ECO_BUILD)/parasitics/stamp
+	@ECO_DIR=$(ECO_BUILD) ECO_PARASITICS=$(ECO_BUILD)/parasitics/parasitics ECO_PERIOD=$(ECO_PERIOD) \
+	    ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) $(call PNR_RUN,eco/eco_check.tcl,$(ECO_BUILD)/logs/eco_check.log) \
+	    > /dev/null 2>&1; status=$$?; \
+	    grep -E '^(eco_check|PASS|FAIL|ECO TIMING CHECK|Error)' $(ECO_BUILD)/logs/eco_check.log; \
+	    [ $$status -eq 0 ] && grep -q '^ECO TIMING CHECK PASS' $(ECO_BUILD)/logs/eco_check.log
 
 # Each round's netlist is proved equal to the RTL in functional use, as the
 # placed netlist is. The netlists are written again every time, because -o

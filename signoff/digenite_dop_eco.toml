@@ -34,15 +34,16 @@ sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_r
 # ============================================================================
 
 # The start is the base's final layout as make rebuilds it. Held placement
-# covers the ten macros with every other start cell. The cells excepted are
-# the ones that the round resized and the legalization then moved to the
-# nearest free sites, as eco_changes.rpt lists them.
+# covers the ten macros with every other start cell. The round only adds
+# cells, each in front of one endpoint's pin, and locks every start cell in
+# its legalization, so no start cell moves. The cells excepted are the ones
+# that eco_changes.rpt lists as moved or removed, and make eco stops when the
+# two lists differ.
 [frozen]
 start  = "build/digenite_dop/final/final.def"
 keep   = ["logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["hold11727", "hold11729", "hold11733", "hold11822", "hold11851", "hold11897",
-          "hold11899", "hold12029", "input7016", "output7089", "output7099", "rebuffer3689"]
-reason = "the ECO revision may resize, buffer or move standard cells only, on the frozen netlist, macros, clock tree and outline of the base; the excepted cells were resized by hold repair and legalized into free sites beside their old places"
+except = []
+reason = "the ECO revision may resize, buffer or move standard cells only, on the frozen netlist, macros, clock tree and outline of the base; its round adds hold cells in front of single endpoint pins and moves no start cell"
 
 # ============================================================================
 # Power
