@@ -42,7 +42,7 @@ if {$view eq "changes"} {
     set line_number 0
     while {[gets $report line] >= 0} {
         incr line_number
-        if {[regexp {^(base instances \(no fill\)|added|removed|resized|moved|changed)\s{2,}(\d+)$} $line -> key count]} {
+        if {[regexp {^(base instances \(no fill\)|added|added delay cells|added buffers|removed|resized|moved|changed)\s{2,}(\d+)$} $line -> key count]} {
             dict set counts $key $count
         } elseif {[regexp {^share of the base\s+[0-9.]+ %} $line]} {
             continue
@@ -63,6 +63,17 @@ if {$view eq "changes"} {
     foreach kind {added removed resized moved} {
         if {[llength [dict get $lists $kind]] != [dict get $counts $kind]} {
             error "$changes_file counts [dict get $counts $kind] $kind instances but lists [llength [dict get $lists $kind]]"
+        }
+    }
+    # The added cells are split into delay cells and buffers by count only.
+    if {[dict exists $counts "added delay cells"] || [dict exists $counts "added buffers"]} {
+        foreach key {"added delay cells" "added buffers"} {
+            if {![dict exists $counts $key]} {
+                error "$changes_file gives no count of $key"
+            }
+        }
+        if {[dict get $counts "added delay cells"] + [dict get $counts "added buffers"] != [dict get $counts added]} {
+            error "$changes_file splits its [dict get $counts added] added instances into other counts"
         }
     }
     set changed [lsort -unique [concat {*}[dict values $lists]]]
@@ -211,8 +222,12 @@ if {$view eq "changes"} {
             }
             lappend markers [box_centre [$inst getBBox]] [dict get $marker_colours $kind]
         }
+        set text "\u25a0 $kind [dict get $counts $kind]"
+        if {$kind eq "added" && [dict exists $counts "added delay cells"]} {
+            append text " ([dict get $counts {added delay cells}] delay cells, [dict get $counts {added buffers}] buffers)"
+        }
         if {[dict get $counts $kind] > 0} {
-            lappend legend [dict get $marker_colours $kind] "\u25a0 $kind [dict get $counts $kind]"
+            lappend legend [dict get $marker_colours $kind] $text
         }
     }
     if {[dict get $counts removed] > 0} {
