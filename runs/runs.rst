@@ -36,6 +36,10 @@ r15    10dccb0+  ECO round        7.5     +0.537     0.000     +0.058     n/a   
 r16    009d3a6   ECO sign-off     7.5     +0.575     0.000     +0.140     0         0      1,426,282      `r16_eco_hold_round.rst`_
 r17    e0b35ea   release, base    7.8     +0.875     0.000     +0.064     0         0      1,419,500      `r17_release.rst`_
 r17    e0b35ea   release, ECO     7.5     +0.575     0.000     +0.140     0         0      1,426,282      `r17_release.rst`_
+r18    2d16ce2   sign-off         7.8     +0.644     0.000     +0.054     0         0      1,423,713      `r18_transition_limit.rst`_
+r19    a6f7f50   views            n/a     n/a        n/a       n/a        n/a       n/a    n/a            `r19_handoff_sdc_check.rst`_
+r20    2d16ce2+  ECO sign-off     7.5     +0.344     0.000     +0.107     n/r       n/r    n/r            `r20_eco_own_pin_hold.rst`_
+r21    d356449   CI tool check    n/a     n/a        n/a       n/a        n/a       n/a    n/a            `r21_ci_tool_check.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -62,4 +66,8 @@ The project's own checks and their failing inputs are recorded in
 .. _r15_eco_first_round.rst: r15_eco_first_round.rst
 .. _r16_eco_hold_round.rst: r16_eco_hold_round.rst
 .. _r17_release.rst: r17_release.rst
+.. _r18_transition_limit.rst: r18_transition_limit.rst
+.. _r19_handoff_sdc_check.rst: r19_handoff_sdc_check.rst
+.. _r20_eco_own_pin_hold.rst: r20_eco_own_pin_hold.rst
+.. _r21_ci_tool_check.rst: r21_ci_tool_check.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
