@@ -33,7 +33,7 @@ export CLK_PERIOD
 export LANES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture picture-final picture-doc early check-clock \
+.PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture early check-clock \
         signoff-timing parasitics versions tools-check clean FORCE
 
 all: place
@@ -145,17 +145,6 @@ $(BUILD)/parasitics/stamp: $(BUILD)/stamps/parasitics.sha
 # ============================================================================
 
 picture: $(BUILD)/place.png
-
-picture-final: $(FINAL)/final.def
-	FINAL_DIR=$(FINAL) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture_final.log \
-	    flow/picture_final.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/picture_final.log; exit 1; }
-
-# The README's picture: the ECO revision's routed layout, 2.3 um a pixel
-picture-doc:
-	@$(MAKE) --no-print-directory eco
-	FINAL_DIR=$(ECO_FINAL) PICTURE_FILE=doc/figures/layout.png PICTURE_RESOLUTION=2.3 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -log $(ECO_BUILD)/logs/picture_doc.log flow/picture_final.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/picture_doc.log; exit 1; }
 
 $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
