@@ -22,16 +22,18 @@ drops into the same place in the SoC. The differences are given below.
    Item                            Base (``digenite_dop``)      ECO (``digenite_dop_eco``)
    ==============================  ===========================  ===========================
    ``clk`` period                  7.8 ns                       7.5 ns
-   Changed instances               none (the start)             908 added hold buffers,
-                                                                88 resized cells, 12 of
-                                                                them moved (1.97%)
-   Hold slack, fast corner         +0.064 ns                    +0.142 ns
-   Setup slack, slow corner        +0.875 ns at 7.8 ns          +0.575 ns at 7.5 ns
-   Power on the workload           30.8 mW at 7.8 ns            31.7 mW at 7.5 ns
+   Changed instances               none (the start)             101 added hold cells (26
+                                                                delay cells, 75 buffers),
+                                                                none resized or moved
+                                                                (0.20%)
+   Hold slack, fast corner         +0.054 ns                    +0.107 ns
+   Setup slack, slow corner        +0.644 ns at 7.8 ns          +0.344 ns at 7.5 ns
+   Worst transition, slow corner   0.957 ns (limit 1.0 ns)      0.957 ns (limit 1.0 ns)
+   Power on the workload           30.8 mW at 7.8 ns            31.6 mW at 7.5 ns
    Views                           ``make views``               ``make views-eco``
    ==============================  ===========================  ===========================
 
-The figures come from sign-off runs r14 (base) and r16 (ECO), which the
+The figures come from the release run r23 of release 1.1, which the
 repository's ``runs/`` folder records.
 
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
@@ -84,18 +86,19 @@ measured mean arrival of each revision is given below for the SoC's tree.
    =============  =========  ===============  ===============  ===============
    Revision       Clock      Slow (ns)        Typical (ns)     Fast (ns)
    =============  =========  ===============  ===============  ===============
-   Base (7.8 ns)  ``clk``    1.863            1.195            0.819
+   Base (7.8 ns)  ``clk``    1.858            1.192            0.817
    Base (7.8 ns)  ``c_clk``  0.409            0.262            0.181
-   ECO (7.5 ns)   ``clk``    1.863            1.195            0.819
+   ECO (7.5 ns)   ``clk``    1.858            1.192            0.817
    ECO (7.5 ns)   ``c_clk``  0.409            0.262            0.181
    =============  =========  ===============  ===============  ===============
 
-The arrivals were measured by the sign-off runs r14 and r16 on extracted wires,
-with maximum RC at the slow corner and minimum RC at the fast one. The ECO round
-held the clock tree, so both revisions give the same arrivals to within 1 ps.
-The block's own clock check reads an insertion delay of 2.085 ns and a skew of
-0.264 ns at the slow corner over every ``clk`` sink, the ten SRAM clock pins
-included.
+The arrivals were measured by the sign-off runs of release 1.1 on extracted
+wires, with maximum RC at the slow corner and minimum RC at the fast one. The
+ECO round held the clock tree, so both revisions give the same arrivals to
+within 1 ps. The block's own clock check reads an insertion delay of 2.172 ns
+and a skew of 0.348 ns at the slow corner over every ``clk`` sink, the ten SRAM
+clock pins included. The hand-off SDC of section 5 carries the early and late
+arrival at each corner.
 
 3. Port budgets
 ===============
@@ -230,10 +233,10 @@ of Metal1 to TopMetal2.
 
 The static IR drop is computed at the workload's power with each rail fed over
 all 51 of its TopMetal2 pin shapes, which assumes the SoC's straps join them
-along their length. It is 0.87 mV (0.07%) in the base revision and 0.90 mV
-(0.07%) in the ECO revision, against the limit of 3% per rail. The SoC's own
+along their length. It is 1.00 mV (0.08%) in the base revision and 1.04 mV
+(0.09%) in the ECO revision, against the limit of 3% per rail. The SoC's own
 drop to the pins adds to it and must be budgeted by the SoC. Power on the
-sustained workload at the typical corner is 30.8 mW at 7.8 ns and 31.7 mW at
+sustained workload at the typical corner is 30.8 mW at 7.8 ns and 31.6 mW at
 7.5 ns, 2.1 mW of it in the SRAMs, whose power comes from their Liberty tables.
 
 7. Scan

@@ -42,6 +42,8 @@ r20    2d16ce2+  ECO sign-off     7.5     +0.344     0.000     +0.107     n/r   
 r21    d356449   CI tool check    n/a     n/a        n/a       n/a        n/a       n/a    n/a            `r21_ci_tool_check.rst`_
 r22    d87cda4   record, base     7.8     +0.644     0.000     +0.054     0         0      1,423,713      `r22_record.rst`_
 r22    d87cda4   record, ECO      7.5     +0.344     0.000     +0.107     0         0      1,424,635      `r22_record.rst`_
+r23    2bfd9ee   release, base    7.8     +0.644     0.000     +0.054     0         0      1,423,713      `r23_release.rst`_
+r23    2bfd9ee   release, ECO     7.5     +0.344     0.000     +0.107     0         0      1,424,635      `r23_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -73,4 +75,5 @@ The project's own checks and their failing inputs are recorded in
 .. _r20_eco_own_pin_hold.rst: r20_eco_own_pin_hold.rst
 .. _r21_ci_tool_check.rst: r21_ci_tool_check.rst
 .. _r22_record.rst: r22_record.rst
+.. _r23_release.rst: r23_release.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
