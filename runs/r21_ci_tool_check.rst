@@ -27,14 +27,16 @@ missing ones and stops. ``.ci/run`` calls it before ``make ci``, and ``make ci``
 runs it first as well. It was run three times at commit d356449, as given
 below.
 
-=====================================================  ====================================================
-Input                                                  Result
-=====================================================  ====================================================
-``poppy`` left off the path                            ``missing tools: poppy``, exit 2, after 0.02 s
-An ``eqcheck`` that exits 1 on ``--version``           ``eqcheck did not print its version``, exit 2
-The machine's path                                     ``tools found: gatesyn laypnr poppy eqcheck openroad
-                                                       sta signoff python3 sha256sum /opt/eda/bin/python3``
-=====================================================  ====================================================
+===============================================  ==========================================================
+Input                                            Result
+===============================================  ==========================================================
+The simulator's command left off the path        Stopped with the command's name as missing, exit 2, after
+                                                 0.02 s
+An equivalence checker that exits 1 when asked   Stopped with the checker named as printing no version,
+for its version                                  exit 2
+The machine's path                               Every command found and listed
+===============================================  ==========================================================
 
-The first two ran ``.ci/run`` with a path of links to every other tool, and
-stopped before any build step.
+The messages are kept with the tools' notes in ``tools/README.rst``. The first
+two ran ``.ci/run`` with a path of links to every other tool, and stopped
+before any build step.
