@@ -176,7 +176,7 @@ if {$electrical > 0 || $setup_worst < $setup_guard || $hold_worst < $hold_guard}
     remove_fillers
     global_route -start_incremental
     if {$electrical > 0} {
-        repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+        repair_slew_and_load
     }
     if {$setup_worst < $setup_guard} {
         repair_timing -setup -setup_margin $setup_guard -skip_gate_cloning

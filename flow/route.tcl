@@ -134,9 +134,7 @@ report_stage_timing groute
 # Routes around the macro columns are longer than the placement estimates,
 # so slew and load are repaired ahead of timing.
 global_route -start_incremental
-free_scan_mode
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-hold_scan_mode
+repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
@@ -149,9 +147,7 @@ global_route -end_incremental -congestion_report_file $report_dir/groute_repair_
 for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    free_scan_mode
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    hold_scan_mode
+    repair_slew_and_load
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args

@@ -242,18 +242,17 @@ proc read_design_rules {} {
     set_mode func
 }
 
-# scan_mode is held by case analysis in both modes, so repair would leave its
-# net to the scan_out gates alone. It is freed for the repair of slew and load
-# and held again, at each mode's value, for timing repair.
-proc free_scan_mode {} {
+# Slew and load repair. scan_mode is held by case analysis in both modes, so
+# repair would leave its net to the scan_out gates alone. It is freed for the
+# repair and held again, at each mode's value, for timing repair.
+proc repair_slew_and_load {} {
+    global repair_slew_margin repair_cap_margin
     foreach mode {func shift} {
         set_mode $mode
         unset_case_analysis [get_ports scan_mode]
     }
     set_mode func
-}
-
-proc hold_scan_mode {} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     foreach {mode value} {func 0 shift 1} {
         set_mode $mode
         set_case_analysis $value [get_ports scan_mode]
