@@ -7,7 +7,6 @@ set out_dir    $::env(SYNTH_DIR)
 set sdc_file   $::env(SYNTH_SDC)
 set rtl_files  $::env(RTL_FILES)
 set stdcell    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set sram       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros     {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 file mkdir $out_dir
@@ -15,9 +14,9 @@ set_thread_count $::env(THREADS)
 
 # Libraries, slow corner
 # The standard cells come first, since the first Liberty file sets the units.
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $::env(SRAM_LIB_DIR)/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $stdcell/lef/sg13g2_tech.lef
 read_lef $stdcell/lef/sg13g2_stdcell.lef
