@@ -32,6 +32,13 @@ export THREADS
 export CLK_PERIOD
 export LANES
 
+# Liberty of every stage and check, as the sign-off command reads it: the flow
+# platform's standard cells (release 0.1.3, older than the kit's 0.1.4) and the
+# kit's SRAMs. Sign-off reads the platform's SRAM files through a copy that
+# writes max_capacitance as a number, and that copy equals the kit's file.
+export STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export SRAM_LIB_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pins scan_swap pdn place cts route gds picture early check-clock \
         signoff-timing parasitics versions tools-check clean FORCE
@@ -48,7 +55,8 @@ all: place
 define content_stamp
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "CLK_PERIOD=$(CLK_PERIOD) SYNTH_PERIOD=$(SYNTH_PERIOD) LANES=$(LANES)"; sha256sum $(2); } > $$@.new
+	@{ echo "CLK_PERIOD=$(CLK_PERIOD) SYNTH_PERIOD=$(SYNTH_PERIOD) LANES=$(LANES)"; \
+	   echo "STDCELL_LIB_DIR=$(STDCELL_LIB_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -273,8 +281,8 @@ CELL_MODELS      = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SLOW_LIBERTY     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+SLOW_LIBERTY     = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_slow_1p08V_125C.lib)
 
 checks: check-floorplan check-scan check-reset check-equiv
 

@@ -20,13 +20,18 @@ set platform_lef   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef       $platform_lef/sg13g2_tech.lef
 set cell_lef       $platform_lef/sg13g2_stdcell.lef
 set sram_masters   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set slow_libs      [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set typ_libs       [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-set fast_libs      [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# Every stage times with the Liberty that sign-off reads (see the Makefile):
+# the flow platform's standard cells and the kit's SRAMs.
+set stdcell_libs   $::env(STDCELL_LIB_DIR)
+set sram_libs      $::env(SRAM_LIB_DIR)
+set slow_libs      [list $stdcell_libs/sg13g2_stdcell_slow_1p08V_125C.lib]
+set typ_libs       [list $stdcell_libs/sg13g2_stdcell_typ_1p20V_25C.lib]
+set fast_libs      [list $stdcell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
-    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    lappend typ_libs  $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    lappend slow_libs $sram_libs/${master}_slow_1p08V_125C.lib
+    lappend typ_libs  $sram_libs/${master}_typ_1p20V_25C.lib
+    lappend fast_libs $sram_libs/${master}_fast_1p32V_m55C.lib
 }
 
 set func_sdc       $::env(FUNC_SDC)

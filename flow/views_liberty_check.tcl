@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 set design    digenite_dop
-set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set view_file $::env(VIEW_LIBERTY)
 
 source flow/views_check_record.tcl
@@ -25,9 +24,9 @@ proc port_bits {ports} {
 # Ports of the routed netlist
 # ============================================================================
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+    read_liberty $::env(SRAM_LIB_DIR)/${master}_typ_1p20V_25C.lib
 }
 read_verilog $::env(VIEW_NETLIST)
 link_design $design

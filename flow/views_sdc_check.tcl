@@ -98,9 +98,9 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master $masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
+read_liberty $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_$stdcell_corner.lib
 foreach master $masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+    read_liberty $::env(SRAM_LIB_DIR)/${master}_$sram_corner.lib
 }
 read_verilog $::env(VIEW_NETLIST)
 link_design $design

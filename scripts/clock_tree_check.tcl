@@ -27,9 +27,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty $::env(SRAM_LIB_DIR)/${master}_slow_1p08V_125C.lib
 }
 read_def $layout
 
