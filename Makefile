@@ -68,7 +68,7 @@ $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIS
 $(eval $(call content_stamp,pins,flow/pins.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/pins.odb))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb))
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(BUILD)/pdn.odb $(FUNC_SDC)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(BUILD)/pdn.odb $(FUNC_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(TOOL_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(RULES_SDC) \
     $(TOOL_SETTINGS)))
@@ -157,6 +157,35 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# Spare groups: mix, ties, open outputs and reach, and for the ECO revision the
+# same cells in the same places as the base
+SPARES_SAME_AS  ?=
+SPARE_LEFS       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_CHECK      = python3 scripts/check_spares.py --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS))
+
+.PHONY: check-spares check-spares-faults
+
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK) $(CHECK_DEF) --report $(CHECK_DIR)/spares.rpt $(if $(SPARES_SAME_AS),--same-as $(SPARES_SAME_AS))
+
+# The check must fail on a copy of the layout with one spare input left open,
+# and on one with the group of the farthest cell removed.
+check-spares-faults: check-spares
+	@mkdir -p $(CHECK_DIR)/spare_faults
+	python3 scripts/spare_faults.py $(CHECK_DEF) $(CHECK_DIR)/spares.rpt $(CHECK_DIR)/spare_faults
+	@for fault in open_input:"input left open" group_removed:"no whole group within"; do \
+	    name=$${fault%%:*}; finding=$${fault#*:}; \
+	    if $(SPARE_CHECK) $(CHECK_DIR)/spare_faults/$$name.def --report $(CHECK_DIR)/spare_faults/$$name.rpt \
+	        > $(CHECK_DIR)/spare_faults/$$name.log; then \
+	        echo "FAIL: the spare check passed $$name.def"; exit 1; \
+	    fi; \
+	    grep -q "$$finding" $(CHECK_DIR)/spare_faults/$$name.log \
+	        || { echo "FAIL: the spare check failed $$name.def without '$$finding'"; exit 1; }; \
+	    echo "spare check fails $$name.def: $$(grep -m1 "$$finding" $(CHECK_DIR)/spare_faults/$$name.log)"; \
+	done
+	@echo "SPARE FAULTS PASS: both faulty layouts fail"
 
 # Insertion delay and skew of clk on the routed layout, at the slow corner,
 # against the specification's caps
@@ -427,6 +456,7 @@ ci-function:
 
 ci-flow: place
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares-faults
 	$(MAKE) check-equiv-place
 	$(MAKE) check-scan
 	$(MAKE) check-reset
@@ -704,7 +734,7 @@ summary:
 SIGNOFF_JOBS    ?= 12
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FAILED   = $(BUILD)/reports/signoff_failed.txt
-FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset
+FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset check-spares
 FINAL_CHECK_DIR  = $(BUILD)/checks_final
 
 signoff: $(FINAL)/final.gds
@@ -720,14 +750,14 @@ signoff: $(FINAL)/final.gds
 # The checks read the layout that sign-off judged, so -o keeps each of them
 # from rebuilding it. Their folder starts empty, because -o also keeps the
 # netlist written from an older final DEF.
-# $(call own_checks,FINAL_DEF,BUILD,CHECK_DIR,CHECKS)
+# $(call own_checks,FINAL_DEF,BUILD,CHECK_DIR,CHECKS,SETTINGS)
 define own_checks
 	@rm -rf $(3)
 	@failed=""; \
 	for check in $(4); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory -o $(1) CHECK_DEF=$(1) CHECK_CLOCK_DEF=$(1) CHECK_CLOCK_BUILD=$(2) \
-	        CHECK_DIR=$(3) $$check || failed="$$failed $$check"; \
+	        CHECK_DIR=$(3) $(5) $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
 endef
@@ -736,4 +766,5 @@ signoff-checks:
 	$(call own_checks,$(FINAL)/final.def,$(BUILD),$(FINAL_CHECK_DIR),$(FINAL_CHECKS))
 
 signoff-checks-eco:
-	$(call own_checks,$(ECO_FINAL)/final.def,$(ECO_BUILD),$(ECO_BUILD)/checks_final,$(FINAL_CHECKS))
+	$(call own_checks,$(ECO_FINAL)/final.def,$(ECO_BUILD),$(ECO_BUILD)/checks_final,$(FINAL_CHECKS), \
+	    SPARES_SAME_AS=$(FINAL)/final.def)

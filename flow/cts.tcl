@@ -20,18 +20,7 @@ set_dont_use $repair_dont_use
 # Trunk
 # ============================================================================
 
-proc edge_um {inst side} {
-    expr {[[$inst getBBox] $side] / double([[ord::get_db_block] getDefUnits])}
-}
-
-set core      [$block getCoreArea]
-set pin_box   [[$block findBTerm clk] getBBox]
-set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set start_x   [expr {[$core xMin] / double($dbu) + 2.0}]
-set snapshot0 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot0]
-set psf       [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist psf]
-set middle_x  [expr {([edge_um $snapshot0 xMax] + [edge_um $psf xMin]) / 2}]
-set middle_y  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+lassign [trunk_corners] start_x pin_y middle_x middle_y
 
 # Buffers stand at equal steps along the L from the pin to the core middle,
 # the first one at the pin and the last one at the middle.
@@ -71,6 +60,13 @@ set_dont_touch [lmap inst $trunk_buffers {get_cells [$inst getName]}]
 # output apart (-clk_nets) came out about 1 ns apart.
 clock_tree_synthesis -sink_clustering_size $sink_cluster_size {*}$cts_tool_args
 report_cts -out_file $report_dir/cts_tree.rpt
+
+# Spare flops are held once the tree has taken their clock pins.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # The builder gives the upper nets of every tree its own rule; the trunk, from
 # the pin to the core middle, gets double width and spacing on Metal4/Metal5.

@@ -53,6 +53,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+source $::env(FLOW_DIR)/spares.tcl
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
@@ -67,6 +73,11 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply_pins
+
+# Spares keep their places through every later legalization.
+foreach inst [concat $spare_insts $spare_ties] {
+    $inst setPlacementStatus FIRM
+}
 
 # Unconstrained endpoints, unclocked registers and loops stop the flow here.
 with_output_to_variable setup_problems {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}

@@ -24,7 +24,7 @@ set_dont_use $repair_dont_use
 # tree across the die. The timer takes the whole tree for a constant, so no
 # repair ever sees its slew. The tree is taken out, and its loads are tied
 # again in small groups, each to a tie cell of the level it had, placed
-# among them. The other tie cells stay as they are.
+# among them. The other tie cells, the spare groups' among them, stay as they are.
 proc constant_loads {net level} {
     global constant_cells
     set loads {}
@@ -55,7 +55,7 @@ set constant_cells {}
 set tied_loads {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni [list $tie_high $tie_low]} {
+    if {$master ni [list $tie_high $tie_low] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     foreach output [$inst getITerms] {

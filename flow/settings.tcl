@@ -132,6 +132,31 @@ set port_buffer        sg13g2_buf_2
 set sync_first_stage   {\.stage1(\[[0-9]+\])?\$}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Rows of one group. Every input is tied low but the flops' RESET_B, which is
+# tied high, and the flops' CLK, which joins the clock tree as a leaf.
+set spare_prefix           spare_
+set spare_rows {
+    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+     sg13g2_xor2_1 sg13g2_xnor2_1}
+    {sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4}
+}
+set spare_low_inputs       32
+
+# One group per this many placed cells, and every cell of the logic within
+# the reach of a whole group. Sites are planned within the site reach, which
+# leaves room for the group's own extent and for legalization.
+set spare_logic_per_group  1000
+set spare_reach            200.0
+set spare_site_reach       165.0
+set spare_bin              20.0
+set spare_kmeans_rounds    15
+set spare_trunk_clearance  20.0
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
@@ -277,6 +302,23 @@ proc find_macro {master word} {
         error "expected one $master on a path holding $word, found [llength $found]"
     }
     return [lindex $found 0]
+}
+
+# The clock trunk's L, in microns: from the clk pin east along W3 to the middle
+# of the corridor between the snapshot and PSF columns, then north to the
+# middle of the core. The tree stage builds it and the spare groups keep clear.
+proc trunk_corners {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set core  [$block getCoreArea]
+    set pin_box   [[$block findBTerm clk] getBBox]
+    set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set start_x   [expr {[$core xMin] / double($dbu) + 2.0}]
+    set snapshot0 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot0]
+    set psf       [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist psf]
+    set middle_x  [expr {([[$snapshot0 getBBox] xMax] + [[$psf getBBox] xMin]) / 2.0 / $dbu}]
+    set middle_y  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+    return [list $start_x $pin_y $middle_x $middle_y]
 }
 
 # Every supply pin of every instance is on VDD or VSS.

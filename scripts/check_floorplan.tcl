@@ -23,6 +23,10 @@ set top_signal_layer    Metal5
 set scan_chain_count    8
 set control_chain       7
 
+# Spare flops stay out of the chains until a change takes one into use; the
+# spare check reads them.
+set spare_prefix        spare_
+
 # Role of each macro: a word of its instance path and its master
 set macro_roles {
     snapshot0 RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -602,6 +606,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set scan_flops {}
 set plain_flops 0
 foreach inst $cells {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     if {[$inst findITerm SCD] ne "NULL"} {
         dict set scan_flops [$inst getName] 0
         set enable [[$inst findITerm SCE] getNet]

@@ -89,6 +89,8 @@ dict for {name pin} $sinks {
             fail "$name is not reached by clk"
             continue
         }
+    } elseif {[string match spare_* [get_full_name [$pin instance]]]} {
+        set group "spare flops"
     } else {
         set group [lindex [split [get_full_name [$pin instance]] .] 0]
     }

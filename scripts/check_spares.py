@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_spares.py  Spare cell groups of a placed or routed layout
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+def read_settings(path):
+    text = open(path).read()
+    prefix = re.search(r"^set spare_prefix\s+(\S+)", text, re.M)
+    reach = re.search(r"^set spare_reach\s+(\S+)", text, re.M)
+    rows = re.search(r"^set spare_rows \{(.*?)\n\}", text, re.M | re.S)
+    tie_high = re.search(r"^set tie_high\s+(\S+)", text, re.M)
+    tie_low = re.search(r"^set tie_low\s+(\S+)", text, re.M)
+    if not (prefix and reach and rows and tie_high and tie_low):
+        sys.exit(f"FAIL: {path} lacks spare_prefix, spare_reach, spare_rows or the tie cells")
+    mix = Counter(re.findall(r"\bsg13g2_\w+", rows.group(1)))
+    if not mix:
+        sys.exit(f"FAIL: spare_rows in {path} names no cell")
+    return prefix.group(1), float(reach.group(1)), mix, {tie_high.group(1), tie_low.group(1)}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    return sizes
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+
+def read_def(path):
+    """Components as name -> [master, x, y, orient, status], nets as name -> [(inst, pin)]."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"FAIL: {path} has no UNITS line")
+    dbu = float(units.group(1))
+
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"FAIL: {path} has no COMPONENTS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            sys.exit(f"FAIL: unparsed component statement: {statement.strip()[:80]}")
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if place:
+            components[words[1]] = [words[2], int(place.group(2)) / dbu, int(place.group(3)) / dbu,
+                                    place.group(4), place.group(1)]
+        else:
+            components[words[1]] = [words[2], None, None, None, "UNPLACED"]
+
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"FAIL: {path} has no NETS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            sys.exit(f"FAIL: unparsed net statement: {statement.strip()[:80]}")
+        head = statement.split("+")[0]
+        nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return dbu, components, nets
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell groups of a DEF")
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--same-as", help="a DEF whose spare cells must be the same, in the same places")
+    args = parser.parse_args()
+
+    prefix, reach, mix, tie_masters = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    dbu, components, nets = read_def(args.def_file)
+    failures = []
+
+    def centre(name):
+        master, x, y, orient, status = components[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x + width / 2, y + height / 2
+
+    # Pins of each instance, with their nets
+    pin_net = {}
+    net_pins = {}
+    for net, pins in nets.items():
+        net_pins[net] = pins
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+
+    # Groups by name: PREFIX<group>_<kind>_<n>
+    pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_(\w+?)_(\d+)$")
+    groups = defaultdict(list)
+    for name, (master, x, y, orient, status) in components.items():
+        if name.startswith(prefix):
+            match = pattern.match(name)
+            if not match:
+                failures.append(f"{name}: name does not follow {prefix}<group>_<kind>_<n>")
+                continue
+            if x is None:
+                failures.append(f"{name}: not placed")
+                continue
+            groups[int(match.group(1))].append(name)
+    if not groups:
+        failures.append(f"no instance starts with {prefix}")
+
+    # Input and output pins by master, from the LEF
+    directions = defaultdict(dict)
+    for path in args.lef:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                directions[macro].pop(pin, None)
+                pin = None
+
+    def driver_of(net):
+        for inst, pin in net_pins.get(net, []):
+            if inst == "PIN":
+                return ("PIN", pin)
+            if inst in components and directions[components[inst][0]].get(pin) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    complete = {}
+    lines = []
+    for group in sorted(groups):
+        names = sorted(groups[group])
+        kinds = Counter(components[name][0] for name in names if components[name][0] not in tie_masters)
+        whole = kinds == mix
+        if not whole:
+            missing = mix - kinds
+            extra = kinds - mix
+            failures.append(f"group {group}: mix differs (missing {dict(missing)}, extra {dict(extra)})")
+        points = [centre(name) for name in names]
+        cx = sum(p[0] for p in points) / len(points)
+        cy = sum(p[1] for p in points) / len(points)
+        radius = max(math.hypot(p[0] - cx, p[1] - cy) for p in points)
+        if whole:
+            complete[group] = (cx, cy, radius, points)
+        lines.append(f"group {group:3d}  centre {cx:9.2f} {cy:9.2f}  radius {radius:6.2f}  cells {len(names)}")
+        for name in names:
+            master, x, y, orient, status = components[name]
+            lines.append(f"    {name:28s} {master:18s} {x:9.2f} {y:9.2f} {orient:3s} {status}")
+
+        # Ties, open outputs
+        for name in names:
+            master = components[name][0]
+            for pin, direction in sorted(directions[master].items()):
+                net = pin_net.get((name, pin))
+                if direction == "INPUT":
+                    if net is None:
+                        failures.append(f"{name}/{pin}: input left open")
+                        continue
+                    driver = driver_of(net)
+                    if pin == "CLK":
+                        if driver is None:
+                            failures.append(f"{name}/{pin}: clock net {net} has no driver")
+                        elif driver[0] != "PIN" and components[driver[0]][0] in tie_masters:
+                            failures.append(f"{name}/{pin}: clock pin tied off")
+                        continue
+                    if driver is None or driver[0] == "PIN" or components[driver[0]][0] not in tie_masters:
+                        failures.append(f"{name}/{pin}: input on {net}, not on a tie cell")
+                elif direction == "OUTPUT":
+                    if master in tie_masters:
+                        loads = [(inst, p) for inst, p in net_pins.get(net, []) if (inst, p) != (name, pin)]
+                        outside = [f"{inst}/{p}" for inst, p in loads if not inst.startswith(prefix)]
+                        if net is None or not loads:
+                            failures.append(f"{name}: tie cell drives nothing")
+                        if outside:
+                            failures.append(f"{name}: tie net {net} reaches {', '.join(outside[:3])}")
+                    elif net is not None and len(net_pins[net]) > 1:
+                        failures.append(f"{name}/{pin}: output drives {net}")
+
+    # Reach: every standard cell of the logic has a whole group within reach
+    skip = re.compile(r"^sg13g2_(fill|decap|antenna)")
+    logic = [name for name, (master, x, y, orient, status) in components.items()
+             if not name.startswith(prefix) and master in sizes and not skip.match(master)
+             and master.startswith("sg13g2_") and x is not None]
+    groups_by_place = list(complete.items())
+    worst = (0.0, None, None)
+    out_of_reach = []
+    for name in logic:
+        x, y = centre(name)
+        best = None
+        for group, (cx, cy, radius, points) in groups_by_place:
+            distance = math.hypot(x - cx, y - cy)
+            if distance + radius <= reach:
+                far = distance + radius
+            elif distance - radius > reach:
+                continue
+            else:
+                far = max(math.hypot(x - px, y - py) for px, py in points)
+                if far > reach:
+                    continue
+            if best is None or far < best[0]:
+                best = (far, group)
+        if best is None:
+            out_of_reach.append(name)
+        elif best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    for name in out_of_reach[:20]:
+        x, y = centre(name)
+        failures.append(f"{name} at {x:.1f} {y:.1f}: no whole group within {reach:.0f} um")
+    if len(out_of_reach) > 20:
+        failures.append(f"... and {len(out_of_reach) - 20} more cells out of reach")
+
+    # Same spares, in the same places, as another layout
+    if args.same_as:
+        _, other, _ = read_def(args.same_as)
+        mine = {n: c for n, c in components.items() if n.startswith(prefix)}
+        theirs = {n: c for n, c in other.items() if n.startswith(prefix)}
+        for name in sorted(set(mine) | set(theirs)):
+            if mine.get(name) != theirs.get(name):
+                failures.append(f"{name}: {mine.get(name)} here, {theirs.get(name)} in {args.same_as}")
+
+    cells = sum(len(names) for names in groups.values())
+    summary = [f"layout        {args.def_file}",
+               f"groups        {len(groups)} ({len(complete)} whole)",
+               f"spare cells   {cells}, ties included",
+               f"logic cells   {len(logic)}",
+               f"out of reach  {len(out_of_reach)}",
+               f"farthest      {worst[0]:.1f} um ({worst[1]} to group {worst[2]})"]
+    with open(args.report, "w") as report:
+        report.write("\n".join(summary + [""] + lines + [""] + [f"FAIL: {f}" for f in failures]) + "\n")
+    print("\n".join(summary))
+    for failure in failures[:40]:
+        print(f"FAIL: {failure}")
+    if failures:
+        print(f"SPARE CHECK FAIL ({len(failures)} findings)")
+        return 1
+    print("SPARE CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
