@@ -117,6 +117,33 @@ detailed_placement
 global_connect
 
 # ============================================================================
+# Clock network held
+# ============================================================================
+
+# The clock nets are routed first and keep their routes. The global router
+# reroutes only the nets whose pins an edit touches, so every cell on a clock
+# net, the sinks too, stays where the tree left it until the repairs are done.
+# Otherwise legalization moves a few clock buffers aside for new cells, and
+# their nets are routed again on a crowded die (462 um longer on one upper
+# net of release 1.1).
+set clock_nets {}
+set held_clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held_clock_cells $inst
+        }
+    }
+}
+puts "clock network: [llength $clock_nets] nets, [llength $held_clock_cells] cells held"
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -183,6 +210,9 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -verbose 1
 set router_violations [detailed_route_num_drvs]
+foreach inst $held_clock_cells {
+    $inst setPlacementStatus PLACED
+}
 set antenna_violations [check_antennas -report_file $report_dir/route_antenna.rpt]
 
 write_stage route
