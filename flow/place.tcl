@@ -23,6 +23,67 @@ if {$timing_driven} {
 }
 
 # ============================================================================
+# SRAM capture registers
+# ============================================================================
+
+# Every SRAM output is captured by a register, and the read path leaves about
+# 1.3 ns for the wire at 7.5 ns. Global placement puts a few capture registers
+# behind their SRAM, where the wire has to run round the macro, so these are
+# moved in front of their pin, into the channel that the pin edge faces.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set moved_captures 0
+
+# The register behind an SRAM output, through any buffers and inverters
+proc capture_registers {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master]} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[capture_registers [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pins_south [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+        foreach inst [capture_registers [$iterm getNet]] {
+            lassign [$inst getLocation] x y
+            if {$pins_south && $y > [$box yMax]} {
+                set y [expr {[$box yMin] - round($capture_offset * $dbu)}]
+            } elseif {!$pins_south && $y < [$box yMin]} {
+                set y [expr {[$box yMax] + round($capture_offset * $dbu)}]
+            } else {
+                continue
+            }
+            $inst setLocation $pin_x $y
+            incr moved_captures
+        }
+    }
+}
+puts "SRAM capture registers moved to the pin side: $moved_captures"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

@@ -121,6 +121,9 @@ set tm2_pitch          75.0
 
 set place_density      0.62
 
+# Capture registers found behind their SRAM go this far in front of its pin edge.
+set capture_offset     12.0
+
 # Timing-driven placement runs with the scan flops already in; the swap by
 # database edit has not upset it on this kit.
 set timing_driven      1
