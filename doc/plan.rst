@@ -330,7 +330,11 @@ Every SRAM output is captured by a register with no logic between. At the slow
 corner the SRAMs' clock-to-output delay is 5.2 to 5.4 ns. With 5% derate,
 250 ps of uncertainty and the register's setup, about 1.3 ns is left for the
 wire at 7.5 ns, so the capture registers sit in the channel that faces the
-macro's pin edge. Inputs to the SRAMs have about 5 ns to spare.
+macro's pin edge. Global placement put all 48 capture registers of spectrum
+buffer 2 behind the macro, where the wire from the pin runs round the macro's
+end (0.125 ns of setup slack left at 7.5 ns). The placement stage therefore
+moves every capture register that lies behind its SRAM to 12 um in front of
+its pin before legalization. Inputs to the SRAMs have about 5 ns to spare.
 
 9.2 Port budgets
 ----------------
@@ -439,6 +443,19 @@ constants, and both are mended in the routing stage.
   a tree of 731 buffers and inverters across the die, with reset pins at up to
   1.9 ns. The tree is taken out, and its loads are tied again in groups of at
   most eight within a 40 um square, each group to a tie cell of its own.
+
+9.5 Timing libraries
+--------------------
+
+Every stage times the design with the Liberty files that sign-off reads, at each
+corner. These are the flow platform's standard-cell library (release 0.1.3) and
+the kit's SRAM models. The kit's SRAM files are byte-identical to the copy of
+the platform's SRAM files that sign-off reads, which writes ``max_capacitance``
+as a number. Synthesis maps with the slow corner of the same files. This holds
+for the layout stages, the ECO round, the clock tree check, the hand-off views
+and their checks. The kit's own standard-cell Liberty (release 0.1.4) is not
+read. It differs by 5 to 49 ps at the short hold endpoints of the ECO round,
+where releases 1.0 and 1.1 timed with it.
 
 10. Floorplan
 =============
@@ -600,6 +617,14 @@ Reserve                                      0.3 ns
 Insertion delay                              3.0 ns
 ===========================================  ==========================
 
+The clock nets keep the routes of the first global route. The global router
+routes again only the nets whose pins an edit touches, so every cell on a clock
+net, sinks included, is held in place from that route until detailed routing
+ends. The routing stage's repairs then place their new cells around the tree,
+and no clock net is routed again on the crowded die. In release 1.1 the repairs'
+legalization moved clock buffers aside, and one upper net of the tree came out
+462 um longer.
+
 ``c_clk`` enters on the south edge under the control block and drives only the
 control port's handshake side and its synchronizers. The tree is frozen with the
 base revision, so the ECO inherits it unchanged. A script of the project reads
@@ -662,6 +687,97 @@ stitched netlist and entered below.
    ============  ==========  ======================================
    Chain         Clock       Flops (measured after stitching)
    ============  ==========  ======================================
-   0 to 6        ``clk``     734 or 735 each, 5,144 in all
+   0 to 6        ``clk``     720 or 721 each, 5,042 in all
    7             ``c_clk``   133
    ============  ==========  ======================================
+
+The spare flops of section 14 are scan flops but stay out of the chains.
+
+14. Spare cells
+===============
+
+Both revisions carry spare cells, so that a functional change after the base
+layers are committed can be made in the metal layers alone. The cells stand in
+groups. Every group holds the same kinds from the kit's library, listed below.
+
+.. table:: One spare group
+
+   ======================  =====  ============  ==============================================
+   Cell                    Count  Area (um2)    Use
+   ======================  =====  ============  ==============================================
+   ``sg13g2_sdfrbpq_1``    2      127.0         Scan flip-flop with reset
+   ``sg13g2_nand2_1``      2      14.5          Two-input NAND
+   ``sg13g2_nor2_1``       2      14.5          Two-input NOR
+   ``sg13g2_a21oi_1``      1      9.1           AND-OR-invert
+   ``sg13g2_o21ai_1``      1      9.1           OR-AND-invert
+   ``sg13g2_xor2_1``       1      14.5          Exclusive OR
+   ``sg13g2_xnor2_1``      1      14.5          Exclusive NOR
+   ``sg13g2_mux2_1``       1      18.1          2:1 multiplexer, also a hold mux for a flop
+   ``sg13g2_inv_1``        2      10.9          Inverter
+   ``sg13g2_inv_4``        1      10.9          Inverter, drive 4
+   ``sg13g2_buf_1``        1      7.3           Buffer
+   ``sg13g2_buf_4``        1      14.5          Buffer, drive 4
+   ``sg13g2_tielo``        4      29.0          Ties of the low inputs
+   ``sg13g2_tiehi``        1      7.3           Tie of the flops' ``RESET_B``
+   Group                   21     301.2
+   ======================  =====  ============  ==============================================
+
+The groups follow the standard cells' density. After the first global
+placement the placed cells are counted in bins of 20 um, and one group per
+1,000 cells is sited by weighted k-means over the bins. Every standard cell of
+the logic must have a whole group within 200 um of its centre, measured to the
+centre of each cell of the group. The sites are therefore planned within 165 um
+of every bin, which leaves 35 um for the group's own extent and for
+legalization. Where a bin is out of that reach, a group is added at the
+heaviest such bin until none is. The sites keep clear of the macros with their
+5 um halo, of the blockages between macro backs and of the clock trunk (by
+20 um plus half a group), and each group is set in three rows around its site
+before legalization. On the full-size netlist this gives the groups below.
+
+.. table:: Spare groups on the full-size layout
+
+   ==================================  ================
+   Item                                Value
+   ==================================  ================
+   Groups by density                   47
+   Groups added for reach              25
+   Groups in all                       72
+   Spare cells, ties included          1,512
+   Spare area                          21,686 um2, 0.82% of the core
+   Farthest cell from a whole group    about 174 um
+   ==================================  ================
+
+Four points of the spare cells are set as follows.
+
+* Clock. Each spare flop's ``CLK`` joins ``clk`` before the tree is built, so
+  the tree builder hangs it on a leaf net of the ungated tree and balances it
+  with the other sinks. A change that takes a flop into use adds no clock sink,
+  and the tree stays as built. Where the change needs a register with an
+  enable, the group's mux holds the flop's own output on its ``D``.
+* Scan. The spare flops are scan flops with ``SCE`` and ``SCD`` tied low, and
+  they stay out of the chains. A stitched spare's ``Q`` would drive the chain,
+  so its output would not be open, and the chain lengths would change with the
+  spare plan. A change that takes a flop into use connects ``SCE`` to
+  ``scan_en`` and links ``SCD`` and ``Q`` into the nearest chain, in metal, so
+  that the flop is covered by scan again.
+* Ties. ``RESET_B`` is tied high, so a spare flop is out of reset. Every other
+  input is tied low, and every output is left open. Each group has its own
+  ties, with at most eight inputs on each, within the library's fanout limit.
+  A change cuts an input from its tie net and wires it to its new source.
+* Flow. The gates and ties are held (dont_touch) from placement on, and the
+  flops from the moment the tree has taken their clock pins, because the tree
+  builder cannot connect a held flop. After the first legalization every spare
+  is firmly placed, so no later legalization moves one. Repairs pass them by,
+  the routing stage's regrouping of tie cells leaves their ties alone, and fill
+  goes only into empty sites. The ECO round adds its cells in front of its own
+  endpoints and locks every other cell, so it never uses, moves or resizes a
+  spare.
+
+A script of the project reads each final layout. It lists the spare cells by
+group and kind with their places, and it checks the mix of each group, that
+every input is on a tie cell (the flops' ``CLK`` on a driven clock net), that
+no output drives a net, that every standard cell of the logic has a whole
+group within 200 um, and, for the ECO revision, that the spares are the base's
+cells in the base's places. Fill, decap and antenna cells are not counted as
+logic. The check is shown failing on a copy of the layout with one spare input
+left open, and on one with the group nearest the farthest cell removed.

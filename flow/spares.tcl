@@ -313,4 +313,5 @@ foreach inst $spare_insts {
         $inst setDoNotTouch 1
     }
 }
-puts "spare cells: $group groups for $logic_count cells, [llength $spare_insts] cells and [expr {$group * $tie_count}] ties"
+puts "spare cells: $group groups for $logic_count cells ($group_count by density, [expr {$group - $group_count}] for reach),\
+    [llength $spare_insts] cells and [expr {$group * $tie_count}] ties"
