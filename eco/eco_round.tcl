@@ -59,9 +59,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # ============================================================================
 
 # Fill is taken out and put back only around a change, so it is left out of
-# the comparison with the base.
+# the comparison with the base. The router fills some gaps beside antenna
+# diodes with decap cells (FILLER_ANT_*), which count as fill here as they do
+# in sign-off's frozen check.
 proc is_fill {inst} {
-    string match sg13g2_fill_* [[$inst getMaster] getName]
+    regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]
 }
 
 set base_cells [dict create]
