@@ -236,6 +236,36 @@ if {$view eq "changes"} {
 }
 
 # ============================================================================
+# Spare groups
+# ============================================================================
+
+# The placement pictures mark each spare group at the centre of its cells.
+set spare_colour "#30ff60"
+if {$view eq "placement"} {
+    set spare_sums [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+            continue
+        }
+        lassign [box_centre [$inst getBBox]] x y
+        if {[dict exists $spare_sums $group]} {
+            lassign [dict get $spare_sums $group] count sum_x sum_y
+        } else {
+            lassign {0 0.0 0.0} count sum_x sum_y
+        }
+        dict set spare_sums $group [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+    if {[dict size $spare_sums] == 0} {
+        error "$def_file has no spare group"
+    }
+    dict for {group sums} $spare_sums {
+        lassign $sums count sum_x sum_y
+        lappend markers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $spare_colour
+    }
+    lappend legend $spare_colour "\u25a0 spare groups [dict size $spare_sums]"
+}
+
+# ============================================================================
 # Picture
 # ============================================================================
 
@@ -295,11 +325,12 @@ gui::show {
         add_label -position $place -anchor $anchor -color white -size $pin_text_size $text
     }
 
-    # Changed cells
+    # Changed cells and spare groups
     # Each marker is a square glyph about 9 pixels wide, far larger than the
     # cell, so that a single buffer shows at the picture's scale.
+    set marker_size [expr {$view eq "placement" ? 12 : 7}]
     foreach {place colour} $markers {
-        add_label -position $place -anchor center -color $colour -size 7 "\u25a0"
+        add_label -position $place -anchor center -color $colour -size $marker_size "\u25a0"
     }
 
     # Title and legend

@@ -98,6 +98,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The spare groups (instances spare_*) need no entry here: the structure,
+# equivalence and RTL checks passed with them in place (run r24), since every
+# spare input is tied and every output is open.
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 
