@@ -175,7 +175,7 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_slew_and_load
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
 }

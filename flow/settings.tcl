@@ -179,6 +179,12 @@ set cts_tool_args      $::env(CTS_TOOL_ARGS)
 # the SRAMs, whose data hold is up to 0.94 ns at the slow corner.
 set setup_margin       0.30
 set hold_margin        0.10
+
+# The routing stage repairs hold on global routes, and sign-off's extraction
+# puts the tree up to 0.08 ns later at the fast corner, so its aim is wider.
+# At 0.10 and 0.15 ns one SRAM data input missed hold in sign-off by under
+# 1 ps, and 0.25 ns cost 0.7 ns of setup at 7.8 ns (run r25).
+set route_hold_margin  0.18
 set eco_period         7.5
 
 # ============================================================================
