@@ -180,6 +180,14 @@ for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
 }
 
+# The last hold pass adds cells on nets that the slew repair has already
+# passed, so slew and load are repaired once more behind it.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_slew_and_load
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt {*}$grt_tool_args
+
 estimate_parasitics -global_routing
 report_stage_timing groute_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
