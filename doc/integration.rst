@@ -250,7 +250,37 @@ shifting and also enables every clock gate. In scan mode the reset pins reach th
 registers directly. The chain lengths are listed in the Digenite-DOP
 Specification, section 13, and the chain order is that of the hand-off netlist.
 
-8. Control port crossing
+8. Spare cells
+==============
+
+Both revisions carry the same 72 spare groups in the same places, for a
+functional change that is to be made in the metal layers alone. Each group
+holds two scan flops with reset, two NAND2, two NOR2, an AOI21, an OAI21, an
+XOR2, an XNOR2, a 2:1 mux, two INV1, an INV4, a BUF1, a BUF4 and five tie
+cells. Every standard cell of the logic has a whole group within 200 um. The
+mix, the siting and the rules for using a spare are given in the Digenite-DOP
+Specification, section 14, and the places of every spare cell in the spare
+check's report (``spares.rpt`` of ``make check-spares``). The spare cells
+appear in the views as follows.
+
+===========  ===================================================================
+View         Spare cells
+===========  ===================================================================
+Netlist      Instances ``spare_<group>_<cell>_<n>`` with every input on a tie
+             net of the group and every output open; the flops' ``CLK`` on
+             leaf nets of the ``clk`` tree
+GDS, SPEF    Drawn and extracted like any other cell
+LEF          Not visible; they lie under the block's obstructions
+Liberty      No arc: no spare output reaches a port, and the spare flops are
+             144 of the ``clk`` sinks behind the tree
+SDC          No constraint names them
+===========  ===================================================================
+
+A change that uses a spare flop must also stitch it into a scan chain, as the
+specification describes, or the chain lengths of section 7 stay as they are
+and the flop is not scanned.
+
+9. Control port crossing
 ========================
 
 The control port runs on ``c_clk``, asynchronous to ``clk``. Each access is a
@@ -262,8 +292,8 @@ high at the 4th ``c_clk`` edge. The block's constraints bound every path between
 the two clocks, in both directions, to one ``clk`` period, and the paths from
 ``rst_n`` and ``c_rst_n`` to one period of their own clock.
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 The items below were not checked by the block's sign-off, and are the SoC's.
 

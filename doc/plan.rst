@@ -391,23 +391,24 @@ leave every wide-datapath endpoint between 7.5 and 7.8 ns to the ECO, far more
 than 3% of instances. A fixed endpoint changes one to three instances (an
 upsized driver, a buffer on a long net), so the routed base layout may leave at
 most about 300 endpoints failing at 7.5 ns. Hold is repaired with a margin of
-0.1 ns at the fast corner, because hold into the SRAMs needs it. The failing
+0.1 ns at the fast corner after the clock tree, and of 0.18 ns on the global
+routes, because hold into the SRAMs needs it and the sign-off extraction puts
+the tree later at the fast corner. A last slew and load repair follows the
+last hold pass. The failing
 endpoint count at 7.5 ns on the routed base layout and the ECO's changed-instance
 count are recorded with the runs.
 
-On the routed base layout no endpoint fails at 7.5 ns (+0.306 ns at the slow
-corner by the ECO round's timing on the sign-off parasitics). The base keeps
-21 ps of hold at the fast corner on those parasitics in the round's timing (54 ps
-in sign-off's own, which reads an earlier release of the cell library),
-less than the 0.1 ns that its own repair aims for on the flow's nominal
-extraction. The sign-off extraction makes the clock tree 0.04 to 0.08 ns later
+On the routed base layout no endpoint fails at 7.5 ns (+0.517 ns at the slow
+corner by the ECO round's timing on the sign-off parasitics, run r25). The base
+keeps 61 ps of hold at the fast corner on those parasitics, less than the
+0.1 ns that the ECO round aims for. The sign-off extraction makes the clock tree 0.04 to 0.08 ns later
 at the fast corner, and the SRAM inputs need 0.28 to 0.42 ns of hold there.
 The ECO round therefore repairs hold to 0.1 ns at every corner on the sign-off
 parasitics, with the clock tree held, and repairs setup under a guard band of
 0.1 ns, which nothing reaches. Each short endpoint gets one buffer or delay
 cell right in front of its own pin, so that no path to another endpoint is
-slowed. The round adds 101 cells (26 delay cells and 75 buffers), 0.20% of the
-base's instances, and moves none.
+slowed. The round adds 10 cells (6 delay cells and 4 buffers), 0.02% of the
+base's instances, and moves none (101 in release 1.1).
 
 Synthesis maps the RTL for 6.5 ns while every later stage uses the real period.
 Mapped at 7.5 ns, the peak search's 48-bit compare came out as a ripple chain
