@@ -22,19 +22,21 @@ drops into the same place in the SoC. The differences are given below.
    Item                            Base (``digenite_dop``)      ECO (``digenite_dop_eco``)
    ==============================  ===========================  ===========================
    ``clk`` period                  7.8 ns                       7.5 ns
-   Changed instances               none (the start)             101 added hold cells (26
-                                                                delay cells, 75 buffers),
+   Changed instances               none (the start)             10 added hold cells (6
+                                                                delay cells, 4 buffers),
                                                                 none resized or moved
-                                                                (0.20%)
-   Hold slack, fast corner         +0.054 ns                    +0.107 ns
-   Setup slack, slow corner        +0.644 ns at 7.8 ns          +0.344 ns at 7.5 ns
-   Worst transition, slow corner   0.957 ns (limit 1.0 ns)      0.957 ns (limit 1.0 ns)
-   Power on the workload           30.8 mW at 7.8 ns            31.6 mW at 7.5 ns
+                                                                (0.02%)
+   Hold slack, fast corner         +0.064 ns                    +0.102 ns
+   Setup slack, slow corner        +0.818 ns at 7.8 ns          +0.518 ns at 7.5 ns
+   Worst transition, slow corner   0.985 ns (limit 1.0 ns)      0.985 ns (limit 1.0 ns)
+   Power on the workload           32.7 mW at 7.8 ns            33.5 mW at 7.5 ns
    Views                           ``make views``               ``make views-eco``
    ==============================  ===========================  ===========================
 
-The figures come from the release run r23 of release 1.1, which the
-repository's ``runs/`` folder records.
+The figures come from run r25 of commit 81c0afe, the release 1.2 candidate
+with spare cells, which the repository's ``runs/`` folder records. The mean
+clock arrivals and the hand-off views below are still those of release 1.1
+until the views of release 1.2 are written.
 
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
 virtual channels over 256 range bins, which is 4,096 bins a frame. The channel
@@ -95,9 +97,10 @@ measured mean arrival of each revision is given below for the SoC's tree.
 The arrivals were measured by the sign-off runs of release 1.1 on extracted
 wires, with maximum RC at the slow corner and minimum RC at the fast one. The
 ECO round held the clock tree, so both revisions give the same arrivals to
-within 1 ps. The block's own clock check reads an insertion delay of 2.172 ns
-and a skew of 0.348 ns at the slow corner over every ``clk`` sink, the ten SRAM
-clock pins included. The hand-off SDC of section 5 carries the early and late
+within 1 ps. The block's own clock check reads an insertion delay of 2.111 ns
+and a skew of 0.217 ns at the slow corner over every ``clk`` sink of the
+release 1.2 candidate, the ten SRAM clock pins and 144 spare flops included
+(release 1.1: 2.172 ns and 0.348 ns). The hand-off SDC of section 5 carries the early and late
 arrival at each corner.
 
 3. Port budgets
