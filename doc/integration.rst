@@ -34,9 +34,9 @@ drops into the same place in the SoC. The differences are given below.
    ==============================  ===========================  ===========================
 
 The figures come from run r25 of commit 81c0afe, the release 1.2 candidate
-with spare cells, which the repository's ``runs/`` folder records. The mean
-clock arrivals and the hand-off views below are still those of release 1.1
-until the views of release 1.2 are written.
+with spare cells, which the repository's ``runs/`` folder records. Its views
+are written by ``make views`` and ``make views-eco`` of section 5, which were
+not yet run for this candidate.
 
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
 virtual channels over 256 range bins, which is 4,096 bins a frame. The channel
@@ -88,13 +88,14 @@ measured mean arrival of each revision is given below for the SoC's tree.
    =============  =========  ===============  ===============  ===============
    Revision       Clock      Slow (ns)        Typical (ns)     Fast (ns)
    =============  =========  ===============  ===============  ===============
-   Base (7.8 ns)  ``clk``    1.858            1.192            0.817
-   Base (7.8 ns)  ``c_clk``  0.409            0.262            0.181
-   ECO (7.5 ns)   ``clk``    1.858            1.192            0.817
-   ECO (7.5 ns)   ``c_clk``  0.409            0.262            0.181
+   Base (7.8 ns)  ``clk``    1.941            1.241            0.850
+   Base (7.8 ns)  ``c_clk``  0.368            0.237            0.159
+   ECO (7.5 ns)   ``clk``    1.941            1.241            0.850
+   ECO (7.5 ns)   ``c_clk``  0.368            0.237            0.159
    =============  =========  ===============  ===============  ===============
 
-The arrivals were measured by the sign-off runs of release 1.1 on extracted
+The arrivals were measured by the sign-off runs of run r25 (release 1.1:
+1.858, 1.192 and 0.817 ns for ``clk`` at slow, typical and fast) on extracted
 wires, with maximum RC at the slow corner and minimum RC at the fast one. The
 ECO round held the clock tree, so both revisions give the same arrivals to
 within 1 ps. The block's own clock check reads an insertion delay of 2.111 ns
@@ -236,10 +237,10 @@ of Metal1 to TopMetal2.
 
 The static IR drop is computed at the workload's power with each rail fed over
 all 51 of its TopMetal2 pin shapes, which assumes the SoC's straps join them
-along their length. It is 1.00 mV (0.08%) in the base revision and 1.04 mV
-(0.09%) in the ECO revision, against the limit of 3% per rail. The SoC's own
+along their length. It is 0.64 mV (0.05%) in the base revision and 0.66 mV
+(0.05%) in the ECO revision, against the limit of 3% per rail. The SoC's own
 drop to the pins adds to it and must be budgeted by the SoC. Power on the
-sustained workload at the typical corner is 30.8 mW at 7.8 ns and 31.6 mW at
+sustained workload at the typical corner is 32.7 mW at 7.8 ns and 33.5 mW at
 7.5 ns, 2.1 mW of it in the SRAMs, whose power comes from their Liberty tables.
 
 7. Scan
