@@ -35,8 +35,8 @@ drops into the same place in the SoC. The differences are given below.
 
 The figures come from run r25 of commit 81c0afe, the release 1.2 candidate
 with spare cells, which the repository's ``runs/`` folder records. Its views
-are written by ``make views`` and ``make views-eco`` of section 5, which were
-not yet run for this candidate.
+were written by ``make views`` and ``make views-eco`` of section 5 and passed
+every view check.
 
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
 virtual channels over 256 range bins, which is 4,096 bins a frame. The channel

@@ -85,9 +85,24 @@ the share of each was not measured. The
 worst transition is ``u_writer.in_bin[7]`` D at 0.985 ns, 15 ps under the
 limit.
 
-4. Not run
+4. Views
+========
+
+``make views`` and ``make views-eco`` then ran in the same build folder
+(9 minutes with 4 threads, while a release run used the other cores). Every
+Liberty, LEF and SDC check passed on both revisions. The hand-off check, now
+timed with sign-off's Liberty, read +0.0 ps at worst at all 12 corner and mode
+pairs; output paths read up to 194.2 ps less slack at the slow corner under
+the hand-off SDC (release 1.1: 0.24 ns).
+
+.. code-block:: text
+
+   func_slow: SLACK func slow_1p08V_125C: worst c_req setup +0.0 ps against the block's own, most pessimistic d_data[59] setup -194.2 ps
+   func_fast: SLACK func fast_1p32V_m40C: worst c_req setup +0.0 ps against the block's own, most pessimistic d_data[32] setup -85.1 ps
+
+5. Not run
 ==========
 
-The release run from a clean checkout with ``--release``, ``make views`` and
-``make views-eco`` with their checks, and so the hand-off check's worst
-difference with the sign-off libraries, were not run in this session.
+The release run from a clean checkout with ``--release`` was started at
+commit 0972b35 near the end of the session and is recorded only if it
+finished.
