@@ -220,8 +220,9 @@ Liberty and extraction, and times the block's own constraints in a separate
 session in the same way. It compares the worst setup and hold slack of every
 port, and fails where the hand-off reads more than 10 ps more slack than the
 block's own constraints, or where only one of the two sessions times a path.
-Input paths read the same slack under both. Output paths read up to 0.24 ns
-less slack at the slow corner and 0.12 ns less at the fast corner, which is the
+Input paths read the same slack under both. Output paths read up to 0.19 ns
+less slack at the slow corner and 0.09 ns less at the fast corner (run r25),
+which is the
 spread between the reference register's early and late arrival, because the
 block's own timing takes the late arrival for an output's setup check and the
 early one for its hold check.
