@@ -26,8 +26,9 @@ The base revision's verdicts are given below.
    CLOCK TREE CHECK PASS, FLOORPLAN CHECK PASS: 10 items, SCAN SHIFT PASS: 8 chains, RESET X PASS
    SPARE CHECK PASS
 
-The base revision passed with ``--release``, its record check included, so
-the clean build reproduced run r25's figures within the record's bounds.
+The base revision passed with ``--release``, its record check included. Its
+setup (+0.818 ns at 7.8 ns), hold (+0.064 ns) and power (32.66 mW) equal run
+r25's, so the clean build reproduced the recorded layout's figures.
 
 3. Not finished
 ===============
