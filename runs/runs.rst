@@ -49,6 +49,7 @@ r24    0989b57   ECO round        7.5     +0.942     0.000     +0.101     n/a   
 r25    81c0afe   record, base     7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r25_record.rst`_
 r25    81c0afe   record, ECO      7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r25_record.rst`_
 r26    0972b35   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r26_release.rst`_
+r26    0972b35   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r26_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
