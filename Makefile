@@ -469,8 +469,7 @@ ci-flow: place
 # The ECO revision is a script on the routed base database: the base's RTL,
 # netlist, placement of the macros and clock tree stay as they are, and the
 # round resizes, buffers or moves standard cells only. It makes no functional
-# change, so eco/ holds no RTL or test patch, and a patch placed there stops
-# the build rather than being left out.
+# change. The functional patch in eco/ belongs to the metal revisions below.
 .PHONY: eco check-eco-frozen check-eco-timing check-equiv-eco
 
 ECO_DESIGN      = $(DESIGN)_eco
@@ -480,10 +479,6 @@ ECO_CFG        ?= signoff/$(ECO_DESIGN).toml
 ECO_PERIOD      = 7.5
 ECO_SETUP_GUARD = 0.10
 ECO_CHANGED_MAX_PCT = 3.0
-
-ifneq ($(wildcard eco/*.patch),)
-$(error eco/ holds a functional patch, which this revision's round cannot apply)
-endif
 
 $(eval $(call content_stamp,eco_round,eco/eco_round.tcl eco/eco_timing.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(FUNC_SDC) \
     $(SHIFT_SDC) $(RULES_SDC) $(FINAL)/final.odb $(BUILD)/parasitics/stamp))
@@ -543,6 +538,53 @@ check-equiv-eco: $(ECO_FINAL)/final.def
 	@rm -f $(ECO_CHECK_DIR)/place.v $(ECO_CHECK_DIR)/place_noscan.v
 	$(MAKE) --no-print-directory -o $(ECO_FINAL)/final.def CHECK_DEF=$(ECO_FINAL)/final.def \
 	    EQUIV_NETLIST=$(ECO_CHECK_DIR)/place_noscan.v CHECK_DIR=$(ECO_CHECK_DIR) EQUIV_NAME=eco check-equiv-place
+
+# ============================================================================
+# Metal revision 1
+# ============================================================================
+
+# STATUS.DET_STALL, added to both revisions in the metal layers alone. The
+# frozen RTL, bench and model stay as they are. The patch in eco/ is applied to
+# a copy of rtl/ and tb/, the copy is synthesized as the base is, and the
+# patch stage wires the difference between the two netlists onto spare cells
+# of each revision's final layout.
+.PHONY: m1-sources m1-synth
+
+M1_PATCH        = eco/det_stall.patch
+M1_DESIGN       = $(DESIGN)_m1
+M1_BUILD        = build/$(M1_DESIGN)
+M1_SOURCES      = $(M1_BUILD)/sources
+M1_RTL_FILES    = $(patsubst rtl/%,$(M1_SOURCES)/rtl/%,$(RTL_FILES))
+M1_NETLIST      = $(M1_BUILD)/synth/synth.v
+M1_CFG          = signoff/$(M1_DESIGN).toml
+ECO_M1_DESIGN   = $(ECO_DESIGN)_m1
+ECO_M1_BUILD    = build/$(ECO_M1_DESIGN)
+ECO_M1_CFG      = signoff/$(ECO_M1_DESIGN).toml
+
+$(eval $(call content_stamp,m1_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(M1_PATCH)))
+
+m1-sources: $(M1_SOURCES)/applied
+
+$(M1_SOURCES)/applied: $(BUILD)/stamps/m1_sources.sha
+	@rm -rf $(M1_SOURCES)
+	@mkdir -p $(M1_SOURCES)
+	cp -r rtl tb $(M1_SOURCES)/
+	patch -p1 -d $(M1_SOURCES) --no-backup-if-mismatch --forward --batch < $(M1_PATCH) > $(M1_SOURCES)/patch.log 2>&1 \
+	    || { cat $(M1_SOURCES)/patch.log; exit 1; }
+	@! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(M1_SOURCES)/patch.log \
+	    || { cat $(M1_SOURCES)/patch.log; echo "$(M1_PATCH) does not apply cleanly"; exit 1; }
+	@touch $@
+
+# The patched RTL is synthesized with the base's script, period and settings.
+$(eval $(call content_stamp,m1_synth,$(M1_SOURCES)/applied $(M1_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)))
+
+m1-synth: $(M1_NETLIST)
+
+$(M1_NETLIST): $(BUILD)/stamps/m1_synth.sha
+	@mkdir -p $(M1_BUILD)/synth $(M1_BUILD)/logs
+	RTL_FILES="$(M1_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(M1_BUILD)/synth CLK_PERIOD=$(SYNTH_PERIOD) \
+	    $(SYNTH_RUN) > $(M1_BUILD)/logs/synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(M1_BUILD)/logs/synth.log
 
 # ============================================================================
 # Hand-off views
