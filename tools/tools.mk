@@ -63,3 +63,22 @@ CHECK_REFERENCE_RUN = gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(1)) -
 
 # Job template, filled in per netlist; the run needs its inputs one folder down
 EQUIV_TEMPLATE   = tools/equiv_job.yaml.in
+
+# ============================================================================
+# Metal-revision patch stage
+# ============================================================================
+
+# Each differing register pin between the frozen and the patched netlist,
+# registers paired by name; run in the comparison's own folder, inputs below it
+PATCH_DIFF_RUN   = cd "$$PATCH_DIFF_DIR" && eqcheck inputs/base.v inputs/patched.v --top $(DESIGN_TOP) \
+                   $(addprefix --lib ,$(SLOW_LIBERTY)) --paired --clock clk --clock c_clk \
+                   --report report.json --log eqcheck.log --threads $(CHECK_THREADS) --wall 600
+
+# One patch cone mapped onto the spare kinds named in PATCH_MAP_CELLS
+PATCH_MAP_RUN    = gatesyn tools/patch_map.tcl
+
+# One patch proved equal to the patched netlist's cone, both with the cone's
+# variables as inputs
+PATCH_PROVE_RUN  = cd "$$PATCH_PROVE_DIR" && eqcheck inputs/golden.v inputs/candidate.v --top patch_proof \
+                   $(addprefix --lib ,$(SLOW_LIBERTY)) --report report.json --log eqcheck.log \
+                   --threads $(CHECK_THREADS) --wall 300
