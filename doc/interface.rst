@@ -160,7 +160,8 @@ Words leave in the order in which they were emitted. Bins enter CLEAN in the
 order in which their segments closed and, within a segment, in bin order. The
 words of a bin have iterations 0, 1, 2 and so on without a gap. CLEAN emits a
 word only when the FIFO or the output register has room for it, so no word is
-ever dropped, however long ``d_ready`` is low.
+ever dropped, however long ``d_ready`` is low. In metal revision 1 a wait for
+room is recorded in STATUS.DET_STALL (section 6.3).
 
 5. Control port
 ===============
@@ -222,7 +223,8 @@ Address          Name          Access   Reset         Contents
 0x800 to 0x83F   PSF[d]        RW       none (SRAM)   I in bits 31:16, Q in bits 15:0
 0xC00            CONTROL       RW       0             Bit 0 ENABLE. Other bits are ignored and read
                                                       as 0.
-0xC01            STATUS        R, W1C   0             Busy and sticky error flags (section 6.3)
+0xC01            STATUS        R, W1C   0             Busy and sticky flags (section 6.3). Bit 6
+                                                      DET_STALL in metal revision 1 only.
 0xC02            MAX_ITER      RW       16            Iteration limit 1 to 16 in bits 4:0. Other bits
                                                       read as 0.
 0xC08 to 0xC0F   THRESHOLD[z]  RW       0xFFFFFFFF    Power threshold of zone z, range bins 32z to
@@ -261,9 +263,12 @@ a bin never runs with a mix of old and new values.
 6.3 STATUS
 ----------
 
-The STATUS bits are given below. Writing 1 to a sticky bit clears it, and writing
-0 leaves it unchanged. Bits 31:6 read as 0, and writes to them and to BUSY are
-ignored.
+Bit 6, DET_STALL, exists in metal revision 1 of both revisions, which are the
+levels ``digenite_dop_m1`` (7.8 ns) and ``digenite_dop_eco_m1`` (7.5 ns). Release
+1.2's levels, ``digenite_dop`` and ``digenite_dop_eco``, do not have it. The
+STATUS bits are given below. Writing 1 to a sticky bit clears it, and writing 0
+leaves it unchanged. Bits 31:7 read as 0 in metal revision 1, and bits 31:6 in
+release 1.2's levels. Writes to these bits and to BUSY are ignored.
 
 ====  ==============  ==================================================================
 Bit   Name            Meaning
@@ -278,10 +283,22 @@ Bit   Name            Meaning
 3     ACCESS_ERR      TWIDDLE or PSF was accessed while ENABLE was 1 or BUSY was high.
 4     ADDR_ERR        An unmapped address was accessed.
 5     CFG_ERR         MAX_ITER was written with 0 or a value above 16.
+6     DET_STALL       Metal revision 1 only. CLEAN had a detection to emit while the
+                      detection output had no room for it.
 ====  ==============  ==================================================================
 
 An access that sets ACCESS_ERR, ADDR_ERR or CFG_ERR sets it before its own
 ``c_ack`` rises. The engine is idle when BUSY is low.
+
+DET_STALL is set in every ``clk`` cycle in which CLEAN waits at step 3 of its loop
+(Digenite-DOP Specification, section 6.1). That is a cycle in which CLEAN has a
+detection to emit and the detection output, the four-word FIFO and the output
+register, holds five words. A bin that waits can take longer than its budget of
+1,168 cycles, and the flag lets software see it. A bin that ends with the output
+full does not set the flag, because it has no detection left to emit. The output
+never fills while ``d_ready`` is high in every cycle, so the flag then stays 0. Like
+the other sticky flags it is cleared by reset and by a write of 1, and a set wins
+over a clear in the same cycle (section 7).
 
 7. Requests that meet
 =====================
@@ -315,10 +332,12 @@ says so and gives what holds in either order.
    * - Register read while the engine runs
      - Carried out at once. STATUS returns the flags of the cycle of the read.
    * - STATUS write of 1 to a flag that is set in the same cycle
-     - The set wins and the flag stays 1.
+     - The set wins and the flag stays 1. DET_STALL (metal revision 1) is set in
+       every cycle of a wait, so a write of 1 while CLEAN still waits for room
+       leaves it 1.
    * - STATUS read in the cycle in which a flag is set
      - The order is free. The read returns the flag as 0 or 1, and the flag
-       is 1 for every later read.
+       is 1 for every later read. This applies to DET_STALL as well.
    * - Access to an unmapped address (0x840 to 0xBFF, 0xC03 to 0xC07, 0xC10 to
        0xFFF)
      - A write is ignored and a read returns 0. ADDR_ERR is set and the transfer
@@ -332,7 +351,9 @@ says so and gives what holds in either order.
        pass. The transform then waits for a free target buffer, the snapshots
        stay closed and ``s_ready`` falls. BUSY stays high, so coefficient
        accesses set ACCESS_ERR. Register accesses go on. No word is lost, and
-       the flow resumes when ``d_ready`` rises.
+       the flow resumes when ``d_ready`` rises. In metal revision 1, DET_STALL
+       is set once the output holds five words and CLEAN has a further
+       detection to emit.
 
 8. Resets
 =========

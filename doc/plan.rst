@@ -211,6 +211,18 @@ A bin therefore gives at most ``MAX_ITER`` detections, with iterations 0 to
 not read. Because CLEAN waits for room before it starts a pass, a stalled
 ``d_ready`` never drops a word and never stops a pass in the middle.
 
+Step 3 is the only place where CLEAN waits. The detection output has room while
+its four-word FIFO is not full. A full FIFO means that the output register holds
+a word as well, five words in all. Because a pass emits at most one word in 72
+cycles, the output fills only when ``d_ready`` stays low for long stretches. A
+bin that waits at step 3 can take longer than its 1,168-cycle budget. Metal
+revision 1 of both revisions (levels ``digenite_dop_m1`` and
+``digenite_dop_eco_m1``) records the wait in STATUS.DET_STALL (Digenite-DOP
+Interface, section 6.3). The flag is set in every cycle in which CLEAN is at
+step 3 with k below ``MAX_ITER``, pow_k[47:16] at or above the threshold and the
+FIFO full. A bin that ends at step 1 or 2 sets no flag, however full the output
+is. Release 1.2's levels have no such flag.
+
 6.2 Loop stage plan
 -------------------
 
