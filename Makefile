@@ -444,15 +444,24 @@ check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
 # Function checks of the sign-off command, then the flow through placement
 # with its own checks: floorplan and scan targets, equivalence of the placed
 # netlist, and the early constraint checks on the placed DEF.
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-flow bench-lanes-m1
 
 SIGNOFF_OUT = build/signoff
 
 ci: tools-check ci-function ci-flow
 
+# Metal revision 1's patched RTL, bench and model get the same function
+# checks as the frozen ones.
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) --no-print-directory m1-sources
+	signoff run $(M1_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_m1
 	$(MAKE) --no-print-directory bench-lanes
+	$(MAKE) --no-print-directory bench-lanes-m1
+
+bench-lanes-m1: m1-sources
+	$(MAKE) --no-print-directory bench-lanes CHECK_DIR=$(M1_BUILD)/checks \
+	    BENCH_FILES="$(M1_SOURCES)/tb/dop_model.sv $(M1_SOURCES)/tb/dop_tb.sv" RTL_FILES="$(M1_RTL_FILES)"
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -585,6 +594,58 @@ $(M1_NETLIST): $(BUILD)/stamps/m1_synth.sha
 	RTL_FILES="$(M1_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(M1_BUILD)/synth CLK_PERIOD=$(SYNTH_PERIOD) \
 	    $(SYNTH_RUN) > $(M1_BUILD)/logs/synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(M1_BUILD)/logs/synth.log
+
+# ----------------------------------------------------------------------------
+# Patch stage
+# ----------------------------------------------------------------------------
+
+# The same stage patches each revision's final layout of release 1.2 into its
+# metal revision: it compares the two netlists, cuts each changed register's
+# cone at nets that the layout already has, maps the rest onto spare kinds,
+# proves each piece, wires it onto free spares and routes the touched nets.
+.PHONY: m1 m1-base m1-eco
+
+export PATCH_DIFF_RUN PATCH_MAP_RUN PATCH_PROVE_RUN
+
+PATCH_SCRIPTS    = eco/metal_patch.py eco/netlist_logic.py eco/metal_patch.tcl tools/patch_map.tcl
+
+# $(call metal_patch,LEVEL_BUILD,START_FINAL,PERIOD)
+define metal_patch
+	@mkdir -p $(1)/logs $(1)/reports
+	@rm -rf $(1)/patch $(1)/final
+	python3 eco/metal_patch.py --base-netlist $(NETLIST) --patched-netlist $(M1_NETLIST) \
+	    --layout-netlist $(2)/final.v --layout-def $(2)/final.def --chains $(SCAN_CHAINS_BASE) \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --work $(1)/patch --edits $(1)/patch/edits.tcl \
+	    --chains-out $(1)/scan_chains.tsv --plan $(1)/patch/plan.json > $(1)/logs/patch_plan.log 2>&1 \
+	    || { tail -20 $(1)/logs/patch_plan.log; exit 1; }
+	@grep -E '^(registers|point|register|scan|spares)' $(1)/logs/patch_plan.log
+	BUILD_DIR=$(1) PATCH_START=$(2) PATCH_EDITS=$(1)/patch/edits.tcl PATCH_PERIOD=$(3) \
+	    $(call PNR_RUN,eco/metal_patch.tcl,$(1)/logs/patch_route.log) > /dev/null 2>&1 \
+	    || { tail -20 $(1)/logs/patch_route.log; exit 1; }
+	@cat $(1)/reports/patch_summary.rpt
+	@test -s $(1)/final/final.def || { echo "$(1)/final/final.def was not written"; exit 1; }
+	FINAL_DIR=$(1)/final $(PYTHON_EXE) flow/gds.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
+SCAN_CHAINS_BASE = $(BUILD)/scan_chains.tsv
+
+$(eval $(call content_stamp,m1_patch,$(PATCH_SCRIPTS) $(FLOW_COMMON) $(TOOL_SETTINGS) $(NETLIST) $(M1_NETLIST) \
+    $(FINAL)/final.odb $(SCAN_CHAINS_BASE)))
+$(eval $(call content_stamp,eco_m1_patch,$(PATCH_SCRIPTS) $(FLOW_COMMON) $(TOOL_SETTINGS) $(NETLIST) $(M1_NETLIST) \
+    $(ECO_FINAL)/final.odb $(SCAN_CHAINS_BASE)))
+
+m1: m1-base m1-eco
+m1-base: $(M1_BUILD)/final/final.gds
+m1-eco:  $(ECO_M1_BUILD)/final/final.gds
+
+$(M1_BUILD)/final/final.gds: $(BUILD)/stamps/m1_patch.sha
+	$(call metal_patch,$(M1_BUILD),$(FINAL),$(CLK_PERIOD))
+
+$(ECO_M1_BUILD)/final/final.gds: $(BUILD)/stamps/eco_m1_patch.sha
+	$(call metal_patch,$(ECO_M1_BUILD),$(ECO_FINAL),$(ECO_PERIOD))
+
+$(M1_BUILD)/final/final.def: $(M1_BUILD)/final/final.gds ;
+$(ECO_M1_BUILD)/final/final.def: $(ECO_M1_BUILD)/final/final.gds ;
 
 # ============================================================================
 # Hand-off views
