@@ -681,6 +681,33 @@ The strap pitches are tightened at the first power run where a level's drop is
 over its share. The SoC's own grid drop to the block's pins adds to this, so it is
 budgeted by the SoC.
 
+The drop is solved with each instance's power on the workload at the typical
+corner, fed at the 51 TopMetal2 pin shapes of each net. The base revision's
+drops in the last two releases are given below.
+
+==========================  =====================  =====================
+Figure                      Release 1.1 (run r23)  Release 1.2 (run r25)
+==========================  =====================  =====================
+Power on the workload       30.82 mW               32.66 mW
+Worst drop, ``VDD``         0.998 mV (0.083%)      0.635 mV (0.053%)
+Worst drop, ``VSS``         0.527 mV (0.044%)      0.562 mV (0.047%)
+Average drop, ``VDD``       0.125 mV               0.131 mV
+Average drop, ``VSS``       0.121 mV               0.128 mV
+==========================  =====================  =====================
+
+The grid, the feed points, the layer resistances and the corner and Liberty of
+the power figures are the same in both releases. The average drops and the
+``VSS`` worst drop rose by 5 to 7%, as the power did. The worst drop is one
+point of one rail, so it follows the placement. In release 1.1 the worst point
+was the west end of the Metal1 rail at y = 1,062.18 um, where sample input
+buffers sit between the core edge and the rail's first via stack, 56 um east.
+The solver takes the current of that rail end through the power pin of a
+16.8 um scan flop placed on the rail instead of along the rail, and with that
+flop left out of the solver's model the point reads 0.561 mV. Release 1.2
+places other cells there, the same point reads 0.579 mV, and the worst point is
+the clock trunk buffer ``clkbuf_5_0_0_clk_trunk_5_out`` (run r27). Both worst
+drops are below 1 mV, against the limit of 36 mV.
+
 13. Scan
 ========
 
@@ -757,7 +784,7 @@ before legalization. On the full-size netlist this gives the groups below.
    Groups in all                       72
    Spare cells, ties included          1,512
    Spare area                          21,686 um2, 0.82% of the core
-   Farthest cell from a whole group    about 174 um
+   Farthest cell from a whole group    165.2 um
    ==================================  ================
 
 Four points of the spare cells are set as follows.
@@ -794,3 +821,36 @@ group within 200 um, and, for the ECO revision, that the spares are the base's
 cells in the base's places. Fill, decap and antenna cells are not counted as
 logic. The check is shown failing on a copy of the layout with one spare input
 left open, and on one with the group nearest the farthest cell removed.
+
+The spare flops draw power on the workload, because their clock pins toggle
+with ``clk``. Their outputs are open and never switch, so their own power is
+almost all the internal power of the clock pin. They also load the leaf nets of
+the tree. No part of the tree drives them alone, so their share of each leaf
+net's switching power is estimated by the capacitance of their ``CLK`` pins over
+the net's total capacitance, pins and wire. ``scripts/spare_power.tcl`` takes
+these figures from the final layout, the sign-off parasitics and the
+workload's activity that sign-off's power check reads, whose corner is the
+typical one. The figures of release 1.2 are given below (run r27).
+
+.. table:: Spare flop power on the workload, release 1.2
+
+   ======================================  ===========  ===========  ===========  ===========
+   Figure                                  Base, typ    ECO, typ     Base, slow   ECO, slow
+   ======================================  ===========  ===========  ===========  ===========
+   Instance power of the 144 spare flops   794.8 uW     826.6 uW     634.6 uW     660.0 uW
+   Of it, switching of their outputs       0.0 uW       0.0 uW       0.0 uW       0.0 uW
+   Of it, leakage                          0.1 uW       0.1 uW       0.4 uW       0.4 uW
+   Switching of their 74 leaf nets         534.9 uW     556.3 uW     447.3 uW     465.2 uW
+   Spare share of those nets (estimate)    79.2 uW      82.4 uW      60.1 uW      62.6 uW
+   Spare flops in all (estimate)           874.0 uW     908.9 uW     694.8 uW     722.5 uW
+   ======================================  ===========  ===========  ===========  ===========
+
+The other 1,368 spare cells draw 0.15 uW of leakage at the typical corner. From
+release 1.1 to release 1.2 the base revision's power rose by 1.84 mW (30.82 to
+32.66 mW) and the ECO revision's by 1.90 mW, so the spare flops with their
+share make up 47% and 48% of the rise. In the base revision sign-off's
+sequential power rose by
+0.81 mW, nearly all of it the spare flops, and its clock power by 0.93 mW, of
+which the spare share above is 0.08 mW. The tree was rebuilt around the 144
+added sinks with 975 clock cells instead of 856, and how much of that growth
+the spare sinks caused is not separated.
