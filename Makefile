@@ -159,10 +159,13 @@ $(BUILD)/place.png: $(BUILD)/stamps/picture.sha
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 # Spare groups: mix, ties, open outputs and reach, and for the ECO revision the
-# same cells in the same places as the base
+# same cells in the same places as the base. On a metal revision SPARES_PLAN
+# names the patch plan, whose spares are in use.
 SPARES_SAME_AS  ?=
+SPARES_PLAN     ?=
 SPARE_LEFS       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SPARE_CHECK      = python3 scripts/check_spares.py --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS))
+SPARE_CHECK      = python3 scripts/check_spares.py --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS)) \
+                   $(if $(SPARES_PLAN),--plan $(SPARES_PLAN))
 
 .PHONY: check-spares check-spares-faults
 
@@ -171,11 +174,16 @@ check-spares: $(CHECK_DEF)
 	$(SPARE_CHECK) $(CHECK_DEF) --report $(CHECK_DIR)/spares.rpt $(if $(SPARES_SAME_AS),--same-as $(SPARES_SAME_AS))
 
 # The check must fail on a copy of the layout with one spare input left open,
-# and on one with the group of the farthest cell removed.
+# and on one with the group of the farthest cell removed. On a metal revision
+# the second copy wires an idle spare that the patch plan does not list.
+SPARE_FAULTS     = open_input:"input left open" \
+                   $(if $(SPARES_PLAN),unlisted_spare:"not listed by the patch plan",group_removed:"no whole group within")
+
 check-spares-faults: check-spares
 	@mkdir -p $(CHECK_DIR)/spare_faults
-	python3 scripts/spare_faults.py $(CHECK_DEF) $(CHECK_DIR)/spares.rpt $(CHECK_DIR)/spare_faults
-	@for fault in open_input:"input left open" group_removed:"no whole group within"; do \
+	python3 scripts/spare_faults.py $(CHECK_DEF) $(CHECK_DIR)/spares.rpt $(CHECK_DIR)/spare_faults \
+	    $(if $(SPARES_PLAN),--plan $(SPARES_PLAN))
+	@for fault in $(SPARE_FAULTS); do \
 	    name=$${fault%%:*}; finding=$${fault#*:}; \
 	    if $(SPARE_CHECK) $(CHECK_DIR)/spare_faults/$$name.def --report $(CHECK_DIR)/spare_faults/$$name.rpt \
 	        > $(CHECK_DIR)/spare_faults/$$name.log; then \
@@ -246,7 +254,8 @@ define draw_picture
 	@mkdir -p $(FIGURES) $(PICTURE_BUILD_$(2))/logs
 	PICTURE_VIEW=$(1) PICTURE_DEF=$(PICTURE_FINAL_$(2))/final.def PICTURE_FILE=$@ \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_TITLE="$(PICTURE_NAME_$(2)), $(PICTURE_TITLE_$(1))" \
-	    ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.rpt QT_QPA_PLATFORM=offscreen \
+	    ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.rpt PATCH_PLAN=$(PICTURE_BUILD_$(2))/patch/plan.json \
+	    PATCH_NETS=$(PICTURE_BUILD_$(2))/reports/patch_nets.rpt QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(PICTURE_THREADS) flow/pictures.tcl \
 	    > $(PICTURE_BUILD_$(2))/logs/picture_$(notdir $(basename $@)).log 2>&1 \
 	    || { tail -3 $(PICTURE_BUILD_$(2))/logs/picture_$(notdir $(basename $@)).log; exit 1; }
@@ -260,6 +269,25 @@ $(ROUTED_PICTURES): $(FIGURES)/%_routed.png: FORCE
 
 $(FIGURES)/eco_changes.png: FORCE
 	$(call draw_picture,changes,eco)
+
+# Metal revision 1 of each revision: the spares in use and the nets that the
+# patch routed, over the dimmed layout
+.PHONY: pictures-m1
+
+PICTURE_FINAL_base_m1    = $(M1_BUILD)/final
+PICTURE_FINAL_eco_m1     = $(ECO_M1_BUILD)/final
+PICTURE_BUILD_base_m1    = $(M1_BUILD)
+PICTURE_BUILD_eco_m1     = $(ECO_M1_BUILD)
+PICTURE_NAME_base_m1     = digenite_dop_m1
+PICTURE_NAME_eco_m1      = digenite_dop_eco_m1
+PICTURE_TITLE_patch      = metal revision 1, spares in use and patch nets
+PATCH_PICTURES           = $(FIGURES)/base_m1_patch.png $(FIGURES)/eco_m1_patch.png
+
+pictures-m1: $(PATCH_PICTURES)
+	@stat -c '%10s  %n' $(PATCH_PICTURES)
+
+$(PATCH_PICTURES): $(FIGURES)/%_patch.png: FORCE
+	$(call draw_picture,patch,$*)
 
 # ============================================================================
 # Housekeeping
@@ -647,14 +675,24 @@ $(ECO_M1_BUILD)/final/final.gds: $(BUILD)/stamps/eco_m1_patch.sha
 $(M1_BUILD)/final/final.def: $(M1_BUILD)/final/final.gds ;
 $(ECO_M1_BUILD)/final/final.def: $(ECO_M1_BUILD)/final/final.gds ;
 
+# Each metal revision's own extraction, for its hand-off views
+$(eval $(call content_stamp,m1_parasitics,$(M1_BUILD)/final/final.def $(M1_CFG)))
+$(eval $(call content_stamp,eco_m1_parasitics,$(ECO_M1_BUILD)/final/final.def $(ECO_M1_CFG)))
+
+$(M1_BUILD)/parasitics/stamp: $(BUILD)/stamps/m1_parasitics.sha
+	$(call signoff_parasitics,$(M1_CFG),$(M1_BUILD)/parasitics)
+
+$(ECO_M1_BUILD)/parasitics/stamp: $(BUILD)/stamps/eco_m1_parasitics.sha
+	$(call signoff_parasitics,$(ECO_M1_CFG),$(ECO_M1_BUILD)/parasitics)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
 # GDS, abstract, netlist, and each corner's parasitics, timing view and
-# constraints of both modes, of one revision's final layout. REVISION=eco takes
-# the ECO revision's layout, sign-off configuration and period.
-.PHONY: views views-eco views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
+# constraints of both modes, of one revision's final layout. REVISION=eco,
+# m1 or eco_m1 takes that level's layout, sign-off extraction and period.
+.PHONY: views views-eco views-m1 views-eco-m1 views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
 
 REVISION        ?= base
 ifeq ($(REVISION),base)
@@ -663,8 +701,14 @@ VIEWS_PERIOD     = $(CLK_PERIOD)
 else ifeq ($(REVISION),eco)
 VIEWS_BUILD     ?= $(ECO_BUILD)
 VIEWS_PERIOD     = $(ECO_PERIOD)
+else ifeq ($(REVISION),m1)
+VIEWS_BUILD     ?= $(M1_BUILD)
+VIEWS_PERIOD     = $(CLK_PERIOD)
+else ifeq ($(REVISION),eco_m1)
+VIEWS_BUILD     ?= $(ECO_M1_BUILD)
+VIEWS_PERIOD     = $(ECO_PERIOD)
 else
-$(error REVISION is base or eco, not $(REVISION))
+$(error REVISION is base, eco, m1 or eco_m1, not $(REVISION))
 endif
 
 VIEWS_FINAL      = $(VIEWS_BUILD)/final
@@ -687,6 +731,12 @@ VIEWS_ENV        = BUILD_DIR=$(VIEWS_BUILD) VIEWS_DIR=$(VIEWS_DIR) CLK_PERIOD=$(
 
 views-eco:
 	@$(MAKE) --no-print-directory views REVISION=eco
+
+views-m1:
+	@$(MAKE) --no-print-directory views REVISION=m1
+
+views-eco-m1:
+	@$(MAKE) --no-print-directory views REVISION=eco_m1
 
 views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/stamp
 	@rm -rf $(VIEWS_DIR)
@@ -801,22 +851,31 @@ $(VIEW_SDC_LOGS): $(VIEWS_DIR)/logs/check_sdc_%.log: FORCE
 # Timing and IR summary
 # ----------------------------------------------------------------------------
 
-# Each revision's whole sign-off run and the project's own reports, with the
-# run id and commit that name its figures. REVISION=eco adds the ECO revision
-# after the base.
+# Each level's whole sign-off run and the project's own reports, with the
+# run id and commit that name its figures. SUMMARY_REVISIONS names the levels.
 SUMMARY_DOC          = doc/timing_summary.rst
-SUMMARY_REVISIONS    = base $(filter eco,$(REVISION))
+SUMMARY_REVISIONS   ?= base eco m1 eco_m1
 SUMMARY_COMMIT      ?= $(shell git rev-parse --short HEAD)
 SUMMARY_RUN_base    ?= build/signoff/$(DESIGN)
 SUMMARY_RUN_eco     ?= build/signoff/$(ECO_DESIGN)
 SUMMARY_LAYOUT_base ?= $(BUILD)
 SUMMARY_LAYOUT_eco  ?= $(ECO_BUILD)
+SUMMARY_RUN_m1      ?= build/signoff/$(M1_DESIGN)
+SUMMARY_RUN_eco_m1  ?= build/signoff/$(ECO_M1_DESIGN)
+SUMMARY_LAYOUT_m1   ?= $(M1_BUILD)
+SUMMARY_LAYOUT_eco_m1 ?= $(ECO_M1_BUILD)
 SUMMARY_CONFIG_base  = $(SIGNOFF_CFG)
 SUMMARY_CONFIG_eco   = $(ECO_CFG)
+SUMMARY_CONFIG_m1    = $(M1_CFG)
+SUMMARY_CONFIG_eco_m1 = $(ECO_M1_CFG)
 SUMMARY_ID_base     ?= $(notdir $(SUMMARY_RUN_base))
 SUMMARY_ID_eco      ?= $(notdir $(SUMMARY_RUN_eco))
+SUMMARY_ID_m1       ?= $(notdir $(SUMMARY_RUN_m1))
+SUMMARY_ID_eco_m1   ?= $(notdir $(SUMMARY_RUN_eco_m1))
 SUMMARY_COMMIT_base ?= $(SUMMARY_COMMIT)
 SUMMARY_COMMIT_eco  ?= $(SUMMARY_COMMIT)
+SUMMARY_COMMIT_m1   ?= $(SUMMARY_COMMIT)
+SUMMARY_COMMIT_eco_m1 ?= $(SUMMARY_COMMIT)
 
 summary:
 	$(PYTHON_EXE) scripts/write_summary.py --output $(SUMMARY_DOC) \
@@ -828,9 +887,9 @@ summary:
 # Sign-off
 # ============================================================================
 
-# Both revisions from the checkout to GDS, the base first and the ECO round
-# on it after, each with the sign-off command whole and the project's own
-# checks on its final layout. Every part runs, and the target fails at the
+# Every level from the checkout to GDS: the base first, the ECO round on it,
+# then the patch stage on each into its metal revision, each level with the
+# sign-off command whole and the project's own checks on its final layout. Every part runs, and the target fails at the
 # end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The
 # sign-off command stays on a line of its own, away from $(MAKE), so that
 # make -n never starts it.
@@ -848,6 +907,11 @@ signoff: $(FINAL)/final.gds
 	@$(MAKE) --no-print-directory eco || echo "build-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-eco || echo "own-checks-$(ECO_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory m1 || echo "build-$(M1_DESIGN)-and-$(ECO_M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(M1_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-m1 || echo "own-checks-$(M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(ECO_M1_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(ECO_M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-eco-m1 || echo "own-checks-$(ECO_M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them
@@ -871,3 +935,29 @@ signoff-checks:
 signoff-checks-eco:
 	$(call own_checks,$(ECO_FINAL)/final.def,$(ECO_BUILD),$(ECO_BUILD)/checks_final,$(FINAL_CHECKS), \
 	    SPARES_SAME_AS=$(FINAL)/final.def)
+
+# Each metal revision's checks read its own chain list, patch plan and the
+# patched RTL, and hold its spares to release 1.2's cells and places. The
+# spare check is also seen failing on faulty copies of the level's layout.
+M1_CHECKS        = $(FINAL_CHECKS:check-spares=check-spares-faults)
+
+signoff-checks-m1:
+	$(call own_checks,$(M1_BUILD)/final/final.def,$(M1_BUILD),$(M1_BUILD)/checks_final,$(M1_CHECKS), \
+	    SPARES_SAME_AS=$(FINAL)/final.def SCAN_CHAINS=$(M1_BUILD)/scan_chains.tsv RTL_FILES="$(M1_RTL_FILES)" \
+	    SPARES_PLAN=$(M1_BUILD)/patch/plan.json)
+	@$(MAKE) --no-print-directory patch-report LEVEL_BUILD=$(M1_BUILD) LEVEL=$(M1_DESIGN) RELEASE_LEVEL=$(DESIGN)
+
+signoff-checks-eco-m1:
+	$(call own_checks,$(ECO_M1_BUILD)/final/final.def,$(ECO_M1_BUILD),$(ECO_M1_BUILD)/checks_final,$(M1_CHECKS), \
+	    SPARES_SAME_AS=$(ECO_FINAL)/final.def SCAN_CHAINS=$(ECO_M1_BUILD)/scan_chains.tsv RTL_FILES="$(M1_RTL_FILES)" \
+	    SPARES_PLAN=$(ECO_M1_BUILD)/patch/plan.json)
+	@$(MAKE) --no-print-directory patch-report LEVEL_BUILD=$(ECO_M1_BUILD) LEVEL=$(ECO_M1_DESIGN) RELEASE_LEVEL=$(ECO_DESIGN)
+
+# The patch's size, spares, nets and frozen figures, and the level's worst
+# timing and transition against release 1.2's, from both whole sign-off runs
+.PHONY: signoff-checks-m1 signoff-checks-eco-m1 patch-report
+
+patch-report:
+	python3 scripts/patch_report.py --plan $(LEVEL_BUILD)/patch/plan.json --nets $(LEVEL_BUILD)/reports/patch_nets.rpt \
+	    --signoff build/signoff/$(LEVEL)/report.json --release build/signoff/$(RELEASE_LEVEL)/report.json \
+	    --output $(LEVEL_BUILD)/reports/patch_report.rpt

@@ -14,7 +14,8 @@ specification without running anything. Every fault was fixed in the
 specification before the RTL was written. The first ten rows below come from the
 first review and the next five from the second. Rows 16 to 21 come from a review
 of the signed-off base revision, and were closed before the ECO revision was
-started from it. Test names are the testbench's runs (``+test=NAME``).
+started from it. Row 22 is the change of metal revision 1 with the cases that
+cover it, and rows 23 to 27 come from a review of its plan. Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,58 @@ started from it. Test names are the testbench's runs (``+test=NAME``).
        netlist would fill the core outside 52 to 56%.
      - Run r14 (53.4% projected, every macro in its r11 place). A band of 60 to
        70% stops the floorplan.
+   * - 22
+     - With ``d_ready`` held low, CLEAN waits at step 3 and a bin can take
+       longer than its 1,168-cycle budget, and software cannot see it.
+     - Serious
+     - STATUS.DET_STALL (bit 6, sticky, write 1 to clear) in metal revision 1
+       of both revisions, set in every cycle in which CLEAN has a detection
+       to emit and the detection output has no room.
+     - ``control`` and ``stalls``: set by a bin with more detections than the
+       output holds under ``d_ready`` low, clear under the same traffic with
+       ``d_ready`` high, cleared by a write of 1, and kept by a write of 1
+       while CLEAN still waits. Bench, coverage and mutants on the patched
+       RTL (run r28).
+   * - 23
+     - The frozen RTL edited in place, so that make no longer rebuilds
+       release 1.2's layouts.
+     - Serious
+     - ``rtl/``, ``tb/`` and the model stay as released. The change is the
+       patch in ``eco/``, applied by make to a copy that the metal
+       revisions' design file names.
+     - ``rtl/`` and ``tb/`` unchanged since release 1.2, and release 1.2's
+       layouts rebuilt by ``make signoff`` from a clean checkout as before
+       (run r29).
+   * - 24
+     - "B stepping" taken for the metal revision, where the requirements give
+       that name to the 7.5 ns revision.
+     - Minor
+     - The B stepping stays the 7.5 ns ECO revision. The new levels are
+       metal revision 1 of the base revision and of the B stepping
+       (``digenite_dop_m1``, ``digenite_dop_eco_m1``).
+     - Level table of the specification, section 15.1, and the sign-off
+       configurations' titles
+   * - 25
+     - The flag's flip-flop on a chain that then holds 722 flops, on chain 7
+       (``c_clk``), or with ``RESET_B`` on the raw ``rst_n`` port.
+     - Serious
+     - The patch stage stitches it into a ``clk`` chain of 720 flops and
+       takes ``RESET_B`` from the net of the other flags, the synchronized
+       reset behind its scan bypass.
+     - Floorplan check (chains 0 to 6 within one flop), scan shift through
+       chain 0 of 721 flops, and the sign-off crossings check on both metal
+       revisions (runs r28 and r29)
+   * - 26
+     - A patch rebuilt from registers, of several dozen gates, where a match
+       by function needs a handful.
+     - Serious
+     - Nets are matched by function and proved. A changed register keeps its
+       old input net, and the STATUS write and read decodes are reused.
+     - Patch size: 1 flop, 8 gates and 6 buffers for far taps (specification,
+       section 15.2, and the patch report of run r28)
+   * - 27
+     - A power split of a clock tree that no spare owns.
+     - Minor
+     - The spare flops' own instance power is given, and their share of the
+       leaf nets' switching power by pin capacitance, labelled as an estimate.
+     - Run r27 and the specification, section 14

@@ -731,7 +731,30 @@ stitched netlist and entered below.
    7             ``c_clk``   133
    ============  ==========  ======================================
 
-The spare flops of section 14 are scan flops but stay out of the chains.
+The spare flops of section 14 are scan flops but stay out of the chains while
+they are idle.
+
+Metal revision 1 takes one spare flop (``spare_18_sdfrbpq_1_0``) into use as the
+register of STATUS.DET_STALL. Its ``SCE`` is connected to ``scan_en``, and it is
+linked into chain 0 between ``u_ctrl_regs.flags[4]`` and
+``u_ctrl_regs.g_zone[6].value[4]``, which lengthens the chain by 7.6 um of
+wire. Chain 0 was one of the shorter chains, so chains 0 to 6 stay within one
+flop. The patch writes the level's own chain list, and the floorplan check and
+the scan shift simulation of each metal-revision level read that list. A spare
+flop whose ``Q`` drives a net is checked as every other scan flop: ``scan_en`` on
+``SCE``, exactly one chain, and a clock from ``clk``. The chain lengths of both
+metal-revision levels (``digenite_dop_m1`` and ``digenite_dop_eco_m1``) are given
+below.
+
+.. table:: Scan chains of metal revision 1
+
+   ============  ==========  ======================================
+   Chain         Clock       Flops (measured on the patched layout)
+   ============  ==========  ======================================
+   0             ``clk``     721, the spare flop included
+   1 to 6        ``clk``     720 or 721 each, 4,322 in all
+   7             ``c_clk``   133
+   ============  ==========  ======================================
 
 14. Spare cells
 ===============
@@ -820,7 +843,64 @@ no output drives a net, that every standard cell of the logic has a whole
 group within 200 um, and, for the ECO revision, that the spares are the base's
 cells in the base's places. Fill, decap and antenna cells are not counted as
 logic. The check is shown failing on a copy of the layout with one spare input
-left open, and on one with the group nearest the farthest cell removed.
+left open, and on one with every group near the farthest cell removed. On the
+routed base layout the nearest group alone is not enough, because a second
+group lies within 197 um of that cell.
+
+On a metal revision the spare cells stay in release 1.2's places, and the patch
+wires some of them into use. The check then reads the patch plan, which lists
+each spare in use with its group, kind and role. A listed spare must be in the
+layout with that group and kind. Every input of it must be on a driven net, and
+one of its outputs must drive a load. Every other spare is held to the rules
+above, and a spare wired in the layout but not listed by the plan fails the
+check. A tie may be left without loads in a group in use, where the patch took
+every input off it. The check is shown failing on copies of the layout with one
+idle spare input left open, and with an idle gate of a group in use wired onto a
+net of the patch.
+
+A group counts as whole while none of its cells is in use. A group in part in
+use still serves the kinds that it has left. The 200 um reach is a rule of the
+base layers' spare plan, and it is judged on release 1.2's levels. On a metal
+revision the reach that the whole groups still have is reported as a figure and
+is not a failure, because the spare plan can no longer change. For each kind the
+check also reports the farthest logic cell from a group with a cell of that kind
+left, measured to the group's centre plus its radius. A spare flop in use adds
+no clock sink, and the clock tree check times it as every other sink of
+``clk``.
+
+Metal revision 1 takes the spare cells below into use. The two metal-revision
+levels use the same cells.
+
+.. table:: Spare cells in use in metal revision 1
+
+   ======================  =====  ======================  ==================================================
+   Cell                    Count  Groups                  Role
+   ======================  =====  ======================  ==================================================
+   ``sg13g2_sdfrbpq_1``    1      18                      Register of STATUS.DET_STALL
+   ``sg13g2_o21ai_1``      3      18, 19, 28              Gates of the register's and the read data's cones
+   ``sg13g2_nand2_1``      2      18, 19                  Gates of the register's and the read data's cones
+   ``sg13g2_inv_1``        3      18 (2), 19              Gates of the register's and the read data's cones
+   ``sg13g2_buf_4``        6      5, 11, 18, 30, 31, 32   Taps of existing nets for the cones
+   In all                  15     8 groups
+   ======================  =====  ======================  ==================================================
+
+The reach of the spare cells on metal revision 1 is compared with release 1.2's
+in the table below. The figures are the same on both levels.
+
+.. table:: Reach of the spare groups
+
+   ============================================  ============  ==================
+   Item                                          Release 1.2   Metal revision 1
+   ============================================  ============  ==================
+   Whole groups                                  72            64
+   Farthest logic cell from a whole group        165.2 um      293.8 um
+   Logic cells beyond 200 um of a whole group    0             2,527
+   Farthest cell by kind, ``sg13g2_o21ai_1``     165.2 um      255.1 um
+   Farthest cell by kind, ``sg13g2_buf_4``       165.2 um      249.8 um
+   Farthest cell by kind, ``sg13g2_inv_1``       165.2 um      215.2 um
+   Farthest cell by kind, every other kind       165.2 um      165.2 um
+   ============================================  ============  ==================
+
 
 The spare flops draw power on the workload, because their clock pins toggle
 with ``clk``. Their outputs are open and never switch, so their own power is
@@ -849,8 +929,103 @@ The other 1,368 spare cells draw 0.15 uW of leakage at the typical corner. From
 release 1.1 to release 1.2 the base revision's power rose by 1.84 mW (30.82 to
 32.66 mW) and the ECO revision's by 1.90 mW, so the spare flops with their
 share make up 47% and 48% of the rise. In the base revision sign-off's
-sequential power rose by
-0.81 mW, nearly all of it the spare flops, and its clock power by 0.93 mW, of
+sequential power rose by 0.81 mW, nearly all of it the spare flops, and its
+clock power by 0.93 mW, of
 which the spare share above is 0.08 mW. The tree was rebuilt around the 144
 added sinks with 975 clock cells instead of 856, and how much of that growth
 the spare sinks caused is not separated.
+
+15. Metal revision 1
+====================
+
+15.1 Levels
+-----------
+
+Release 1.2's two layouts are committed in their base layers. Metal revision 1
+adds STATUS.DET_STALL (section 6.1 and the Digenite-DOP Interface, section 6.3)
+to both of them in the metal layers alone, on spare cells. The four levels of
+release 1.3 are given below.
+
+.. table:: Levels of release 1.3
+
+   =======================  ==========================================  =======  ===========================
+   Level                    Layout                                      Clock    Configuration
+   =======================  ==========================================  =======  ===========================
+   ``digenite_dop``         Base revision, release 1.2                  7.8 ns   ``digenite_dop.toml``
+   ``digenite_dop_eco``     B stepping (ECO revision), release 1.2      7.5 ns   ``digenite_dop_eco.toml``
+   ``digenite_dop_m1``      Metal revision 1 of the base revision       7.8 ns   ``digenite_dop_m1.toml``
+   ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``digenite_dop_eco_m1.toml``
+   =======================  ==========================================  =======  ===========================
+
+The frozen RTL, bench and model stay as they are, so that make rebuilds release
+1.2's layouts. The change to all three is the patch ``eco/det_stall.patch``,
+which make applies to a copy (``make m1-sources``). The copy is synthesized
+with the base's script and settings (``make m1-synth``), and
+``design_m1.json`` names it for the sign-off command. Each metal revision's
+configuration starts its frozen check from release 1.2's final layout of the
+same revision, as make rebuilds it in the same build folder, and keeps the base
+layers, the clock tree, the pins, their order, the outline and the ports, with
+no exception.
+
+15.2 Patch stage
+----------------
+
+One scripted stage (``eco/metal_patch.py`` and ``eco/metal_patch.tcl``)
+patches each revision. No connection is written by hand. It works on the
+synthesized netlists of the frozen and the patched RTL and on the frozen
+layout, as follows.
+
+1. The two netlists are compared register by register, with a free stand-in
+   flop for each register that only the patched netlist has. Every register
+   pin whose function differs is a point of the patch.
+2. Each point's function is taken back to nets that the layout already has.
+   Gate and net names differ between two syntheses, so nets are matched by
+   function. All nets are simulated on 2,048 shared patterns, three quarters
+   of them near the comparison's own witnesses so that rare decodes toggle.
+   A changed register first keeps its old input net and looks for the
+   fewest nets to add. A new register takes the smallest set of layout nets
+   that equal nets of its patched cone, or else the cone cut at its first
+   such nets.
+3. The function over those nets is mapped onto the spare kinds. A mapping
+   that needs more of a kind than a group holds is mapped again without that
+   kind.
+4. Each point is proved equal to the patched netlist's cone by the
+   equivalence checker, with the cone's registers and ports as free inputs.
+   A counterexample settles a row that no pattern reached, and the point is
+   mapped and proved again.
+5. The cells go onto free spares. The new flop takes the spare flop nearest
+   its sources and loads, and each point's gates the nearest group that holds
+   its kinds. An existing net that lies more than 150 um from its patch cell
+   is tapped through a spare buffer next to its driver, so that the branch
+   does not load the net's own wire.
+6. The spares' inputs are cut from their ties and wired, and only the nets
+   whose pins changed are routed again, by incremental global and detailed
+   routing on Metal2 to Metal5. The stage fails if any cell of the base
+   layers, fill and antenna diodes included, differs afterwards.
+
+The new flop takes ``RESET_B`` from the net that the other flags' reset
+pins take, the main domain's synchronized reset behind its scan bypass, and
+``SCE`` from the nearest buffer of ``scan_en`` with room for a load. It is
+stitched into the ``clk`` chain of 720 flops whose link it lengthens least,
+so chains 0 to 6 still differ by one flop at most, and the stage writes the
+metal revision's chain list. The patch found for both revisions is given
+below.
+
+.. table:: Patch of metal revision 1, both revisions
+
+   ========================================  ===================================================
+   Point                                     Patch
+   ========================================  ===================================================
+   ``u_ctrl_regs.flags[6]`` (new), ``D``     5 gates on 5 existing nets and the flop's own output
+   ``u_ctrl_regs.flags[6]``, ``RESET_B``     wire to the flags' synchronized reset net
+   ``u_ctrl_regs.read_value[6]``, ``D``      3 gates on its old ``D`` net, 2 existing nets and
+                                             the new flop
+   Spares in use                             1 flop, 8 gates, 6 buffers for far taps
+   Scan                                      chain 0, 720 to 721 flops
+   ========================================  ===================================================
+
+The existing nets are the STATUS write decode, the inverted write data bit 6,
+the CLEAN state decode, the decision that a bin goes on, and the FIFO count
+decode on the flag's side, and the STATUS read decode and the access decode
+on the read side. Both revisions give the same patch on the same spares,
+because the ECO round left these cells and nets as they were.

@@ -10,8 +10,8 @@ set title      $::env(PICTURE_TITLE)
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-if {$view ni {placement routed changes}} {
-    error "PICTURE_VIEW is placement, routed or changes, not '$view'"
+if {$view ni {placement routed changes patch}} {
+    error "PICTURE_VIEW is placement, routed, changes or patch, not '$view'"
 }
 
 proc require_file {file} {
@@ -82,6 +82,54 @@ if {$view eq "changes"} {
     }
     if {[llength $changed] == 0} {
         error "$changes_file lists no changed instance"
+    }
+}
+
+# ============================================================================
+# Metal-revision patch
+# ============================================================================
+
+# The patch plan names the spares in use with their roles, and the net report
+# every net that the patch routed. Both must agree on the nets, so that a
+# changed plan or report stops the picture.
+if {$view eq "patch"} {
+    package require json
+    set plan_file $::env(PATCH_PLAN)
+    set nets_file $::env(PATCH_NETS)
+    require_file $plan_file
+    require_file $nets_file
+
+    set channel [open $plan_file]
+    set plan [json::json2dict [read $channel]]
+    close $channel
+    foreach key {spares_used new_nets touched_nets} {
+        if {![dict exists $plan $key]} {
+            error "$plan_file has no $key"
+        }
+    }
+
+    set patch_nets {}
+    set report [open $nets_file]
+    gets $report header
+    if {![regexp {^net\s+pins\s+length} $header]} {
+        close $report
+        error "$nets_file does not open with its column heading"
+    }
+    set line_number 1
+    while {[gets $report line] >= 0} {
+        incr line_number
+        if {![regexp {^(\S+)\s+\d+\s+[0-9.]+$} $line -> net]} {
+            close $report
+            error "$nets_file line $line_number is not understood: '$line'"
+        }
+        lappend patch_nets $net
+    }
+    close $report
+    if {[lsort $patch_nets] ne [lsort [dict get $plan touched_nets]]} {
+        error "$nets_file and $plan_file name different nets"
+    }
+    if {[llength $patch_nets] == 0} {
+        error "$nets_file lists no net"
     }
 }
 
@@ -236,6 +284,68 @@ if {$view eq "changes"} {
 }
 
 # ============================================================================
+# Spares in use and patch nets
+# ============================================================================
+
+# Each spare in use is marked by its role: the new register, a gate of a
+# register's input cone, or a buffer that taps an existing net for the cone.
+set role_colours {register "#ff3030" gate "#ffd000" tap "#00e0ff"}
+set role_names   {register "register flops" gate "cone gates" tap "tap buffers"}
+set new_net_group       3
+set new_net_colour      "#b418b4"
+set rerouted_net_group  0
+set rerouted_net_colour "#18b418"
+if {$view eq "patch"} {
+    set role_counts [dict create register 0 gate 0 tap 0]
+    set register_markers {}
+    foreach spare [dict get $plan spares_used] {
+        set name [dict get $spare instance]
+        set role [dict get $spare role]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "spare $name of $plan_file is not in $def_file"
+        }
+        if {[string match "register *" $role]} {
+            set kind register
+        } elseif {[string match "*, tap of *" $role]} {
+            set kind tap
+        } else {
+            set kind gate
+        }
+        dict incr role_counts $kind
+        if {$kind eq "register"} {
+            lappend register_markers [box_centre [$inst getBBox]] [dict get $role_colours $kind]
+        } else {
+            lappend markers [box_centre [$inst getBBox]] [dict get $role_colours $kind]
+        }
+    }
+    lappend markers {*}$register_markers
+    dict for {kind count} $role_counts {
+        if {$count > 0} {
+            lappend legend [dict get $role_colours $kind] "\u25a0 [dict get $role_names $kind] $count"
+        }
+    }
+
+    # New nets and the existing nets that the patch cut or extended are
+    # highlighted in two groups of the viewer. The viewer blends its magenta
+    # and green into the shades that the legend gives, as read off a picture.
+    set new_nets      {}
+    set rerouted_nets {}
+    foreach net $patch_nets {
+        if {[$block findNet $net] eq "NULL"} {
+            error "patch net $net is not in $def_file"
+        }
+        if {$net in [dict get $plan new_nets]} {
+            lappend new_nets $net
+        } else {
+            lappend rerouted_nets $net
+        }
+    }
+    lappend legend $new_net_colour "\u25ac new nets [llength $new_nets]" \
+                   $rerouted_net_colour "\u25ac nets rerouted [llength $rerouted_nets]"
+}
+
+# ============================================================================
 # Spare groups
 # ============================================================================
 
@@ -273,10 +383,12 @@ if {$view eq "placement"} {
 # a scale bar; they are sized in pixels like the text.
 set margin_side   [expr {80 * $resolution}]
 set margin_bottom [expr {56 * $resolution}]
-set margin_top    [expr {36 * $resolution}]
+# The patch picture takes its legend on a line of its own under the title.
+set legend_apart  [expr {$view eq "patch"}]
+set margin_top    [expr {($legend_apart ? 64 : 36) * $resolution}]
 set area [list [expr {[$die xMin] / $dbu - $margin_side}] [expr {[$die yMin] / $dbu - $margin_bottom}] \
                [expr {[$die xMax] / $dbu + $margin_side}] [expr {[$die yMax] / $dbu + $margin_top}]]
-set top_line [list [expr {[$die xMin] / $dbu}] [expr {[$die yMax] / $dbu + 0.55 * $margin_top}]]
+set top_line [list [expr {[$die xMin] / $dbu}] [expr {[$die yMax] / $dbu + ($legend_apart ? 0.72 : 0.55) * $margin_top}]]
 
 file delete -force $picture
 
@@ -304,7 +416,8 @@ gui::show {
             }
             set sram_text_colour black
         }
-        changes {
+        changes -
+        patch {
             # The routed layout in dark grey, without the supply grid and the
             # cell outlines, so that the markers of the changed cells stand out
             foreach control {Nets/Power Nets/Ground "Instances/StdCells/*"} {
@@ -312,6 +425,16 @@ gui::show {
             }
             gui::set_display_controls "Layers/*" color "#3c3c3c"
             set sram_text_colour white
+        }
+    }
+
+    # Patch nets
+    if {$view eq "patch"} {
+        foreach net $rerouted_nets {
+            gui::highlight_net $net $rerouted_net_group
+        }
+        foreach net $new_nets {
+            gui::highlight_net $net $new_net_group
         }
     }
 
@@ -337,8 +460,13 @@ gui::show {
     set title_char [expr {0.7 * 14 * $resolution}]
     add_label -position $top_line -anchor "left center" -color white -size 14 $title
     set legend_x [expr {[lindex $top_line 0] + ([string length $title] + 4) * $title_char}]
+    set legend_y [lindex $top_line 1]
+    if {$legend_apart} {
+        set legend_x [lindex $top_line 0]
+        set legend_y [expr {[$die yMax] / $dbu + 0.3 * $margin_top}]
+    }
     foreach {colour text} $legend {
-        add_label -position [list $legend_x [lindex $top_line 1]] -anchor "left center" -color $colour -size 14 $text
+        add_label -position [list $legend_x $legend_y] -anchor "left center" -color $colour -size 14 $text
         set legend_x [expr {$legend_x + ([string length $text] + 4) * $title_char}]
     }
 

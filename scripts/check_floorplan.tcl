@@ -24,7 +24,8 @@ set scan_chain_count    8
 set control_chain       7
 
 # Spare flops stay out of the chains until a change takes one into use; the
-# spare check reads them.
+# spare check reads the idle ones. A spare flop whose Q drives a net is in
+# use and is checked as every other scan flop.
 set spare_prefix        spare_
 
 # Role of each macro: a word of its instance path and its master
@@ -602,12 +603,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     dict set gate_chain [$gate getName] $chain
 }
 
+proc drives_load {inst} {
+    set output [output_net $inst]
+    expr {$output ne "" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1}
+}
+
 # Every scan flop, its clock and its scan enable
 set scan_flops {}
 set plain_flops 0
+set spares_in_use {}
 foreach inst $cells {
     if {[string match ${spare_prefix}* [$inst getName]]} {
-        continue
+        if {[$inst findITerm SCD] eq "NULL" || ![drives_load $inst]} {
+            continue
+        }
+        lappend spares_in_use [plain_name $inst]
     }
     if {[$inst findITerm SCD] ne "NULL"} {
         dict set scan_flops [$inst getName] 0
@@ -708,7 +718,7 @@ if {[catch {open $::env(SCAN_CHAINS)} channel]} {
 
 record scan_chains [expr {[llength $scan_problems] == 0}] \
     [expr {[llength $scan_problems] ? [join [lrange $scan_problems 0 5] "; "] \
-        : "8 chains of [join $lengths /] flops ([dict size $scan_flops] in all), 0 to 6 on clk, 7 on c_clk, every flop once, no chain ends on one of [llength $sync_paths] synchronizers"}]
+        : "8 chains of [join $lengths /] flops ([dict size $scan_flops] in all, [llength $spares_in_use] spare flops in use), 0 to 6 on clk, 7 on c_clk, every flop once, no chain ends on one of [llength $sync_paths] synchronizers"}]
 
 # ============================================================================
 # Routing layers

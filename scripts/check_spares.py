@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import math
 import re
 import sys
@@ -89,6 +90,20 @@ def read_def(path):
 
 
 # ============================================================================
+# Patch plan
+# ============================================================================
+
+def read_plan(path):
+    """Spares in use as instance -> (group, kind, role)."""
+    try:
+        plan = json.load(open(path))
+        used = plan["spares_used"]
+        return {entry["instance"]: (int(entry["group"]), entry["kind"], entry["role"]) for entry in used}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL: {path} gives no list of spares in use ({error})")
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -99,11 +114,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--same-as", help="a DEF whose spare cells must be the same, in the same places")
+    # The patch plan, not the wiring, names the spares in use on a metal
+    # revision, so that a spare wired in the layout but not in the plan fails
+    # where a reading of the DEF alone would take it for one in use.
+    parser.add_argument("--plan", help="a metal revision's patch plan, whose spares_used are in use")
     args = parser.parse_args()
 
     prefix, reach, mix, tie_masters = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
     dbu, components, nets = read_def(args.def_file)
+    in_use = read_plan(args.plan) if args.plan else {}
     failures = []
 
     def centre(name):
@@ -137,6 +157,19 @@ def main():
     if not groups:
         failures.append(f"no instance starts with {prefix}")
 
+    # Spares in use against the layout
+    for name, (group, kind, role) in sorted(in_use.items()):
+        match = pattern.match(name)
+        if name not in components:
+            failures.append(f"{name}: listed by the patch plan, not in the layout")
+        elif not match or int(match.group(1)) != group:
+            failures.append(f"{name}: listed by the patch plan in group {group}")
+        elif components[name][0] != kind:
+            failures.append(f"{name}: listed by the patch plan as {kind}, placed as {components[name][0]}")
+        elif kind in tie_masters:
+            failures.append(f"{name}: a tie cell, listed by the patch plan as in use")
+    used_groups = {in_use[name][0] for name in in_use if name in components}
+
     # Input and output pins by master, from the LEF
     directions = defaultdict(dict)
     for path in args.lef:
@@ -161,13 +194,16 @@ def main():
                 return (inst, pin)
         return None
 
+    # A group is whole while none of its cells is in use. A group partly in
+    # use keeps serving the kinds that it has left.
     complete = {}
+    partial = {}
     lines = []
+    unlisted = " (not listed by the patch plan)" if args.plan else ""
     for group in sorted(groups):
         names = sorted(groups[group])
         kinds = Counter(components[name][0] for name in names if components[name][0] not in tie_masters)
-        whole = kinds == mix
-        if not whole:
+        if kinds != mix:
             missing = mix - kinds
             extra = kinds - mix
             failures.append(f"group {group}: mix differs (missing {dict(missing)}, extra {dict(extra)})")
@@ -175,16 +211,24 @@ def main():
         cx = sum(p[0] for p in points) / len(points)
         cy = sum(p[1] for p in points) / len(points)
         radius = max(math.hypot(p[0] - cx, p[1] - cy) for p in points)
-        if whole:
+        if kinds == mix and group not in used_groups:
             complete[group] = (cx, cy, radius, points)
-        lines.append(f"group {group:3d}  centre {cx:9.2f} {cy:9.2f}  radius {radius:6.2f}  cells {len(names)}")
+        elif kinds == mix:
+            left = Counter(components[name][0] for name in names
+                           if components[name][0] not in tie_masters and name not in in_use)
+            partial[group] = (cx, cy, radius, left)
+        state = "in part in use" if group in used_groups else "whole" if kinds == mix else "incomplete"
+        lines.append(f"group {group:3d}  centre {cx:9.2f} {cy:9.2f}  radius {radius:6.2f}  cells {len(names)}  {state}")
         for name in names:
             master, x, y, orient, status = components[name]
-            lines.append(f"    {name:28s} {master:18s} {x:9.2f} {y:9.2f} {orient:3s} {status}")
+            use = f"  in use: {in_use[name][2]}" if name in in_use else ""
+            lines.append(f"    {name:28s} {master:18s} {x:9.2f} {y:9.2f} {orient:3s} {status}{use}")
 
         # Ties, open outputs
         for name in names:
             master = components[name][0]
+            if name in in_use:
+                continue
             for pin, direction in sorted(directions[master].items()):
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
@@ -199,17 +243,38 @@ def main():
                             failures.append(f"{name}/{pin}: clock pin tied off")
                         continue
                     if driver is None or driver[0] == "PIN" or components[driver[0]][0] not in tie_masters:
-                        failures.append(f"{name}/{pin}: input on {net}, not on a tie cell")
+                        failures.append(f"{name}/{pin}: input on {net}, not on a tie cell{unlisted}")
                 elif direction == "OUTPUT":
                     if master in tie_masters:
                         loads = [(inst, p) for inst, p in net_pins.get(net, []) if (inst, p) != (name, pin)]
                         outside = [f"{inst}/{p}" for inst, p in loads if not inst.startswith(prefix)]
-                        if net is None or not loads:
+                        # A patch may take every load off a tie of a group in use.
+                        if (net is None or not loads) and group not in used_groups:
                             failures.append(f"{name}: tie cell drives nothing")
                         if outside:
                             failures.append(f"{name}: tie net {net} reaches {', '.join(outside[:3])}")
                     elif net is not None and len(net_pins[net]) > 1:
-                        failures.append(f"{name}/{pin}: output drives {net}")
+                        failures.append(f"{name}/{pin}: output drives {net}{unlisted}")
+
+        # Spares in use, inputs driven and an output loaded
+        for name in names:
+            if name not in in_use:
+                continue
+            master = components[name][0]
+            loaded = False
+            for pin, direction in sorted(directions[master].items()):
+                net = pin_net.get((name, pin))
+                if direction == "INPUT":
+                    if net is None:
+                        failures.append(f"{name}/{pin}: input left open on a spare in use")
+                    elif driver_of(net) is None:
+                        failures.append(f"{name}/{pin}: input on {net}, which has no driver")
+                    elif pin == "CLK" and driver_of(net)[0] != "PIN" and components[driver_of(net)[0]][0] in tie_masters:
+                        failures.append(f"{name}/{pin}: clock pin tied off on a spare in use")
+                elif direction == "OUTPUT" and net is not None and len(net_pins[net]) > 1:
+                    loaded = True
+            if not loaded:
+                failures.append(f"{name}: listed by the patch plan, but no output drives a load")
 
     # Reach: every standard cell of the logic has a whole group within reach
     skip = re.compile(r"^sg13g2_(fill|decap|antenna)")
@@ -234,15 +299,42 @@ def main():
                     continue
             if best is None or far < best[0]:
                 best = (far, group)
-        if best is None:
+        # On a metal revision a cell out of reach still has a nearest whole group.
+        if best is None and args.plan and groups_by_place:
+            best = min((max(math.hypot(x - px, y - py) for px, py in points), group)
+                       for group, (cx, cy, radius, points) in groups_by_place)
+        if best is None or best[0] > reach:
             out_of_reach.append(name)
-        elif best[0] > worst[0]:
+        if best is not None and best[0] > worst[0]:
             worst = (best[0], name, best[1])
-    for name in out_of_reach[:20]:
-        x, y = centre(name)
-        failures.append(f"{name} at {x:.1f} {y:.1f}: no whole group within {reach:.0f} um")
-    if len(out_of_reach) > 20:
-        failures.append(f"... and {len(out_of_reach) - 20} more cells out of reach")
+
+    # The reach is a rule of the base layers' spare plan, judged on release
+    # layouts. On a metal revision the reach that the whole groups still have
+    # is a figure.
+    if not args.plan:
+        for name in out_of_reach[:20]:
+            x, y = centre(name)
+            failures.append(f"{name} at {x:.1f} {y:.1f}: no whole group within {reach:.0f} um")
+        if len(out_of_reach) > 20:
+            failures.append(f"... and {len(out_of_reach) - 20} more cells out of reach")
+
+    # Reach by kind, to the farthest cell of the nearest group that has one left,
+    # bounded by the group's centre distance plus its radius
+    kind_reach = {}
+    if args.plan:
+        farthest = {kind: (0.0, None) for kind in mix}
+        for name in logic:
+            x, y = centre(name)
+            whole_near = min((math.hypot(x - cx, y - cy) + radius for cx, cy, radius, points in complete.values()),
+                             default=math.inf)
+            partial_near = [(math.hypot(x - cx, y - cy) + radius, left) for cx, cy, radius, left in partial.values()]
+            for kind in mix:
+                near = min([whole_near] + [distance for distance, left in partial_near if left[kind]])
+                if near > farthest[kind][0]:
+                    farthest[kind] = (near, name)
+        for kind in sorted(mix):
+            free = mix[kind] * len(complete) + sum(left[kind] for *_, left in partial.values())
+            kind_reach[kind] = (free, farthest[kind])
 
     # Same spares, in the same places, as another layout
     if args.same_as:
@@ -254,15 +346,32 @@ def main():
                 failures.append(f"{name}: {mine.get(name)} here, {theirs.get(name)} in {args.same_as}")
 
     cells = sum(len(names) for names in groups.values())
+    judged = "judged" if not args.plan else "a figure on a metal revision"
     summary = [f"layout        {args.def_file}",
-               f"groups        {len(groups)} ({len(complete)} whole)",
+               f"groups        {len(groups)} ({len(complete)} whole, {len(partial)} in part in use)",
                f"spare cells   {cells}, ties included",
                f"logic cells   {len(logic)}",
-               f"out of reach  {len(out_of_reach)}",
+               f"out of reach  {len(out_of_reach)} beyond {reach:.0f} um of a whole group ({judged})",
                f"farthest      {worst[0]:.1f} um ({worst[1]} to group {worst[2]})"]
+
+    # Spares in use, by group and by kind
+    usage = []
+    if args.plan:
+        usage.append(f"in use        {len(in_use)} cells in {len(used_groups)} groups, from {args.plan}")
+        for kind, count in sorted(Counter(kind for group, kind, role in in_use.values()).items()):
+            usage.append(f"    {kind:18s} {count:3d}")
+        for group in sorted(used_groups):
+            for name in sorted(n for n in in_use if in_use[n][0] == group):
+                usage.append(f"    group {group:3d}  {name:28s} {in_use[name][1]:18s} {in_use[name][2]}")
+        for group, (cx, cy, radius, left) in sorted(partial.items()):
+            usage.append(f"    group {group:3d}  left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())))
+        usage.append("reach by kind (to the nearest group with one left, centre plus radius)")
+        for kind, (free, (far, name)) in kind_reach.items():
+            usage.append(f"    {kind:18s} {free:4d} left  farthest {far:6.1f} um ({name})")
+
     with open(args.report, "w") as report:
-        report.write("\n".join(summary + [""] + lines + [""] + [f"FAIL: {f}" for f in failures]) + "\n")
-    print("\n".join(summary))
+        report.write("\n".join(summary + usage + [""] + lines + [""] + [f"FAIL: {f}" for f in failures]) + "\n")
+    print("\n".join(summary + usage))
     for failure in failures[:40]:
         print(f"FAIL: {failure}")
     if failures:

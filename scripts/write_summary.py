@@ -506,19 +506,29 @@ def section_changes(revision, number):
     held = [[item["name"], item["status"], item["text"]] for item in check.get("items", [])]
     if not held:
         revision.lack("items of the frozen check")
-    goal_rows = [[item["name"], item["status"], item["text"]] for item in (revision.check("goals") or {}).get("items", [])]
     text = [heading(f"{number}.9 Changed instances and frozen items", "-"),
             f"The frozen check compares the final layout with its start and counts the changed instances by "
             f"kind (status {check.get('status', NOT_REPORTED)}).\n",
             table(["Kind", "Count"], rows), "",
             "Each frozen item below held where its status is pass.\n",
-            table(["Item", "Status", "Sign-off text"], held) if held else NOT_REPORTED, "",
-            "The revision's goals read as follows.\n",
-            table(["Goal", "Status", "Sign-off text"], goal_rows) if goal_rows else revision.lack("items of the goals check"), ""]
-    own = revision.own_report("eco_changes.rpt")
-    if own:
-        counts = [line for line in own.read_text().splitlines() if re.search(r"\s{2,}[\d.]+", line)]
-        text += [f"The ECO round's own count, {literal(str(own))}, reads as follows.\n", excerpt(counts)]
+            table(["Item", "Status", "Sign-off text"], held) if held else NOT_REPORTED, ""]
+    if revision.label == "eco":
+        goal_rows = [[item["name"], item["status"], item["text"]]
+                     for item in (revision.check("goals") or {}).get("items", [])]
+        text += ["The revision's goals read as follows.\n",
+                 table(["Goal", "Status", "Sign-off text"], goal_rows) if goal_rows
+                 else revision.lack("items of the goals check"), ""]
+        own = revision.own_report("eco_changes.rpt")
+        if own:
+            counts = [line for line in own.read_text().splitlines() if re.search(r"\s{2,}[\d.]+", line)]
+            text += [f"The ECO round's own count, {literal(str(own))}, reads as follows.\n", excerpt(counts)]
+    else:
+        own = revision.own_report("patch_summary.rpt")
+        if own:
+            counts = [line for line in own.read_text().splitlines() if re.search(r"\s{2,}[\d.]+", line)]
+            text += [f"The patch stage's own summary, {literal(str(own))}, reads as follows.\n", excerpt(counts)]
+        else:
+            revision.lack("the patch stage's patch_summary.rpt")
     return "\n".join(text)
 
 
@@ -544,7 +554,7 @@ def revision_section(revision, number, title):
              section_ports(revision, number), section_clock(revision, number), section_electrical(revision, number),
              section_power(revision, number), section_ir(revision, number)]
     index = 9
-    if revision.label == "eco":
+    if revision.label in ("eco", "m1", "eco_m1"):
         parts.append(section_changes(revision, number))
         index = 10
     parts.append(section_missing(revision, number, index))
@@ -558,7 +568,8 @@ def main():
                         metavar=("LABEL", "RUN", "LAYOUT", "CONFIG", "RUN_ID", "COMMIT"))
     arguments = parser.parse_args()
 
-    titles = {"base": "Base revision", "eco": "ECO revision"}
+    titles = {"base": "Base revision", "eco": "ECO revision (B stepping)",
+              "m1": "Metal revision 1 of the base revision", "eco_m1": "Metal revision 1 of the B stepping"}
     sections = []
     for number, fields in enumerate(arguments.revision, start=1):
         revision = Revision(*fields)
