@@ -14,7 +14,9 @@ Two revisions of the block are handed over. The base revision runs ``clk`` at
 stepping, and was made from the base's routed layout by a timing ECO round that
 only added, resized or moved standard cells. Both revisions have the same
 netlist function, pins, outline, macro placement and clock tree, so either one
-drops into the same place in the SoC. The differences are given below.
+drops into the same place in the SoC. Release 1.3 adds metal revision 1 of each
+revision, with STATUS.DET_STALL (section 11). The differences between the two
+revisions of release 1.2 are given below.
 
 .. table:: Differences between the revisions
 
@@ -308,3 +310,60 @@ The items below were not checked by the block's sign-off, and are the SoC's.
   paths at the SoC level beyond the bounds above.
 * Timing of the block inside the SoC with the SoC's clock tree. Figures from
   the Liberty models are estimates.
+
+11. Metal revision 1
+====================
+
+Release 1.3 adds metal revision 1 of each revision. The base layers of release
+1.2's two layouts are unchanged, so the same base-layer masks serve both, and
+only the metal masks differ. The levels are given below.
+
+.. table:: Levels of release 1.3
+
+   =======================  ==========================================  =======  ========================
+   Level                    Layout                                      Clock    Views
+   =======================  ==========================================  =======  ========================
+   ``digenite_dop``         Base revision, release 1.2                  7.8 ns   ``make views``
+   ``digenite_dop_eco``     B stepping (ECO revision), release 1.2      7.5 ns   ``make views-eco``
+   ``digenite_dop_m1``      Metal revision 1 of the base revision       7.8 ns   ``make views-m1``
+   ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``make views-eco-m1``
+   =======================  ==========================================  =======  ========================
+
+11.1 Register change
+--------------------
+
+Metal revision 1 adds STATUS bit 6, DET_STALL. It is sticky, cleared by a write
+of 1, and 0 after reset. It is set in every ``clk`` cycle in which CLEAN has a
+detection to emit and the detection output (the FIFO and the output register)
+has no room for it, which happens only while ``d_ready`` is held low. A bin can
+then take longer than its 1,168-cycle budget. A set wins over a clear in the
+same cycle, as for the other flags. Bits 31:7 read as 0. In release 1.2's levels
+bit 6 reads as 0 and a write to it is ignored. The Digenite-DOP Interface,
+section 6.3, gives the full definition. Nothing else changes at the ports or
+in the register map.
+
+11.2 Views
+----------
+
+``make views-m1`` and ``make views-eco-m1`` write the views of the metal
+revisions under ``build/digenite_dop_m1/views/`` and
+``build/digenite_dop_eco_m1/views/``, with the same files and checks as
+section 5. The cell and module names stay ``digenite_dop``, and the pins, the
+outline and the abstract are those of release 1.2, so a metal revision drops
+into the same place in the SoC. The Liberty models and parasitics are the
+metal revision's own. The netlist holds the spare cells in use under their
+spare names (for example ``spare_18_sdfrbpq_1_0``, the register of DET_STALL),
+and scan chain 0 holds 721 flops.
+
+11.3 Telling the revisions apart
+--------------------------------
+
+The block has no identification register, and a metal revision changes no
+address. The SoC must therefore record the revision itself, in its own
+revision or chip identification register, whose metal-programmable value
+changes with the same metal masks. Software that has no such register can tell
+the two apart by the flag. With a bin whose detections outnumber the output's
+room (more than five) and ``d_ready`` held low until CLEAN waits, a read of
+STATUS returns bit 6 as 1 on a metal revision and as 0 on release 1.2. On the
+views, a metal revision is told by its level name in the hand-off folder and by
+its GDS, whose checksum the release run record gives for each level.

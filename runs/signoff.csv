@@ -34,3 +34,37 @@ digenite_dop_eco,setup_slack_ns,0.517538
 digenite_dop_eco,synth_cells,43229
 digenite_dop_eco,timed_endpoints,25078
 digenite_dop_eco,wire_length_um,2.7604e+06
+digenite_dop_eco_m1,bench_cycles_per_bin,1154
+digenite_dop_eco_m1,bench_samples_per_cycle,1
+digenite_dop_eco_m1,bench_traffic_end_ns,852532
+digenite_dop_eco_m1,bench_traffic_start_ns,551852
+digenite_dop_eco_m1,cell_area_um2,779493
+digenite_dop_eco_m1,core_area_um2,2.6434e+06
+digenite_dop_eco_m1,die_area_um2,2.69946e+06
+digenite_dop_eco_m1,excepted_endpoints,2684
+digenite_dop_eco_m1,exceptions,21
+digenite_dop_eco_m1,hold_slack_ns,0.102402
+digenite_dop_eco_m1,max_delays_ns,67.5
+digenite_dop_eco_m1,period_ns,7.5
+digenite_dop_eco_m1,power_mw,33.5346
+digenite_dop_eco_m1,setup_slack_ns,0.517538
+digenite_dop_eco_m1,synth_cells,43183
+digenite_dop_eco_m1,timed_endpoints,25084
+digenite_dop_eco_m1,wire_length_um,2.76525e+06
+digenite_dop_m1,bench_cycles_per_bin,1154
+digenite_dop_m1,bench_samples_per_cycle,1
+digenite_dop_m1,bench_traffic_end_ns,852532
+digenite_dop_m1,bench_traffic_start_ns,551852
+digenite_dop_m1,cell_area_um2,779377
+digenite_dop_m1,core_area_um2,2.6434e+06
+digenite_dop_m1,die_area_um2,2.69946e+06
+digenite_dop_m1,excepted_endpoints,2684
+digenite_dop_m1,exceptions,21
+digenite_dop_m1,hold_slack_ns,0.063805
+digenite_dop_m1,max_delays_ns,67.8
+digenite_dop_m1,period_ns,7.8
+digenite_dop_m1,power_mw,32.6646
+digenite_dop_m1,setup_slack_ns,0.817538
+digenite_dop_m1,synth_cells,43183
+digenite_dop_m1,timed_endpoints,25084
+digenite_dop_m1,wire_length_um,2.7651e+06
