@@ -26,7 +26,9 @@ raised to 7.5 ns by a timing ECO on the frozen routed database.
 
 The block is implemented flat as one level, ``digenite_dop``. The base revision
 is configured in ``signoff/digenite_dop.toml`` and the ECO revision in
-``signoff/digenite_dop_eco.toml``. About 30,000 cells and ten SRAMs route flat in
+``signoff/digenite_dop_eco.toml``. Metal revision 1 of each (section 15), which
+adds STATUS.DET_STALL on spare cells, is configured in
+``signoff/digenite_dop_m1.toml`` and ``signoff/digenite_dop_eco_m1.toml``. About 30,000 cells and ten SRAMs route flat in
 minutes, and a partition would add abstract and boundary work without helping
 the clock or the CLEAN loop.
 
