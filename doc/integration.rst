@@ -329,6 +329,11 @@ only the metal masks differ. The levels are given below.
    ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``make views-eco-m1``
    =======================  ==========================================  =======  ========================
 
+Each metal revision signs off with the setup, hold and transition figures of
+its release 1.2 layout (+0.818 / +0.064 ns and 0.985 ns for the base revision,
++0.518 / +0.102 ns and 0.985 ns for the B stepping), and its power on the
+workload is 2 to 3 uW above that layout's (run r29).
+
 11.1 Register change
 --------------------
 

@@ -53,6 +53,10 @@ r26    0972b35   release, ECO     7.5     +0.518     0.000     +0.102     0     
 r27    0839cc5+  IR and power     n/a     n/a        n/a       n/a        n/a       n/a    n/a            `r27_ir_power.rst`_
 r28    7958366   record, base m1  7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r28_metal_revision.rst`_
 r28    7958366   record, B m1     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r28_metal_revision.rst`_
+r29    b79525e   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r29_release.rst`_
+r29    b79525e   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r29_release.rst`_
+r29    b79525e   release, base m1 7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r29_release.rst`_
+r29    b79525e   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r29_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -72,6 +76,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r26_release.rst: r26_release.rst
 .. _r27_ir_power.rst: r27_ir_power.rst
 .. _r28_metal_revision.rst: r28_metal_revision.rst
+.. _r29_release.rst: r29_release.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
