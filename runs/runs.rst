@@ -55,7 +55,7 @@ r28    7958366   record, base m1  7.8     +0.818     0.000     +0.064     0     
 r28    7958366   record, B m1     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r28_metal_revision.rst`_
 r29    b79525e   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r29_release.rst`_
 r29    b79525e   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r29_release.rst`_
-r29    b79525e   release, base m1 7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r29_release.rst`_
+r29    b79525e   release, m1      7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r29_release.rst`_
 r29    b79525e   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r29_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
