@@ -4,10 +4,8 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import glob
 import itertools
 import json
-import math
 import os
 import random
 import re
@@ -391,7 +389,6 @@ def prove_point(point_index, register, pin, target, patched, patched_model, layo
     def layout_name(net):
         return layout_names.setdefault(net, 'layout_net_%d' % len(layout_names))
 
-    existing = [net for net in inputs if '/' not in net or net in layout.drivers or net in layout.inputs]
     existing = [net for net in inputs if net not in variables]
     body = cone_lines(layout_model, layout, existing, layout_name, lambda name: ports[name], 'layout')
     port_of_input = {}
