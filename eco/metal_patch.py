@@ -332,14 +332,7 @@ def map_to_group(name, inputs, rows, work, cells, group_mix):
 def cone_lines(model, netlist, roots, net_name, variable_port, prefix):
     """Instances of the roots' fan-in cones, with variables as input ports."""
     lines = []
-    done = set()
-    stack = list(roots)
-    while stack:
-        net = stack.pop()
-        if net in done or net in ("1'b0", "1'b1"):
-            continue
-        done.add(net)
-        variable = model.variable_of(net)
+    for net, variable in model.cone(roots):
         if variable is not None:
             kind, name = variable
             if kind == 'port' and name in model.constants:
@@ -351,13 +344,11 @@ def cone_lines(model, netlist, roots, net_name, variable_port, prefix):
             continue
         instance_name, output = netlist.drivers[net]
         instance = netlist.instances[instance_name]
-        tree = model.tree(instance.master, output)
-        pins = sorted(logic.function_pins(tree))
+        pins = sorted(logic.function_pins(model.tree(instance.master, output)))
         connections = ['.%s(%s)' % (output, net_name(net))]
         for input_pin in pins:
             source = instance.pins.get(input_pin, "1'b0")
             connections.append('.%s(%s)' % (input_pin, source if source in ("1'b0", "1'b1") else net_name(source)))
-            stack.append(source)
         lines.append('  %s %s_%d (%s);' % (instance.master, prefix, len(lines), ', '.join(connections)))
     return lines
 
@@ -542,7 +533,7 @@ def main():
     plan = {'points': [], 'new_registers': new_registers}
     for register, pin, _ in points:
         target = patched.instances[register].pins[pin]
-        variables, _ = patched_model.support(target)
+        variables, patched_gates = patched_model.support(target)
         names = {variable[1] for variable in variables}
         existing = names - new_variables
         closure = forward_closure(layout, layout_model, cells, existing)
@@ -558,7 +549,6 @@ def main():
         # pin's own net and its cone, and the new registers
         candidates = []
         seen = set()
-        _, patched_gates = patched_model.support(target)
         for net in [target] + patched_gates:
             for layout_net, inverted in signature.get(patched_model.value(net), []):
                 if layout_net not in seen and layout_net not in ("1'b0", "1'b1"):
@@ -572,13 +562,12 @@ def main():
                     seen.add(net)
                     candidates.append(net)
         for name in sorted(existing):
-            for net in closure:
+            for net in sorted(closure):
                 variable = layout_model.variable_of(net)
                 if variable is not None and variable[1] == name and net not in seen:
                     seen.add(net)
                     candidates.append(net)
         candidates = candidates[:RESUB_MAX_CANDIDATES]
-        candidate_words = {net: layout_model.value(net) for net in candidates}
 
         # Smallest set of existing nets that, with the new registers,
         # determines the target. A changed register first keeps its old

@@ -472,26 +472,34 @@ class Logic:
             stack.pop()
         return self.values[net]
 
-    def support(self, net, limit=None):
-        """Variables and gate-driven nets of the net's fan-in cone."""
-        variables = set()
-        gates = []
+    def cone(self, roots):
+        """Every net of the roots' fan-in cones with the variable it stands
+        for (None where a gate drives it), depth first, pins in name order."""
         seen = set()
-        stack = [net]
+        stack = list(reversed(roots))
         while stack:
             current = stack.pop()
             if current in seen or current in ("1'b0", "1'b1"):
                 continue
             seen.add(current)
             variable = self.variable_of(current)
+            yield current, variable
+            if variable is not None:
+                continue
+            name, pin = self.netlist.drivers[current]
+            instance = self.netlist.instances[name]
+            for input_pin in sorted(function_pins(self.tree(instance.master, pin)), reverse=True):
+                stack.append(instance.pins.get(input_pin, "1'b0"))
+
+    def support(self, net, limit=None):
+        """Variables and gate-driven nets of the net's fan-in cone."""
+        variables = set()
+        gates = []
+        for current, variable in self.cone([net]):
             if variable is not None:
                 variables.add(variable)
                 continue
-            name, pin = self.netlist.drivers[current]
             gates.append(current)
-            instance = self.netlist.instances[name]
-            for input_pin in function_pins(self.tree(instance.master, pin)):
-                stack.append(instance.pins.get(input_pin, "1'b0"))
             if limit is not None and len(gates) > limit:
                 break
         return variables, gates
