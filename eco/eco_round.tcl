@@ -344,12 +344,7 @@ if {$repaired} {
             }
         }
     }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    destroy_wires [dict values $touched]
     global_route -end_incremental {*}$grt_tool_args
     puts "nets routed again: [dict size $touched]"
 

@@ -97,12 +97,7 @@ proc patch_touched {net_name} {
 # its guides and wires.
 global_route -start_incremental
 source $edit_file
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires [dict values $touched]
 global_route -end_incremental {*}$grt_tool_args
 puts "nets routed again: [dict size $touched]"
 

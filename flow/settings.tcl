@@ -375,6 +375,16 @@ proc report_stage_timing {stage} {
     close $report
 }
 
+# Wires of nets whose pins changed, taken out for an incremental route
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 # The layout tool's own settings, kept with the tool's commands
 proc source_layout_hook {} {
     if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
