@@ -660,7 +660,7 @@ SCAN_CHAINS_BASE = $(BUILD)/scan_chains.tsv
 $(eval $(call content_stamp,m1_patch,$(PATCH_SCRIPTS) $(FLOW_COMMON) $(TOOL_SETTINGS) $(NETLIST) $(M1_NETLIST) \
     $(FINAL)/final.odb $(SCAN_CHAINS_BASE)))
 $(eval $(call content_stamp,eco_m1_patch,$(PATCH_SCRIPTS) $(FLOW_COMMON) $(TOOL_SETTINGS) $(NETLIST) $(M1_NETLIST) \
-    $(ECO_FINAL)/final.odb $(SCAN_CHAINS_BASE)))
+    $(ECO_FINAL)/final.def $(ECO_FINAL)/final.odb $(SCAN_CHAINS_BASE)))
 
 m1: m1-base m1-eco
 m1-base: $(M1_BUILD)/final/final.gds
