@@ -103,6 +103,7 @@ class Revision:
         self.run_id = run_id
         self.commit = commit
         self.missing = []
+        self.reasons = {}
         report_path = self.run / "report.json"
         if not report_path.is_file():
             sys.exit(f"write_summary: {report_path} is missing, so revision {label} has no figures")
@@ -150,9 +151,11 @@ class Revision:
             return None
         return path
 
-    def lack(self, what):
+    def lack(self, what, reason=None):
         if what not in self.missing:
             self.missing.append(what)
+        if reason:
+            self.reasons[what] = reason
         return NOT_REPORTED
 
     def figure(self, name):
@@ -308,8 +311,30 @@ def interface_slack(revision, timing, prefix, kinds, direction):
         if "/" not in point and point.startswith(prefix) and timing.kind_of(entry["end" if direction == "input" else "start"]) != "other":
             slacks.append(entry["slack"])
     if not slacks:
-        return revision.lack(f"{direction} paths of the {prefix}* ports")
+        check = "hold" if kinds == HOLD_KINDS else "setup"
+        where = timing.path.relative_to(revision.run)
+        reason = unlisted_inputs(timing, prefix, kinds, check) if direction == "input" else None
+        return revision.lack(f"{direction} {check} paths of the {prefix}* ports in {where}", reason)
     return ns(min(slacks))
+
+
+# sta.tsv keeps only the worst path of each endpoint, so an input whose paths
+# all lose to other starts at their endpoints has no row of that check at all.
+# The reason is given only where the same file shows the inputs timed.
+def unlisted_inputs(timing, prefix, kinds, check):
+    def from_inputs(entry):
+        return "/" not in entry["start"] and entry["start"].startswith(prefix)
+
+    side = "min" if check == "hold" else "max"
+    delayed = any(delay["command"] == "set_input_delay" and delay["side"] in (side, "both")
+                  and delay["port"] and delay["port"].startswith(prefix) for delay in timing.port_delays)
+    reached = {entry["end"] for entry in timing.slacks if from_inputs(entry)}
+    listed = {entry["end"] for entry in timing.entries(kinds)}
+    if not delayed or not reached or not reached <= listed or any(map(from_inputs, timing.entries(kinds))):
+        return None
+    return (f"No {check} path from the {literal(prefix + '*')} inputs is the worst at any endpoint there, and the "
+            f"file lists one path per endpoint, so the sign-off report holds no figure. Each of the {len(reached)} "
+            f"endpoints that their other paths reach lists its worst {check} path from another start.")
 
 
 def section_ports(revision, number):
@@ -540,7 +565,8 @@ def section_missing(revision, number, index):
     if revision.missing:
         text.append("The following inputs were looked for and not found, so their figures read "
                     f"\"{NOT_REPORTED}\" above.\n")
-        text += [f"- {literal(item)}" for item in revision.missing]
+        text += [f"- {literal(item)}" + (f". {revision.reasons[item]}" if item in revision.reasons else "")
+                 for item in revision.missing]
     else:
         text.append("Every figure of this section was found in the reports.")
     text.append("")
@@ -573,7 +599,7 @@ def main():
 
     titles = {"base": "Base revision", "eco": "ECO revision (B stepping)",
               "m1": "Metal revision 1 of the base revision", "eco_m1": "Metal revision 1 of the B stepping",
-              "lp": "Low-power revision"}
+              "lp": "Low-power revision", "fast": "150 MHz grade"}
     sections = []
     for number, fields in enumerate(arguments.revision, start=1):
         revision = Revision(*fields)
