@@ -21,9 +21,10 @@ NETLIST      = $(BUILD)/synth/synth.v
 SIGNOFF_CFG  = signoff/$(DESIGN).toml
 FINAL        = $(BUILD)/final
 
-# Settings of the low-power revision, empty for the released levels: the
-# synthesis clock gate with its bank widths (least:most), constraints for
-# synthesis alone, and the layout's spare clock gate.
+# Settings of the levels laid out anew with register clock gates, empty for
+# the released levels: the synthesis clock gate with its bank widths
+# (least:most), constraints for synthesis alone, the layout's spare clock
+# gate, and the settings of the later stages.
 SYNTH_CLOCK_GATE      ?=
 SYNTH_CLOCK_GATE_BITS ?=
 SYNTH_SDC_EXTRA       ?=
@@ -36,6 +37,8 @@ CLOCK_ROUTING_LAYERS  ?=
 TRUNK_STEP            ?=
 PIN_REFERENCE_DEF     ?=
 SPARE_SITE_REACH      ?=
+PLACE_SETUP_MARGIN    ?=
+SETUP_MARGIN          ?=
 LEVEL_SETTINGS         = $(strip $(if $(SYNTH_CLOCK_GATE),SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
                          SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS)) \
                          $(if $(SYNTH_SDC_EXTRA),SYNTH_SDC_EXTRA=$(SYNTH_SDC_EXTRA)) \
@@ -47,7 +50,9 @@ LEVEL_SETTINGS         = $(strip $(if $(SYNTH_CLOCK_GATE),SYNTH_CLOCK_GATE=$(SYN
                          $(if $(CLOCK_ROUTING_LAYERS),CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS)) \
                          $(if $(TRUNK_STEP),TRUNK_STEP=$(TRUNK_STEP)) \
                          $(if $(PIN_REFERENCE_DEF),PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)) \
-                         $(if $(SPARE_SITE_REACH),SPARE_SITE_REACH=$(SPARE_SITE_REACH)))
+                         $(if $(SPARE_SITE_REACH),SPARE_SITE_REACH=$(SPARE_SITE_REACH)) \
+                         $(if $(PLACE_SETUP_MARGIN),PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)) \
+                         $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)))
 
 export DESIGN_TOP = $(DESIGN)
 export SYNTH_CLOCK_GATE
@@ -62,6 +67,8 @@ export CLOCK_ROUTING_LAYERS
 export TRUNK_STEP
 export PIN_REFERENCE_DEF
 export SPARE_SITE_REACH
+export PLACE_SETUP_MARGIN
+export SETUP_MARGIN
 export BUILD_DIR  = $(BUILD)
 export FLOW_DIR   = flow
 export FUNC_SDC
@@ -294,10 +301,11 @@ pictures: $(PICTURES)
 # The log takes the viewer's output and the script's errors alike.
 define draw_picture
 	@mkdir -p $(FIGURES) $(PICTURE_BUILD_$(2))/logs
-	PICTURE_VIEW=$(1) PICTURE_DEF=$(PICTURE_FINAL_$(2))/final.def PICTURE_FILE=$@ \
+	PICTURE_VIEW=$(1) PICTURE_DEF=$(or $(PICTURE_DEF_$(2)),$(PICTURE_FINAL_$(2))/final.def) PICTURE_FILE=$@ \
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_TITLE="$(PICTURE_NAME_$(2)), $(PICTURE_TITLE_$(1))" \
 	    ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.rpt PATCH_PLAN=$(PICTURE_BUILD_$(2))/patch/plan.json \
 	    PATCH_NETS=$(PICTURE_BUILD_$(2))/reports/patch_nets.rpt PICTURE_CLOCK_GATES=$(PICTURE_GATES_$(2)) \
+	    PICTURE_PATH=$(PICTURE_PATH_$(2)) \
 	    QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(PICTURE_THREADS) flow/pictures.tcl \
 	    > $(PICTURE_BUILD_$(2))/logs/picture_$(notdir $(basename $@)).log 2>&1 \
@@ -349,6 +357,35 @@ $(FIGURES)/lp_placement.png: FORCE
 
 $(FIGURES)/lp_routed.png: FORCE
 	$(call draw_picture,routed,lp)
+
+# The 150 MHz grade's placement and routed layout, with its clock gates
+.PHONY: pictures-fast
+
+PICTURE_FINAL_fast       = $(FAST_BUILD)/final
+PICTURE_BUILD_fast       = $(FAST_BUILD)
+PICTURE_NAME_fast        = digenite_dop_fast
+PICTURE_GATES_fast       = sg13g2_slgcp_1
+FAST_PICTURES            = $(FIGURES)/fast_placement.png $(FIGURES)/fast_routed.png
+
+pictures-fast: $(FAST_PICTURES)
+	@stat -c '%10s  %n' $(FAST_PICTURES)
+
+$(FIGURES)/fast_placement.png: FORCE
+	$(call draw_picture,placement,fast)
+
+$(FIGURES)/fast_routed.png: FORCE
+	$(call draw_picture,routed,fast)
+
+# The CLEAN loop's worst path after the clock tree, from make fast-paths
+# PATH_STAGE=cts, over the placement with the tree
+PICTURE_PATH_fast_path   = $(FAST_BUILD)/reports/path_groups_cts_loop.tsv
+PICTURE_DEF_fast_path    = $(FAST_BUILD)/cts.def
+PICTURE_BUILD_fast_path  = $(FAST_BUILD)
+PICTURE_NAME_fast_path   = digenite_dop_fast
+PICTURE_TITLE_path       = CLEAN loop's worst path after the clock tree
+
+$(FIGURES)/fast_loop_path.png: FORCE
+	$(call draw_picture,path,fast_path)
 
 # ============================================================================
 # Housekeeping
@@ -537,8 +574,8 @@ check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
 
 # Function checks of the sign-off command, then the flow through placement
 # with its own checks: floorplan and scan targets, equivalence of the placed
-# netlist, and the early constraint checks on the placed DEF.
-.PHONY: ci ci-function ci-flow bench-lanes-m1 check-power-patches
+# netlist, and the early constraint checks of every level.
+.PHONY: ci ci-function ci-flow bench-lanes-m1 check-level-patches
 
 SIGNOFF_OUT = build/signoff
 
@@ -546,24 +583,25 @@ ci: tools-check ci-function ci-flow
 
 # Metal revision 1's patched RTL, bench and model get the same function
 # checks as the frozen ones.
-ci-function: check-power-patches
+ci-function: check-level-patches
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) --no-print-directory m1-sources
 	signoff run $(M1_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_m1
 	$(MAKE) --no-print-directory bench-lanes
 	$(MAKE) --no-print-directory bench-lanes-m1
 
-# The low-power revision's power patches touch RTL files only.
-POWER_PATCHES   ?= $(sort $(wildcard eco/power_*.patch))
+# The power patches of the low-power revision and the speed patches of the
+# 150 MHz grade touch RTL files only.
+LEVEL_PATCHES   ?= $(sort $(wildcard eco/power_*.patch eco/speed_*.patch))
 
-check-power-patches:
-	@for patch in $(POWER_PATCHES); do \
+check-level-patches:
+	@for patch in $(LEVEL_PATCHES); do \
 	    paths=$$(grep -E '^(\+\+\+|---) ' $$patch | awk '{ print $$2 }' | grep -v '^/dev/null$$'); \
 	    [ -n "$$paths" ] || { echo "FAIL: $$patch names no file"; exit 1; }; \
 	    outside=$$(echo "$$paths" | grep -v -E '^[ab]/rtl/[^/]+\.v$$' | tr '\n' ' '); \
 	    [ -z "$$outside" ] || { echo "FAIL: $$patch touches $$outside"; exit 1; }; \
 	done
-	@echo "POWER PATCHES PASS: $(words $(POWER_PATCHES)) patches, RTL files only"
+	@echo "LEVEL PATCHES PASS: $(words $(LEVEL_PATCHES)) patches, RTL files only"
 
 bench-lanes-m1: m1-sources
 	$(MAKE) --no-print-directory bench-lanes CHECK_DIR=$(M1_BUILD)/checks \
@@ -576,6 +614,19 @@ ci-flow: place
 	$(MAKE) check-scan
 	$(MAKE) check-reset
 	$(MAKE) early
+	$(MAKE) --no-print-directory early-levels
+
+# The other levels' constraints at every landing: the ECO revision on the
+# base's placed DEF, and the metal revisions, the low-power revision and the
+# 150 MHz grade, which CI does not place, on their synthesized netlists.
+.PHONY: early-levels
+
+early-levels: place m1-synth lp-synth fast-synth
+	signoff run $(ECO_CFG) --early $(BUILD)/place.def
+	signoff run $(M1_CFG) --early $(M1_NETLIST)
+	signoff run $(ECO_M1_CFG) --early $(M1_NETLIST)
+	signoff run $(LP_CFG) --early $(LP_BUILD)/synth/synth.v
+	signoff run $(FAST_CFG) --early $(FAST_BUILD)/synth/synth.v
 
 # ============================================================================
 # Timing ECO revision
@@ -781,13 +832,16 @@ LP_PATCHES      = $(M1_PATCH) $(sort $(wildcard eco/power_*.patch))
 LP_RTL_FILES    = $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(RTL_FILES))
 LP_CFG          = signoff/$(LP_DESIGN).toml
 LP_PERIOD       = 7.5
-LP_SETTINGS     = -o $(ECO_FINAL)/final.def BUILD=$(LP_BUILD) CLK_PERIOD=$(LP_PERIOD) RTL_FILES="$(LP_RTL_FILES)" SIGNOFF_CFG=$(LP_CFG) \
-                  SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=4:8 \
+# Settings of every level laid out anew with register clock gates in the B
+# stepping's frame
+GATED_SETTINGS  = SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=4:8 \
                   SYNTH_SDC_EXTRA=constraints/$(DESIGN)_lp_synth.sdc SPARE_CLOCK_GATE=sg13g2_slgcp_1 \
                   UTILIZATION_BAND="0.48 0.56" REPAIR_SLEW_MARGIN=45 \
                   CONTROL_TREE_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" ROUTE_SLEW_LIMIT=0.65 \
-                  CLOCK_ROUTING_LAYERS=Metal3-Metal5 TRUNK_STEP=520 PIN_REFERENCE_DEF=$(ECO_FINAL)/final.def \
+                  CLOCK_ROUTING_LAYERS=Metal3-Metal5 PIN_REFERENCE_DEF=$(ECO_FINAL)/final.def \
                   SPARE_SITE_REACH=155
+LP_SETTINGS     = -o $(ECO_FINAL)/final.def BUILD=$(LP_BUILD) CLK_PERIOD=$(LP_PERIOD) RTL_FILES="$(LP_RTL_FILES)" SIGNOFF_CFG=$(LP_CFG) \
+                  $(GATED_SETTINGS) TRUNK_STEP=520
 
 $(eval $(call content_stamp,lp_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(LP_PATCHES)))
 
@@ -821,11 +875,14 @@ lp-route: lp-synth $(ECO_FINAL)/final.def
 
 lp: lp-route
 
-# The low-power revision's own extraction, for its hand-off views
+# The low-power revision's own extraction, for its hand-off views. Within
+# the level's own make the generic rule serves, with the same inputs.
+ifneq ($(BUILD),$(LP_BUILD))
 $(eval $(call content_stamp,lp_parasitics,$(LP_BUILD)/final/final.def $(LP_CFG)))
 
 $(LP_BUILD)/parasitics/stamp: $(BUILD)/stamps/lp_parasitics.sha
 	$(call signoff_parasitics,$(LP_CFG),$(LP_BUILD)/parasitics)
+endif
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -898,13 +955,98 @@ signoff-checks-lp: lp-sources
 	$(call own_checks,$(LP_BUILD)/place.def,$(LP_BUILD),$(LP_BUILD)/checks_place,check-clock-gates check-scan,$(LP_SETTINGS))
 
 # ============================================================================
+# 150 MHz grade
+# ============================================================================
+
+# Metal revision 1's function with the low-power revision's clock gating,
+# laid out anew at 6.667 ns in the B stepping's frame. Speed patches in eco/
+# (speed_*.patch) are applied after the metal revision's patch. Synthesis
+# maps for 1.0 ns below the layout period, as the released levels do. The
+# placement's repair aims at the path analysis's screen of +0.8 ns and the
+# later repairs at +0.45 ns. The trunk keeps the released levels' step of
+# 350 um, whose two more trunk buffers than the low-power revision's bring the
+# mean clk arrival near the B stepping's. FAST_EXTRA takes a trial's settings
+# on top.
+.PHONY: fast fast-sources fast-synth fast-place fast-cts fast-route signoff-checks-fast
+
+FAST_DESIGN       = $(DESIGN)_fast
+FAST_BUILD       ?= build/$(FAST_DESIGN)
+FAST_SOURCES      = $(FAST_BUILD)/sources
+FAST_PATCHES      = $(M1_PATCH) $(sort $(wildcard eco/speed_*.patch))
+FAST_RTL_FILES    = $(patsubst rtl/%,$(FAST_SOURCES)/rtl/%,$(RTL_FILES))
+FAST_CFG          = signoff/$(FAST_DESIGN).toml
+FAST_PERIOD       = 6.667
+FAST_SYNTH_PERIOD ?= 5.667
+FAST_SETTINGS     = -o $(ECO_FINAL)/final.def BUILD=$(FAST_BUILD) CLK_PERIOD=$(FAST_PERIOD) \
+                    SYNTH_PERIOD=$(FAST_SYNTH_PERIOD) RTL_FILES="$(FAST_RTL_FILES)" SIGNOFF_CFG=$(FAST_CFG) \
+                    $(GATED_SETTINGS) PLACE_SETUP_MARGIN=0.8 SETUP_MARGIN=0.45 $(FAST_EXTRA)
+
+$(eval $(call content_stamp,fast_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(FAST_PATCHES)))
+
+fast-sources: $(FAST_SOURCES)/applied
+
+$(FAST_SOURCES)/applied: $(BUILD)/stamps/fast_sources.sha
+	@rm -rf $(FAST_SOURCES)
+	@mkdir -p $(FAST_SOURCES)
+	cp -r rtl tb $(FAST_SOURCES)/
+	@for patch in $(FAST_PATCHES); do \
+	    patch -p1 -d $(FAST_SOURCES) --no-backup-if-mismatch --forward --batch < $$patch > $(FAST_SOURCES)/patch.log 2>&1 \
+	        || { cat $(FAST_SOURCES)/patch.log; exit 1; }; \
+	    ! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(FAST_SOURCES)/patch.log \
+	        || { cat $(FAST_SOURCES)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	    echo "applied $$patch"; \
+	done
+	@touch $@
+
+fast-synth: fast-sources
+	@$(MAKE) --no-print-directory $(FAST_SETTINGS) synth
+
+fast-place: fast-synth $(ECO_FINAL)/final.def
+	@$(MAKE) --no-print-directory $(FAST_SETTINGS) place
+
+fast-cts: fast-synth $(ECO_FINAL)/final.def
+	@$(MAKE) --no-print-directory $(FAST_SETTINGS) cts
+
+fast-route: fast-synth $(ECO_FINAL)/final.def
+	@$(MAKE) --no-print-directory $(FAST_SETTINGS) route gds
+
+fast: fast-route
+
+# Setup endpoints of one stage grouped by pipeline stage, with the worst
+# path of each group split into logic, wire and clock
+.PHONY: path-groups fast-paths
+
+PATH_STAGE  ?= cts
+PATH_SCREEN ?= 0.8
+
+path-groups: $(BUILD)/$(PATH_STAGE).odb
+	PATH_STAGE=$(PATH_STAGE) PATH_SCREEN=$(PATH_SCREEN) \
+	    $(call PNR_RUN,scripts/path_groups.tcl,$(BUILD)/logs/path_groups_$(PATH_STAGE).log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/path_groups_$(PATH_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/path_groups_$(PATH_STAGE).rpt
+
+fast-paths: fast-synth
+	@$(MAKE) --no-print-directory $(FAST_SETTINGS) path-groups
+
+ifneq ($(BUILD),$(FAST_BUILD))
+$(eval $(call content_stamp,fast_parasitics,$(FAST_BUILD)/final/final.def $(FAST_CFG)))
+
+$(FAST_BUILD)/parasitics/stamp: $(BUILD)/stamps/fast_parasitics.sha
+	$(call signoff_parasitics,$(FAST_CFG),$(FAST_BUILD)/parasitics)
+endif
+
+signoff-checks-fast: fast-sources
+	$(call own_checks,$(FAST_BUILD)/final/final.def,$(FAST_BUILD),$(FAST_BUILD)/checks_final,$(LP_CHECKS),$(FAST_SETTINGS))
+	$(call own_checks,$(FAST_BUILD)/place.def,$(FAST_BUILD),$(FAST_BUILD)/checks_place,check-clock-gates check-scan,$(FAST_SETTINGS))
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
 # GDS, abstract, netlist, and each corner's parasitics, timing view and
 # constraints of both modes, of one revision's final layout. REVISION=eco,
 # m1 or eco_m1 takes that level's layout, sign-off extraction and period.
-.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
+.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-fast views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
 
 REVISION        ?= base
 ifeq ($(REVISION),base)
@@ -922,8 +1064,11 @@ VIEWS_PERIOD     = $(ECO_PERIOD)
 else ifeq ($(REVISION),lp)
 VIEWS_BUILD     ?= $(LP_BUILD)
 VIEWS_PERIOD     = $(LP_PERIOD)
+else ifeq ($(REVISION),fast)
+VIEWS_BUILD     ?= $(FAST_BUILD)
+VIEWS_PERIOD     = $(FAST_PERIOD)
 else
-$(error REVISION is base, eco, m1, eco_m1 or lp, not $(REVISION))
+$(error REVISION is base, eco, m1, eco_m1, lp or fast, not $(REVISION))
 endif
 
 VIEWS_FINAL      = $(VIEWS_BUILD)/final
@@ -955,6 +1100,9 @@ views-eco-m1:
 
 views-lp:
 	@$(MAKE) --no-print-directory views REVISION=lp
+
+views-fast:
+	@$(MAKE) --no-print-directory views REVISION=fast
 
 views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/stamp
 	@rm -rf $(VIEWS_DIR)
@@ -1072,7 +1220,7 @@ $(VIEW_SDC_LOGS): $(VIEWS_DIR)/logs/check_sdc_%.log: FORCE
 # Each level's whole sign-off run and the project's own reports, with the
 # run id and commit that name its figures. SUMMARY_REVISIONS names the levels.
 SUMMARY_DOC          = doc/timing_summary.rst
-SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp
+SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp fast
 SUMMARY_COMMIT      ?= $(shell git rev-parse --short HEAD)
 SUMMARY_RUN_base    ?= build/signoff/$(DESIGN)
 SUMMARY_RUN_eco     ?= build/signoff/$(ECO_DESIGN)
@@ -1091,6 +1239,11 @@ SUMMARY_LAYOUT_lp   ?= $(LP_BUILD)
 SUMMARY_CONFIG_lp    = $(LP_CFG)
 SUMMARY_ID_lp       ?= $(notdir $(SUMMARY_RUN_lp))
 SUMMARY_COMMIT_lp   ?= $(SUMMARY_COMMIT)
+SUMMARY_RUN_fast    ?= build/signoff/$(FAST_DESIGN)
+SUMMARY_LAYOUT_fast ?= $(FAST_BUILD)
+SUMMARY_CONFIG_fast  = $(FAST_CFG)
+SUMMARY_ID_fast     ?= $(notdir $(SUMMARY_RUN_fast))
+SUMMARY_COMMIT_fast ?= $(SUMMARY_COMMIT)
 SUMMARY_ID_base     ?= $(notdir $(SUMMARY_RUN_base))
 SUMMARY_ID_eco      ?= $(notdir $(SUMMARY_RUN_eco))
 SUMMARY_ID_m1       ?= $(notdir $(SUMMARY_RUN_m1))
@@ -1111,10 +1264,10 @@ summary:
 # ============================================================================
 
 # Every level from the checkout to GDS: the base first, the ECO round on it,
-# then the patch stage on each into its metal revision, the released final
-# DEFs against their recorded hashes, and the low-power revision laid out
-# anew, each level with the sign-off command whole and the project's own
-# checks on its final layout. Every part runs, and the target fails at the
+# then the patch stage on each into its metal revision, the low-power
+# revision laid out anew, the released final DEFs against their recorded
+# hashes, and the 150 MHz grade, each level with the sign-off command whole
+# and the project's own checks on its final layout. Every part runs, and the target fails at the
 # end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The
 # sign-off command stays on a line of its own, away from $(MAKE), so that
 # make -n never starts it.
@@ -1137,10 +1290,13 @@ signoff: $(FINAL)/final.gds
 	@$(MAKE) --no-print-directory signoff-checks-m1 || echo "own-checks-$(M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(ECO_M1_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(ECO_M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-eco-m1 || echo "own-checks-$(ECO_M1_DESIGN)" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory lp || echo "build-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(LP_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-lp || echo "own-checks-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory fast || echo "build-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(FAST_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-fast || echo "own-checks-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them
@@ -1195,8 +1351,8 @@ patch-report:
 # Released final DEFs
 # ----------------------------------------------------------------------------
 
-# The four levels of release 1.3 must rebuild to these final DEFs, byte for
-# byte.
+# The four levels of release 1.3 and the low-power revision of release 1.4
+# must rebuild to these final DEFs, byte for byte.
 .PHONY: check-released-defs
 
 RELEASED_DEFS    = signoff/released_defs.sha256

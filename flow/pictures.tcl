@@ -10,8 +10,8 @@ set title      $::env(PICTURE_TITLE)
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-if {$view ni {placement routed changes patch}} {
-    error "PICTURE_VIEW is placement, routed, changes or patch, not '$view'"
+if {$view ni {placement routed changes patch path}} {
+    error "PICTURE_VIEW is placement, routed, changes, patch or path, not '$view'"
 }
 
 proc require_file {file} {
@@ -130,6 +130,36 @@ if {$view eq "patch"} {
     }
     if {[llength $patch_nets] == 0} {
         error "$nets_file lists no net"
+    }
+}
+
+# ============================================================================
+# Timing path
+# ============================================================================
+
+# The path file holds a comment line naming the path, then one instance and
+# its cell a line, in path order, as the path grouping script writes it.
+if {$view eq "path"} {
+    set path_file $::env(PICTURE_PATH)
+    require_file $path_file
+    set path_insts {}
+    set path_name ""
+    set report [open $path_file]
+    set line_number 0
+    while {[gets $report line] >= 0} {
+        incr line_number
+        if {[regexp {^# ([^:]+)} $line -> path_name]} {
+            continue
+        }
+        if {![regexp {^(\S+)\t(\S+)$} $line -> name cell]} {
+            close $report
+            error "$path_file line $line_number is not understood: '$line'"
+        }
+        lappend path_insts $name
+    }
+    close $report
+    if {[llength $path_insts] < 2 || $path_name eq ""} {
+        error "$path_file names no path"
     }
 }
 
@@ -376,6 +406,24 @@ if {$view eq "placement"} {
 }
 
 # ============================================================================
+# Path cells
+# ============================================================================
+
+# Every cell of the path is marked.
+set path_colour "#ff3030"
+if {$view eq "path"} {
+    foreach name $path_insts {
+        # The timer prints bus bits plain, and the database keeps them escaped.
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            error "path cell $name is not in $def_file"
+        }
+        lappend markers [box_centre [$inst getBBox]] $path_colour
+    }
+    lappend legend $path_colour "\u25a0 $path_name, [llength $path_insts] cells"
+}
+
+# ============================================================================
 # Clock gates
 # ============================================================================
 
@@ -417,7 +465,7 @@ set margin_side   [expr {80 * $resolution}]
 set margin_bottom [expr {56 * $resolution}]
 # The patch and clock gate pictures take their legend on a line of its own
 # under the title.
-set legend_apart  [expr {$view eq "patch" || $gate_cell ne ""}]
+set legend_apart  [expr {$view in {patch path} || $gate_cell ne ""}]
 set margin_top    [expr {($legend_apart ? 64 : 36) * $resolution}]
 set area [list [expr {[$die xMin] / $dbu - $margin_side}] [expr {[$die yMin] / $dbu - $margin_bottom}] \
                [expr {[$die xMax] / $dbu + $margin_side}] [expr {[$die yMax] / $dbu + $margin_top}]]
@@ -431,7 +479,8 @@ gui::show {
     }
 
     switch $view {
-        placement {
+        placement -
+        path {
             # Signal and clock wires are hidden, the supply grid stays. The
             # Metal1 rails are hidden too, because at this scale they would
             # cover every cell; the upper straps are drawn translucent.
@@ -484,7 +533,7 @@ gui::show {
     # Changed cells and spare groups
     # Each marker is a square glyph about 9 pixels wide, far larger than the
     # cell, so that a single buffer shows at the picture's scale.
-    set marker_size [expr {$view eq "placement" ? 12 : 7}]
+    set marker_size [expr {$view in {placement path} ? 12 : 7}]
     foreach {place colour} $markers {
         add_label -position $place -anchor center -color $colour -size $marker_size "\u25a0"
     }

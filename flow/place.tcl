@@ -128,7 +128,7 @@ repair_design
 
 # Setup only: hold waits for the clock tree, whose latency it depends on.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -134,6 +134,11 @@ set tm2_pitch          75.0
 
 set place_density      0.62
 
+# Setup repair at placement aims at met timing on ideal clocks. A level whose
+# path analysis screens ideas on placed slack aims its repair at that screen
+# (PLACE_SETUP_MARGIN).
+set place_setup_margin [level_setting PLACE_SETUP_MARGIN 0.0]
+
 # Capture registers found behind their SRAM go this far in front of its pin edge.
 set capture_offset     12.0
 
@@ -209,7 +214,7 @@ set cts_tool_args      $::env(CTS_TOOL_ARGS)
 
 # Repair aims: setup at 7.5 ns while the clock stays at 7.8 ns, and hold into
 # the SRAMs, whose data hold is up to 0.94 ns at the slow corner.
-set setup_margin       0.30
+set setup_margin       [level_setting SETUP_MARGIN 0.30]
 set hold_margin        0.10
 
 # The routing stage repairs hold on global routes, and sign-off's extraction
