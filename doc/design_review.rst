@@ -19,7 +19,8 @@ cover it, and rows 23 to 27 come from a review of its plan. Rows 28 to 32
 come from a review of the low-power revision's plan, and rows 33 to 40 from a
 review of its architecture change against the specification's sections on
 clocks, scan, spare cells and the low-power revision, with the first layout's
-figures. Test names are the testbench's runs (``+test=NAME``).
+figures. Rows 41 to 43 come from a review of the 150 MHz grade's plan. Test
+names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +407,41 @@ figures. Test names are the testbench's runs (``+test=NAME``).
      - Drop-in check on the final layout, seen failing on a copy with a macro
        moved by one site and on one with a supply pin shape moved, and
        sign-off's frozen check of pins, pin order, outline and ports
+   * - 41
+     - Placed slack taken as the verdict. The low-power revision placed at
+       +1.17 ns and signed off at +0.414 ns at 7.5 ns, a loss of 0.76 ns. Its
+       netlist at 6.667 ns would place at about +0.34 ns, pass a placement
+       screen, and sign off at about -0.42 ns, so no lever beyond the first
+       would be tried.
+     - Serious
+     - An idea is screened at placement against +0.8 ns of placed slack on
+       every group at 6.667 ns and accepted only on routed sign-off slack,
+       with the clock gate checks in. The placement's repair is aimed at the
+       screen. It cannot reach it on the SRAM captures (+0.511 ns, the
+       macros' clock to output) nor on the CLEAN and transform groups (+0.62
+       to +0.78 ns), so the level was accepted on sign-off slack alone.
+     - Run r33, with the placed, tree and sign-off slack of every trial side
+       by side and the path groups of the placed and signed-off layouts
+   * - 42
+     - The synthesis margin vanishes at the new period. The Makefile held the
+       synthesis period at 6.5 ns, 0.167 ns below 6.667 ns against 1.0 ns
+       below 7.5 ns. Run r09a showed synthesis at the layout period mapping
+       the 48-bit peak compare as a ripple chain.
+     - Serious
+     - The grade is synthesized at 5.667 ns (``FAST_SYNTH_PERIOD``). Cells and
+       area are counted against the power goal and the outline: 37,889 cells
+       and 1,240,518 um2 against 36,956 and 1,234,110 um2 at 6.5 ns, a final
+       fill of 54% and 67.309 mW in the traffic window.
+     - Run r33, trials a0 and a1, with the synthesis period, cells and area
+   * - 43
+     - A multicycle start that is used in the next cycle. ``peak_amp`` loads
+       at cycle 71 and in cycle 72 enters the detection word, while
+       ``peak_index`` forms the PSF address. A multicycle path written from
+       ``peak_amp`` alone would time those paths over two periods.
+     - Serious
+     - A multicycle path must name both ends, with a proof or bound
+       assertion over exactly those endpoints. The grade closed 6.667 ns
+       without one, so no multicycle path is set and every path from
+       ``peak_amp`` stays single-cycle.
+     - Sign-off's exceptions check on the grade (21 exceptions, the same as
+       the low-power revision's functional mode) and run r33, section 5

@@ -16,7 +16,8 @@ only added, resized or moved standard cells. Both revisions have the same
 netlist function, pins, outline, macro placement and clock tree, so either one
 drops into the same place in the SoC. Release 1.3 adds metal revision 1 of each
 revision, with STATUS.DET_STALL (section 11). Release 1.4 adds a low-power
-revision of the B stepping (section 12). The differences between the two
+revision of the B stepping (section 12), and release 1.5 a 150 MHz grade
+(section 13). The differences between the two
 revisions of release 1.2 are given below.
 
 .. table:: Differences between the revisions
@@ -489,3 +490,92 @@ checks of section 5. The Liberty models, the parasitics and the hand-off SDC
 hold the level's own arrivals and delays. The netlist holds the inferred clock
 gates, whose test enables are on ``scan_en``, so ``scan_en`` enables every
 clock gate in shift, as section 7 states.
+
+13. 150 MHz grade
+=================
+
+Release 1.5 adds ``digenite_dop_fast``, a grade of the block that runs ``clk``
+at 6.667 ns (150 MHz). It serves 4,096 bins of 1,168 cycles at most in
+31.9 ms, so one instance fits a frame of 33.3 ms (30 frames a second), which
+the B stepping at 133.3 MHz does not (35.9 ms). It carries the function of
+metal revision 1, STATUS.DET_STALL included, with the low-power revision's
+register clock gates, and it is laid out anew, so all its masks are new. It
+drops into the place of the B stepping with the items of section 12 unchanged:
+outline, pins and their order, ports, macro places and orientations, supply
+pins, register map, scan ports and the eight chains (720/720/721/720/721/720/
+721/133 flops).
+
+13.1 Clock and what the SoC changes
+-----------------------------------
+
+The SoC's clock controller gives the block's ``clk`` at 150 MHz instead of
+133.3 MHz. ``c_clk`` stays at 50 MHz and scan shift at 25 MHz. The block's
+clock arrival stays within 50 ps of the B stepping's (section 13.3), so the
+SoC's tree keeps its balance. The radar cube memory and the detection-list
+block must meet the port budgets below at the new period.
+
+13.2 Port budgets
+-----------------
+
+The port budgets are the same fractions of the period as the B stepping's.
+The figures at 6.667 ns are given below, counted from the mean clock arrival
+at the block's registers.
+
+=============  =======  ================================  ==================  ================
+Ports          Clock    External delay                    Inside the block    At 7.5 ns
+=============  =======  ================================  ==================  ================
+``s_*``        clk      45% of the period, 3.000 ns       3.667 ns            4.125 ns
+``d_*``        clk      40% of the period, 2.667 ns       4.000 ns            4.500 ns
+``c_*``        c_clk    8 ns of 20 ns                     12 ns               12 ns
+=============  =======  ================================  ==================  ================
+
+13.3 Clock arrivals
+-------------------
+
+The measured mean arrivals at the grade's registers are given below, for the
+SoC's tree (ns). Every figure lies within 50 ps of the B stepping's, so the
+SoC's tree needs no change. The ``clk`` arrival at the slow corner uses 40 of
+the 50 ps.
+
+.. table:: Mean clock arrival at the 150 MHz grade's registers
+
+   =========  =====================  ======  =======  ======
+   Clock      Revision               Slow    Typical  Fast
+   =========  =====================  ======  =======  ======
+   ``clk``    B stepping             1.941   1.241    0.850
+   ``clk``    150 MHz grade          1.981   1.267    0.868
+   ``c_clk``  B stepping             0.368   0.237    0.159
+   ``c_clk``  150 MHz grade          0.370   0.237    0.160
+   =========  =====================  ======  =======  ======
+
+13.4 Power
+----------
+
+The power figures come from sign-off's power check on the sustained workload
+at 6.667 ns and the typical corner. The SoC's supply and thermal budget for
+one instance is the B stepping's 69.25 mW in operation, and the grade stays
+within it.
+
+==================================  ===========================  ===========================
+Figure                              B stepping, metal revision   150 MHz grade
+                                    1, 7.5 ns                    (``digenite_dop_fast``),
+                                                                 6.667 ns
+==================================  ===========================  ===========================
+Power in the traffic window         69.25 mW                     67.31 mW
+Power over the whole run            33.53 mW                     26.92 mW
+==================================  ===========================  ===========================
+
+The whole-run figure comes from the power check alone, run with
+``signoff/analysis/fast_whole_run.toml``.
+
+13.5 Telling the grade apart
+----------------------------
+
+The grade has the same function and registers as metal revision 1 of the B
+stepping and as the low-power revision, and software cannot tell them apart.
+The SoC records the grade in its own revision or chip identification
+register, as in section 11.3, and sets its clock controller to 150 MHz only
+for this grade. On the views, the grade is told by its name in the hand-off
+folder, by the clock of 6.667 ns in its Liberty models and hand-off SDC, and
+by the GDS and DEF checksums of the release 1.5 run. The views are written as
+for the other levels (``make views-fast``).

@@ -1403,3 +1403,182 @@ the gates as enables independently of synthesis's hints, and its gate-level
 simulation runs the bench through the gates themselves. The level's sign-off
 result is SIGNOFF PASS, recorded by a run with ``--record`` (run r31) and
 repeated with ``--release`` from a clean checkout (run r32).
+
+17. 150 MHz grade
+=================
+
+17.1 Level and frame arithmetic
+-------------------------------
+
+Release 1.5 adds a sixth level, ``digenite_dop_fast``, the 150 MHz grade. It
+carries metal revision 1's function with the low-power revision's register
+clock gating and is laid out anew at 6.667 ns in the B stepping's frame. The
+five released levels stay as they are and rebuild byte for byte: the four of
+release 1.3 to run r29's final DEFs and the low-power revision to run r32's,
+all five held by ``make check-released-defs``.
+
+A radar mode at 30 frames a second has a frame of 33.3 ms. One instance
+serves 4,096 bins a frame at up to 1,168 cycles each, which is 4,784,128
+cycles. The frame times at each clock are given below.
+
+===============  ==========  ==========================
+Clock            Period      Time for 4,096 bins
+===============  ==========  ==========================
+133.3 MHz        7.5 ns      35.9 ms (misses the frame)
+142.9 MHz        7.0 ns      33.5 ms (misses the frame)
+150.0 MHz        6.667 ns    31.9 ms
+===============  ==========  ==========================
+
+The lowest clock that fits is 143.5 MHz, and 150 MHz leaves 1.4 ms of the
+frame for its start and the control traffic. No pass gains a cycle, since a
+73-cycle pass gives 16 x 73 + 2 = 1,170 cycles a bin. The workload measures
+1,154 cycles a bin on the grade, the same as on the other levels.
+
+The level's sources are those of the low-power revision: the frozen RTL,
+bench and model with ``eco/det_stall.patch`` applied to a copy. An RTL change
+for speed would be a patch of its own in eco/ (``speed_*.patch``), applied
+after that one and touching RTL files only, which CI checks with the power
+patches. The grade needs none. ``design_fast.json`` names the patched RTL,
+bench and model, with the workload at ``+period_ns=6.667``. The drop-in frame
+of section 16.1 holds unchanged: the outline, pins, pin order and ports by
+sign-off's frozen check against the B stepping's final layout, the macro
+places and supply pins by the drop-in check. The port budgets are the same
+fractions of the period, so the inside budgets at 6.667 ns are 3.67 ns on
+``s_*`` and 4.00 ns on ``d_*``, and 12 ns on ``c_*`` against ``c_clk``. Scan
+shift stays at 40 ns.
+
+17.2 Path analysis
+------------------
+
+Before any lever, the low-power revision's netlist and flow were run at
+6.667 ns as they stood, through placement and the clock tree and on to
+sign-off (run r33, trial a0). The setup endpoints were grouped by pipeline
+stage with ``make fast-paths`` after each stage and with
+``scripts/path_groups.py`` from sign-off's timing, using one table of groups
+for both (``scripts/path_groups.tsv``).
+
+The plan had taken the low-power revision's sign-off slacks at 7.5 ns less
+0.833 ns. The flow repairs toward the layout's own period, so at 6.667 ns it
+works harder on exactly these paths, and the CLEAN stages closed without a
+change of RTL. The expected and the measured figures are given below.
+
+================================================  ===============  ===============  ===============
+Path                                              Expected at      Low-power        Grade, final
+                                                  6.667 ns         flow at 6.667    layout
+================================================  ===============  ===============  ===============
+CLEAN multiply, cycle 3 (from ``peak_amp``)       -0.419 ns        +0.261 ns        +0.396 ns
+CLEAN subtract, cycle 5                           not given        +0.140 ns        +0.246 ns
+CLEAN power, cycle 6 (``residual_s6`` to          -0.39 ns         +0.118 ns        +0.240 ns
+``square_*``)
+Twiddle SRAM output to its capture register       +0.239 ns        +0.379 ns        +0.367 ns
+``d_ready`` to the detection count                +0.444 ns        +0.937 ns        +1.169 ns
+``d_ready`` to inferred gate enables              +0.670 ns        +0.988 ns        above +0.8 ns
+Into the SRAMs                                    +1.293 ns        +1.161 ns        +0.720 ns
+================================================  ===============  ===============  ===============
+
+On every group's worst path after the tree, logic takes 5.2 to 5.6 ns, wire at
+most 0.3 ns, and the launch clock comes 0.04 to 0.11 ns after the capture
+clock. The CLEAN loop's worst path lies within about 150 um, between spectrum
+buffer 0 and the PSF. No macro is the cause of a miss, so the macro places
+and orientations are the B stepping's.
+
+17.3 Closure
+------------
+
+The plan's levers were taken in order, each judged on routed sign-off slack
+with the clock gate checks in (run r33). Placed slack screens an idea only:
+the screen of +0.8 ns on every group cannot be reached at placement, where
+the SRAM captures stand at +0.511 ns because the macros' clock to output takes
+5.5 ns of the 6.667.
+
+1. Synthesis at 5.667 ns, 1.0 ns below the layout period, which adds 2.5% of
+   cells and 0.5% of area (37,889 cells, 1,240,518 um2, against 36,956 and
+   1,234,110 um2 at 6.5 ns). Timing-driven placement at 6.667 ns, with the
+   placement's setup repair aimed at the screen of +0.8 ns, and the tree and
+   routing stages' repairs aimed at +0.45 ns instead of the released +0.30 ns.
+   These moved sign-off setup from -0.033 to +0.367 ns on the same clock tree.
+2. A region for the CLEAN datapath along its loop was not set, since its
+   paths are logic and its cells already lie together.
+3. Duplication and fanout buffering at the heads of the multiply and power
+   stages are left to the repairs, which buffer ``peak_amp`` and
+   ``residual_s6``.
+4. No RTL patch was needed. The grade's RTL is metal revision 1's.
+5. No multicycle path is set. Every path from ``peak_amp`` stays single-cycle,
+   and the functional mode keeps its 21 exceptions, all of them on the resets
+   and the clock crossings of section 9.
+
+The grade runs the base's stages in its own build folder with the low-power
+revision's make variables of section 16.1 and those below. The released
+levels leave each of them empty.
+
+======================  ==========  ===========================================================
+Variable                Grade       Use
+======================  ==========  ===========================================================
+``FAST_SYNTH_PERIOD``   ``5.667``   Synthesis period in ns (``SYNTH_PERIOD``, 6.5 elsewhere)
+``PLACE_SETUP_MARGIN``  ``0.8``     Setup aim of the placement's repair in ns (0.0 elsewhere)
+``SETUP_MARGIN``        ``0.45``    Setup aim of the tree and routing stages' repairs in ns
+                                    (0.30 elsewhere)
+``TRUNK_STEP``          not set     Trunk step of the released levels, 350 um (520 um in the
+                                    low-power revision)
+======================  ==========  ===========================================================
+
+17.4 Clock tree
+---------------
+
+The tree is built for the gates as in section 16.4, with the clock nets on
+Metal3 to Metal5 and the second ``c_clk`` build. The low-power revision's
+trunk step of 520 um gave four trunk buffers, and at 6.667 ns the tree below
+them came out shallower, so ``clk`` arrived up to 148 ps before the B
+stepping's at the slow corner. The released step of 350 um gives six trunk
+buffers and puts every arrival within 50 ps of the target. The mean arrivals
+from sign-off's clocks check are given below (ns).
+
+=========  =======  ==========  ======================  ============================  ==============
+Clock      Corner   Target      Accepted                Low-power flow at 6.667 ns    Final layout
+=========  =======  ==========  ======================  ============================  ==============
+``clk``    Slow     1.941       1.891 to 1.991          1.817 (early)                 1.981
+``clk``    Typical  1.241       1.191 to 1.291          1.161 (early)                 1.267
+``clk``    Fast     0.850       0.800 to 0.900          0.793 (early)                 0.868
+``c_clk``  Slow     0.368       0.318 to 0.418          0.374                         0.370
+``c_clk``  Typical  0.237       0.187 to 0.287          0.239                         0.237
+``c_clk``  Fast     0.159       0.109 to 0.209          0.160                         0.160
+=========  =======  ==========  ======================  ============================  ==============
+
+The ``clk`` arrival at the slow corner uses 40 of the 50 ps. Sign-off reads a
+clock skew of 0.183 ns over all ``clk`` sinks at the slow corner. The block's
+own clock check reads an insertion delay of 2.128 ns and a skew of 0.210 ns
+over 5,053 clock pins, with the 158 spare flops behind their tied-low gates
+counted apart, against the caps of 3.0 and 0.6 ns.
+
+17.5 Results
+------------
+
+The grade's sign-off figures are given below beside the low-power
+revision's.
+
+=========================================  ==================  ==================
+Figure                                     Low-power revision  150 MHz grade
+=========================================  ==================  ==================
+Clock                                      7.5 ns              6.667 ns
+Setup, worst over modes and corners        +0.414 ns           +0.240 ns
+Hold, worst over modes and corners         +0.150 ns           +0.128 ns
+Worst transition, slow corner              0.859 ns            0.878 ns
+Power in the traffic window                59.04 mW            67.309 mW
+Goal in the traffic window                 at most 62.0 mW     at most 69.2 mW
+Cycles per bin (workload)                  1,154               1,154
+Cells after synthesis (sign-off count)     36,946              37,879
+Fill of the core, final                    54.2%               54%
+=========================================  ==================  ==================
+
+The low-power revision's 59.04 mW scaled to 150 MHz is about 66.4 mW, so the
+speed settings cost about 0.9 mW. The transition aim of 0.9 ns holds.
+
+17.6 Checks of the level
+------------------------
+
+The grade gets the low-power revision's checks of section 16.6 on its own
+layout: clock, floorplan and scan, the scan shift through all eight chains on
+the placed and final netlists, reset, equivalence with the gating hints, and
+the spare, clock gate and drop-in checks with their faulty copies
+(``make signoff-checks-fast``). Sign-off's early run of the level reads its
+synthesized netlist in CI, as for every level that CI does not place.

@@ -51,6 +51,23 @@ digenite_dop_eco_m1,setup_slack_ns,0.517538
 digenite_dop_eco_m1,synth_cells,43183
 digenite_dop_eco_m1,timed_endpoints,25084
 digenite_dop_eco_m1,wire_length_um,2.76525e+06
+digenite_dop_fast,bench_cycles_per_bin,1154
+digenite_dop_fast,bench_samples_per_cycle,1
+digenite_dop_fast,bench_traffic_end_ns,766612
+digenite_dop_fast,bench_traffic_start_ns,509492
+digenite_dop_fast,cell_area_um2,762229
+digenite_dop_fast,core_area_um2,2.6434e+06
+digenite_dop_fast,die_area_um2,2.69946e+06
+digenite_dop_fast,excepted_endpoints,2684
+digenite_dop_fast,exceptions,21
+digenite_dop_fast,hold_slack_ns,0.128143
+digenite_dop_fast,max_delays_ns,66.667
+digenite_dop_fast,period_ns,6.667
+digenite_dop_fast,power_mw,67.3094
+digenite_dop_fast,setup_slack_ns,0.24038
+digenite_dop_fast,synth_cells,37879
+digenite_dop_fast,timed_endpoints,25834
+digenite_dop_fast,wire_length_um,2.68976e+06
 digenite_dop_lp,bench_cycles_per_bin,1154
 digenite_dop_lp,bench_samples_per_cycle,1
 digenite_dop_lp,bench_traffic_end_ns,841012
