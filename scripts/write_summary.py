@@ -60,6 +60,10 @@ class Timing:
             return "macro"
         if instance in self.registers:
             return "register"
+        # A clock gate's enable is a register's load enable that synthesis
+        # moved into the gate, so it counts as a register endpoint of a port.
+        if point.endswith("/GATE"):
+            return "gate"
         return "other"
 
     def group_of(self, entry):
@@ -371,8 +375,8 @@ def section_ports(revision, number):
     text = [heading(f"{number}.4 Port budgets", "-"),
             f"The external delays are those of the functional constraints at a clk period of {ns(period, 2)} ns, "
             "counted from the mean clock arrival at the registers. Setup slacks are at the slow corner and hold "
-            "slacks at the fast corner, each the worst over the interface's ports. A budget is met where every "
-            "slack is zero or more.\n",
+            "slacks at the fast corner, each the worst over the interface's ports, with the enables of clock "
+            "gates counted among the register endpoints. A budget is met where every slack is zero or more.\n",
             table(headers, rows), "",
             "The port registers of each clock lie within the sign-off bar of the mean arrival, as the clocks "
             "check reports below.\n",
