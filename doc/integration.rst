@@ -382,9 +382,10 @@ The merged GDS is now written without the build time in its headers, so a
 rebuild from the committed files gives the same SHA-256 sum. The GDS sums that
 release 1.3 recorded (run r29) were taken from files with build times in their
 headers, and a rebuild does not reproduce them. The SoC may rely on the final
-DEF hashes of the four released levels, which ``signoff/released_defs.sha256``
+DEF hashes of the five released levels, which ``signoff/released_defs.sha256``
 holds and ``make check-released-defs`` compares, and on the GDS sums of the
-release 1.4 run, which run r32 gives for all five levels.
+release 1.5 run, which run r34 gives for all six levels (the five of release
+1.4 unchanged from run r32).
 
 12. Low-power revision
 ======================

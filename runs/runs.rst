@@ -68,6 +68,12 @@ r33    49792ce   trial a0, LP     6.667   +0.118     0.000     +0.114     0     
 r33    49792ce   trial a1         6.667   -0.033     -0.033    +0.113     0         0      1,430,091      `r33_fast_grade.rst`_
 r33    49792ce   trial a3         6.667   +0.367     0.000     +0.128     0         0      1,432,381      `r33_fast_grade.rst`_
 r33    49792ce   record, fast     6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r33_fast_grade.rst`_
+r34    00fa9c7   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r34_release.rst`_
+r34    00fa9c7   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r34_release.rst`_
+r34    00fa9c7   release, m1      7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r34_release.rst`_
+r34    00fa9c7   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r34_release.rst`_
+r34    00fa9c7   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r34_release.rst`_
+r34    00fa9c7   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r34_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -92,6 +98,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r31_low_power.rst: r31_low_power.rst
 .. _r32_release.rst: r32_release.rst
 .. _r33_fast_grade.rst: r33_fast_grade.rst
+.. _r34_release.rst: r34_release.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
