@@ -226,7 +226,18 @@ are given below.
   single-cycle, and sign-off's exceptions check counts the functional mode's
   21 exceptions, the same as the low-power revision's.
 
-6. Not checked
+6. Checks of the new scripts
+============================
+
+``scripts/path_groups.py`` stops with FAIL on a sign-off folder without its
+timing table and on a copy of the table with a line of six fields, and the
+Tcl script stops where an endpoint matches no group. ``make
+check-level-patches`` failed on a patch that touched ``tb/dop_tb.sv``
+(``FAIL: ... touches a/tb/dop_tb.sv b/tb/dop_tb.sv``) and passes with no
+speed or power patch. No multicycle path is set, so there is no proof or
+bound assertion to see failing.
+
+7. Not checked
 ==============
 
 Trial a0's power and the power of trials a1, a3 and a4 were not measured. The
