@@ -230,8 +230,10 @@ are given below.
 ============================
 
 ``scripts/path_groups.py`` stops with FAIL on a sign-off folder without its
-timing table and on a copy of the table with a line of six fields, and the
-Tcl script stops where an endpoint matches no group. ``make
+timing table and on a copy of the table with a line of six fields. Both
+scripts stop on an endpoint that matches no group, which the table's last
+row (``other``, any endpoint) keeps from happening, so that stop was not seen.
+``make
 check-level-patches`` failed on a patch that touched ``tb/dop_tb.sv``
 (``FAIL: ... touches a/tb/dop_tb.sv b/tb/dop_tb.sv``) and passes with no
 speed or power patch. No multicycle path is set, so there is no proof or
