@@ -25,8 +25,9 @@ pictures.
 2. Verdicts
 ===========
 
-The sign-off run took 90 minutes with 12 sign-off jobs and exited 0. Its
-verdicts are given below.
+The sign-off run took 90 minutes with 12 sign-off jobs and exited 0. It
+printed no warning of an overridden make recipe, where run r32 printed 26.
+Its verdicts are given below.
 
 .. code-block:: text
 
