@@ -714,6 +714,23 @@ check-equiv-eco: $(ECO_FINAL)/final.def
 # a copy of rtl/ and tb/, the copy is synthesized as the base is, and the
 # patch stage wires the difference between the two netlists onto spare cells
 # of each revision's final layout.
+# A copy of the frozen RTL and bench with each patch applied in turn, which
+# must apply without fuzz or offset.
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	@for patch in $(2); do \
+	    patch -p1 -d $(1) --no-backup-if-mismatch --forward --batch < $$patch > $(1)/patch.log 2>&1 \
+	        || { cat $(1)/patch.log; exit 1; }; \
+	    ! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(1)/patch.log \
+	        || { cat $(1)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	    echo "applied $$patch"; \
+	done
+	@touch $(1)/applied
+endef
+
 .PHONY: m1-sources m1-synth
 
 M1_PATCH        = eco/det_stall.patch
@@ -732,14 +749,7 @@ $(eval $(call content_stamp,m1_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(M1_PAT
 m1-sources: $(M1_SOURCES)/applied
 
 $(M1_SOURCES)/applied: $(BUILD)/stamps/m1_sources.sha
-	@rm -rf $(M1_SOURCES)
-	@mkdir -p $(M1_SOURCES)
-	cp -r rtl tb $(M1_SOURCES)/
-	patch -p1 -d $(M1_SOURCES) --no-backup-if-mismatch --forward --batch < $(M1_PATCH) > $(M1_SOURCES)/patch.log 2>&1 \
-	    || { cat $(M1_SOURCES)/patch.log; exit 1; }
-	@! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(M1_SOURCES)/patch.log \
-	    || { cat $(M1_SOURCES)/patch.log; echo "$(M1_PATCH) does not apply cleanly"; exit 1; }
-	@touch $@
+	$(call patched_sources,$(M1_SOURCES),$(M1_PATCH))
 
 # The patched RTL is synthesized with the base's script, period and settings.
 $(eval $(call content_stamp,m1_synth,$(M1_SOURCES)/applied $(M1_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)))
@@ -848,17 +858,7 @@ $(eval $(call content_stamp,lp_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(LP_PAT
 lp-sources: $(LP_SOURCES)/applied
 
 $(LP_SOURCES)/applied: $(BUILD)/stamps/lp_sources.sha
-	@rm -rf $(LP_SOURCES)
-	@mkdir -p $(LP_SOURCES)
-	cp -r rtl tb $(LP_SOURCES)/
-	@for patch in $(LP_PATCHES); do \
-	    patch -p1 -d $(LP_SOURCES) --no-backup-if-mismatch --forward --batch < $$patch > $(LP_SOURCES)/patch.log 2>&1 \
-	        || { cat $(LP_SOURCES)/patch.log; exit 1; }; \
-	    ! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(LP_SOURCES)/patch.log \
-	        || { cat $(LP_SOURCES)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
-	    echo "applied $$patch"; \
-	done
-	@touch $@
+	$(call patched_sources,$(LP_SOURCES),$(LP_PATCHES))
 
 lp-synth: lp-sources
 	@$(MAKE) --no-print-directory $(LP_SETTINGS) synth
@@ -986,17 +986,7 @@ $(eval $(call content_stamp,fast_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(FAST
 fast-sources: $(FAST_SOURCES)/applied
 
 $(FAST_SOURCES)/applied: $(BUILD)/stamps/fast_sources.sha
-	@rm -rf $(FAST_SOURCES)
-	@mkdir -p $(FAST_SOURCES)
-	cp -r rtl tb $(FAST_SOURCES)/
-	@for patch in $(FAST_PATCHES); do \
-	    patch -p1 -d $(FAST_SOURCES) --no-backup-if-mismatch --forward --batch < $$patch > $(FAST_SOURCES)/patch.log 2>&1 \
-	        || { cat $(FAST_SOURCES)/patch.log; exit 1; }; \
-	    ! grep -q -e 'FAILED' -e 'fuzz' -e 'offset' $(FAST_SOURCES)/patch.log \
-	        || { cat $(FAST_SOURCES)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
-	    echo "applied $$patch"; \
-	done
-	@touch $@
+	$(call patched_sources,$(FAST_SOURCES),$(FAST_PATCHES))
 
 fast-synth: fast-sources
 	@$(MAKE) --no-print-directory $(FAST_SETTINGS) synth
