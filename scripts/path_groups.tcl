@@ -16,12 +16,11 @@ set worst_file  $report_dir/path_groups_${stage}_loop.tsv
 
 # Before the tree the clocks are ideal. Once it stands, the port budgets
 # count from the mean arrival at the registers, as the tree stage reads them.
-read_db $build_dir/$stage.odb
 if {$stage eq "place"} {
-    read_timing_views
-    read_sdc $func_sdc
+    read_stage place
     set scene_args {}
 } else {
+    read_db $build_dir/$stage.odb
     set ::clock_tree_built 1
     read_mode_views
     set scene_args {-scenes func_slow}
