@@ -1283,10 +1283,10 @@ signoff: $(FINAL)/final.gds
 	@$(MAKE) --no-print-directory lp || echo "build-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(LP_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-lp || echo "own-checks-$(LP_DESIGN)" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory fast || echo "build-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(FAST_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-fast || echo "own-checks-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them
@@ -1341,8 +1341,9 @@ patch-report:
 # Released final DEFs
 # ----------------------------------------------------------------------------
 
-# The four levels of release 1.3 and the low-power revision of release 1.4
-# must rebuild to these final DEFs, byte for byte.
+# The four levels of release 1.3, the low-power revision of release 1.4 and
+# the 150 MHz grade of release 1.5 must rebuild to these final DEFs, byte for
+# byte.
 .PHONY: check-released-defs
 
 RELEASED_DEFS    = signoff/released_defs.sha256
