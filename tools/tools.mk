@@ -20,6 +20,10 @@ SYNTH_RUN        = gatesyn $(SYNTH_SCRIPT)
 # $(call PNR_RUN,SCRIPT,LOG)
 PNR_RUN          = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# The own checks that read a layout, at the checks' thread count
+# $(call CHECK_PNR_RUN,SCRIPT,LOG)
+CHECK_PNR_RUN    = laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(2) $(1)
+
 # Tree builder options beyond OpenROAD's, and the settings hook of the later
 # stages. A skew bound of 0.3 ns came out at 0.48 ns on the routed layout,
 # against the cap of 0.6 ns; 0.15 ns came out at 0.24 ns.
