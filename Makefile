@@ -39,6 +39,12 @@ PIN_REFERENCE_DEF     ?=
 SPARE_SITE_REACH      ?=
 PLACE_SETUP_MARGIN    ?=
 SETUP_MARGIN          ?=
+CORE_WIDTH            ?=
+CORE_HEIGHT           ?=
+FLOORPLAN_ARRANGEMENT ?=
+PLACE_DENSITY         ?=
+HOT_SPOT_BLOCKAGES    ?=
+PLACE_DESIGN_RULES    ?=
 LEVEL_SETTINGS         = $(strip $(if $(SYNTH_CLOCK_GATE),SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
                          SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS)) \
                          $(if $(SYNTH_SDC_EXTRA),SYNTH_SDC_EXTRA=$(SYNTH_SDC_EXTRA)) \
@@ -52,7 +58,12 @@ LEVEL_SETTINGS         = $(strip $(if $(SYNTH_CLOCK_GATE),SYNTH_CLOCK_GATE=$(SYN
                          $(if $(PIN_REFERENCE_DEF),PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)) \
                          $(if $(SPARE_SITE_REACH),SPARE_SITE_REACH=$(SPARE_SITE_REACH)) \
                          $(if $(PLACE_SETUP_MARGIN),PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)) \
-                         $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)))
+                         $(if $(SETUP_MARGIN),SETUP_MARGIN=$(SETUP_MARGIN)) \
+                         $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)) \
+                         $(if $(FLOORPLAN_ARRANGEMENT),FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT)) \
+                         $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) \
+                         $(if $(HOT_SPOT_BLOCKAGES),HOT_SPOT_BLOCKAGES=$(HOT_SPOT_BLOCKAGES)) \
+                         $(if $(PLACE_DESIGN_RULES),PLACE_DESIGN_RULES=$(PLACE_DESIGN_RULES)))
 
 export DESIGN_TOP = $(DESIGN)
 export SYNTH_CLOCK_GATE
@@ -69,6 +80,12 @@ export PIN_REFERENCE_DEF
 export SPARE_SITE_REACH
 export PLACE_SETUP_MARGIN
 export SETUP_MARGIN
+export CORE_WIDTH
+export CORE_HEIGHT
+export FLOORPLAN_ARRANGEMENT
+export PLACE_DENSITY
+export HOT_SPOT_BLOCKAGES
+export PLACE_DESIGN_RULES
 export BUILD_DIR  = $(BUILD)
 export FLOW_DIR   = flow
 export FUNC_SDC
@@ -255,9 +272,25 @@ check-clock: $(CHECK_CLOCK_DEF)
 	@mkdir -p $(CHECK_CLOCK_BUILD)/reports $(CHECK_CLOCK_BUILD)/logs
 	@rm -f $(CHECK_CLOCK_BUILD)/reports/clock_tree_check.rpt
 	BUILD_DIR=$(CHECK_CLOCK_BUILD) CHECK_CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
-	    CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) openroad -exit -no_splash -threads $(THREADS) -log $(CHECK_CLOCK_BUILD)/logs/check_clock.log \
-	    scripts/clock_tree_check.tcl > /dev/null 2>&1; status=$$?; \
+	    CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(call PNR_RUN,scripts/clock_tree_check.tcl,$(CHECK_CLOCK_BUILD)/logs/check_clock.log) \
+	    > /dev/null 2>&1; status=$$?; \
 	    cat $(CHECK_CLOCK_BUILD)/reports/clock_tree_check.rpt 2>/dev/null || tail -20 $(CHECK_CLOCK_BUILD)/logs/check_clock.log; exit $$status
+
+# The check must fail on a copy with one SRAM's clock pin taken off its net.
+.PHONY: check-clock-faults
+
+check-clock-faults: check-clock
+	@mkdir -p $(CHECK_CLOCK_BUILD)/clock_faults/reports $(CHECK_CLOCK_BUILD)/clock_faults/logs
+	python3 scripts/clock_faults.py $(CHECK_CLOCK_DEF) $(CHECK_CLOCK_BUILD)/clock_faults
+	@if $(MAKE) --no-print-directory -o $(CHECK_CLOCK_BUILD)/clock_faults/sram_clock_open.def \
+	        CHECK_CLOCK_DEF=$(CHECK_CLOCK_BUILD)/clock_faults/sram_clock_open.def \
+	        CHECK_CLOCK_BUILD=$(CHECK_CLOCK_BUILD)/clock_faults check-clock > $(CHECK_CLOCK_BUILD)/clock_faults/check.log 2>&1; then \
+	    echo "FAIL: the clock tree check passed sram_clock_open.def"; exit 1; \
+	fi
+	@grep -q "^FAIL .*u_bank2" $(CHECK_CLOCK_BUILD)/clock_faults/check.log \
+	    || { echo "FAIL: the clock tree check failed sram_clock_open.def without naming bank 2"; exit 1; }
+	@echo "clock tree check fails sram_clock_open.def: $$(grep -m1 '^FAIL .*u_bank2' $(CHECK_CLOCK_BUILD)/clock_faults/check.log)"
+	@echo "CLOCK FAULTS PASS: every faulty layout fails"
 
 signoff-timing: $(FINAL)/final.def $(FINAL)/final.gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only slack,electrical,clocks --out build/signoff_timing
@@ -376,6 +409,23 @@ $(FIGURES)/fast_placement.png: FORCE
 $(FIGURES)/fast_routed.png: FORCE
 	$(call draw_picture,routed,fast)
 
+.PHONY: pictures-compact
+
+PICTURE_FINAL_compact    = $(COMPACT_BUILD)/final
+PICTURE_BUILD_compact    = $(COMPACT_BUILD)
+PICTURE_NAME_compact     = digenite_dop_compact
+PICTURE_GATES_compact    = sg13g2_slgcp_1
+COMPACT_PICTURES         = $(FIGURES)/compact_placement.png $(FIGURES)/compact_routed.png
+
+pictures-compact: $(COMPACT_PICTURES)
+	@stat -c '%10s  %n' $(COMPACT_PICTURES)
+
+$(FIGURES)/compact_placement.png: FORCE
+	$(call draw_picture,placement,compact)
+
+$(FIGURES)/compact_routed.png: FORCE
+	$(call draw_picture,routed,compact)
+
 # The CLEAN loop's worst path after the clock tree, from make fast-paths
 # PATH_STAGE=cts, over the placement with the tree
 PICTURE_PATH_fast_path   = $(FAST_BUILD)/reports/path_groups_cts_loop.tsv
@@ -426,6 +476,9 @@ CHECK_DIR        = $(BUILD)/checks
 CHECK_THREADS   ?= 4
 CHECK_DEF       ?= $(BUILD)/place.def
 CHECK_SETTINGS  ?= flow/settings.tcl
+# Utilization band of the final layout in percent, low and high. A placed
+# layout lacks the tree and hold buffers and sits up to two points lower.
+CHECK_UTILIZATION ?= 52 55
 SCAN_CHAINS     ?= $(BUILD)/scan_chains.tsv
 SCAN_NETLIST    ?= $(CHECK_DIR)/place.v
 EQUIV_NETLIST   ?= $(CHECK_DIR)/place_noscan.v
@@ -448,10 +501,31 @@ checks: check-floorplan check-scan check-reset check-equiv
 check-floorplan: $(CHECK_DEF) $(SCAN_CHAINS) $(CHECK_SETTINGS)
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_SETTINGS=$(CHECK_SETTINGS) RTL_FILES="$(RTL_FILES)" \
-	    openroad -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_DIR)/floorplan.log \
-	    scripts/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	    FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) CHECK_UTILIZATION="$(CHECK_UTILIZATION)" \
+	    $(call CHECK_PNR_RUN,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log) > /dev/null 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|FLOORPLAN CHECK|Error)' $(CHECK_DIR)/floorplan.log; \
 	    [ $$status -eq 0 ] && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan.log
+
+# The check must fail on a copy with a channel narrowed below its minimum and
+# on one with a sample pin on the north edge.
+.PHONY: check-floorplan-faults
+
+FLOORPLAN_FAULTS = channel_narrowed:"FAIL  core_height" pin_north:"FAIL  pin_sides"
+
+check-floorplan-faults: check-floorplan
+	@mkdir -p $(CHECK_DIR)/floorplan_faults
+	python3 scripts/floorplan_faults.py $(CHECK_DEF) $(CHECK_DIR)/floorplan_faults
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	    name=$${fault%%:*}; finding=$${fault#*:}; log=$(CHECK_DIR)/floorplan_faults/$$name.log; \
+	    if CHECK_DEF=$(CHECK_DIR)/floorplan_faults/$$name.def SCAN_CHAINS=$(SCAN_CHAINS) FLOW_SETTINGS=$(CHECK_SETTINGS) \
+	        RTL_FILES="$(RTL_FILES)" FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) CHECK_UTILIZATION="$(CHECK_UTILIZATION)" \
+	        $(call CHECK_PNR_RUN,scripts/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	        echo "FAIL: the floorplan check passed $$name.def"; exit 1; \
+	    fi; \
+	    grep -q "$$finding" $$log || { echo "FAIL: the floorplan check failed $$name.def without '$$finding'"; exit 1; }; \
+	    echo "floorplan check fails $$name.def: $$(grep -m1 "$$finding" $$log)"; \
+	done
+	@echo "FLOORPLAN FAULTS PASS: every faulty layout fails"
 
 # ----------------------------------------------------------------------------
 # Netlists of the placed layout
@@ -460,8 +534,8 @@ check-floorplan: $(CHECK_DEF) $(SCAN_CHAINS) $(CHECK_SETTINGS)
 $(CHECK_DIR)/place.v $(CHECK_DIR)/place_noscan.v &: $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(CHECK_DEF) NETLIST_FILE=$(CHECK_DIR)/place.v NETLIST_NOSCAN_FILE=$(CHECK_DIR)/place_noscan.v \
-	    openroad -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_DIR)/netlist.log \
-	    scripts/write_netlist.tcl > /dev/null 2>&1 || { tail -5 $(CHECK_DIR)/netlist.log; exit 1; }
+	    $(call CHECK_PNR_RUN,scripts/write_netlist.tcl,$(CHECK_DIR)/netlist.log) > /dev/null 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/netlist.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -617,16 +691,18 @@ ci-flow: place
 	$(MAKE) --no-print-directory early-levels
 
 # The other levels' constraints at every landing: the ECO revision on the
-# base's placed DEF, and the metal revisions, the low-power revision and the
-# 150 MHz grade, which CI does not place, on their synthesized netlists.
+# base's placed DEF, and the metal revisions, the low-power revision, the
+# 150 MHz grade and the compact derivative, which CI does not place, on their
+# synthesized netlists.
 .PHONY: early-levels
 
-early-levels: place m1-synth lp-synth fast-synth
+early-levels: place m1-synth lp-synth fast-synth compact-synth
 	signoff run $(ECO_CFG) --early $(BUILD)/place.def
 	signoff run $(M1_CFG) --early $(M1_NETLIST)
 	signoff run $(ECO_M1_CFG) --early $(M1_NETLIST)
 	signoff run $(LP_CFG) --early $(LP_BUILD)/synth/synth.v
 	signoff run $(FAST_CFG) --early $(FAST_BUILD)/synth/synth.v
+	signoff run $(COMPACT_CFG) --early $(COMPACT_BUILD)/synth/synth.v
 
 # ============================================================================
 # Timing ECO revision
@@ -825,64 +901,79 @@ $(ECO_M1_BUILD)/parasitics/stamp: $(BUILD)/stamps/eco_m1_parasitics.sha
 	$(call signoff_parasitics,$(ECO_M1_CFG),$(ECO_M1_BUILD)/parasitics)
 
 # ============================================================================
-# Low-power revision
+# Levels laid out anew with register clock gates
 # ============================================================================
 
-# Metal revision 1's function, laid out anew at 7.5 ns with register clock
-# gates from synthesis and spare flops behind spare clock gates. Power
-# patches in eco/ (power_*.patch) are applied after the metal revision's
-# patch. The level runs the base's stages in its own build folder, with its
-# settings as make variables.
-.PHONY: lp lp-sources lp-synth lp-place lp-route
-
-LP_DESIGN       = $(DESIGN)_lp
-LP_BUILD        = build/$(LP_DESIGN)
-LP_SOURCES      = $(LP_BUILD)/sources
-LP_PATCHES      = $(M1_PATCH) $(sort $(wildcard eco/power_*.patch))
-LP_RTL_FILES    = $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(RTL_FILES))
-LP_CFG          = signoff/$(LP_DESIGN).toml
-LP_PERIOD       = 7.5
-# Settings of every level laid out anew with register clock gates in the B
-# stepping's frame
+# Metal revision 1's function, laid out anew with register clock gates from
+# synthesis and spare flops behind spare clock gates. Each level's patches in
+# eco/ are applied after the metal revision's patch to a copy of the frozen
+# RTL and bench, and the level runs the base's stages in its own build
+# folder, with its settings as make variables. A level in the B stepping's
+# frame copies its pins from the B stepping's final layout, which this make
+# builds first; the level's own make holds that layout as it stands (-o),
+# since with the level's build folder the ECO round's rule would read the
+# wrong layout.
 GATED_SETTINGS  = SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS=4:8 \
                   SYNTH_SDC_EXTRA=constraints/$(DESIGN)_lp_synth.sdc SPARE_CLOCK_GATE=sg13g2_slgcp_1 \
-                  UTILIZATION_BAND="0.48 0.56" REPAIR_SLEW_MARGIN=45 \
-                  CONTROL_TREE_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" ROUTE_SLEW_LIMIT=0.65 \
-                  CLOCK_ROUTING_LAYERS=Metal3-Metal5 PIN_REFERENCE_DEF=$(ECO_FINAL)/final.def \
-                  SPARE_SITE_REACH=155
-LP_SETTINGS     = -o $(ECO_FINAL)/final.def BUILD=$(LP_BUILD) CLK_PERIOD=$(LP_PERIOD) RTL_FILES="$(LP_RTL_FILES)" SIGNOFF_CFG=$(LP_CFG) \
-                  $(GATED_SETTINGS) TRUNK_STEP=520
+                  REPAIR_SLEW_MARGIN=45 CONTROL_TREE_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" ROUTE_SLEW_LIMIT=0.65 \
+                  CLOCK_ROUTING_LAYERS=Metal3-Metal5 SPARE_SITE_REACH=155
+B_FRAME         = $(ECO_FINAL)/final.def
+B_FRAME_SETTINGS = UTILIZATION_BAND="0.48 0.56" PIN_REFERENCE_DEF=$(B_FRAME)
 
-$(eval $(call content_stamp,lp_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(LP_PATCHES)))
+# PREFIX_DESIGN, _PATCHES, _PERIOD, _FRAME (the layout whose frame the level
+# keeps, or empty), _LEVEL_SETTINGS and _CHECKS are set ahead of the call.
+# $(call gated_level,PREFIX,NAME)
+define gated_level
+$(1)_BUILD     ?= build/$$($(1)_DESIGN)
+$(1)_SOURCES    = $$($(1)_BUILD)/sources
+$(1)_RTL_FILES  = $$(patsubst rtl/%,$$($(1)_SOURCES)/rtl/%,$$(RTL_FILES))
+$(1)_CFG        = signoff/$$($(1)_DESIGN).toml
+$(1)_SETTINGS   = $$(if $$($(1)_FRAME),-o $$($(1)_FRAME) $$(B_FRAME_SETTINGS)) BUILD=$$($(1)_BUILD) \
+                  CLK_PERIOD=$$($(1)_PERIOD) RTL_FILES="$$($(1)_RTL_FILES)" SIGNOFF_CFG=$$($(1)_CFG) \
+                  $$(GATED_SETTINGS) $$($(1)_LEVEL_SETTINGS)
 
-lp-sources: $(LP_SOURCES)/applied
+.PHONY: $(2) $(2)-sources $(2)-synth $(2)-place $(2)-cts $(2)-route $(2)-paths $(2)-study signoff-checks-$(2)
 
-$(LP_SOURCES)/applied: $(BUILD)/stamps/lp_sources.sha
-	$(call patched_sources,$(LP_SOURCES),$(LP_PATCHES))
+$$(eval $$(call content_stamp,$(2)_sources,$$(RTL_FILES) $$(wildcard tb/*.sv) $$($(1)_PATCHES)))
 
-lp-synth: lp-sources
-	@$(MAKE) --no-print-directory $(LP_SETTINGS) synth
+$(2)-sources: $$($(1)_SOURCES)/applied
 
-# The level's pins are copied from the B stepping's final layout, which this
-# make builds first; the level's own make holds it as it stands (-o), since
-# with the level's build folder the ECO round's rule would read the wrong
-# layout.
-lp-place: lp-synth $(ECO_FINAL)/final.def
-	@$(MAKE) --no-print-directory $(LP_SETTINGS) place
+$$($(1)_SOURCES)/applied: $$(BUILD)/stamps/$(2)_sources.sha
+	$$(call patched_sources,$$($(1)_SOURCES),$$($(1)_PATCHES))
 
-lp-route: lp-synth $(ECO_FINAL)/final.def
-	@$(MAKE) --no-print-directory $(LP_SETTINGS) route gds
+$(2)-synth: $(2)-sources
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) synth
 
-lp: lp-route
+$(2)-place: $(2)-synth $$($(1)_FRAME)
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) place
 
-# The low-power revision's own extraction, for its hand-off views. Within
-# the level's own make the generic rule serves, with the same inputs.
-ifneq ($(BUILD),$(LP_BUILD))
-$(eval $(call content_stamp,lp_parasitics,$(LP_BUILD)/final/final.def $(LP_CFG)))
+$(2)-cts: $(2)-synth $$($(1)_FRAME)
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) cts
 
-$(LP_BUILD)/parasitics/stamp: $(BUILD)/stamps/lp_parasitics.sha
-	$(call signoff_parasitics,$(LP_CFG),$(LP_BUILD)/parasitics)
+$(2)-route: $(2)-synth $$($(1)_FRAME)
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) route gds
+
+$(2): $(2)-route
+
+$(2)-paths: $(2)-synth
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) path-groups
+
+$(2)-study: $(2)-synth
+	@$$(MAKE) --no-print-directory $$($(1)_SETTINGS) route-study
+
+# The level's own extraction, for its hand-off views. Within the level's own
+# make the generic rule serves, with the same inputs.
+ifneq ($$(BUILD),$$($(1)_BUILD))
+$$(eval $$(call content_stamp,$(2)_parasitics,$$($(1)_BUILD)/final/final.def $$($(1)_CFG)))
+
+$$($(1)_BUILD)/parasitics/stamp: $$(BUILD)/stamps/$(2)_parasitics.sha
+	$$(call signoff_parasitics,$$($(1)_CFG),$$($(1)_BUILD)/parasitics)
 endif
+
+signoff-checks-$(2): $(2)-sources
+	$$(call own_checks,$$($(1)_BUILD)/final/final.def,$$($(1)_BUILD),$$($(1)_BUILD)/checks_final,$$($(1)_CHECKS),$$($(1)_SETTINGS))
+	$$(call own_checks,$$($(1)_BUILD)/place.def,$$($(1)_BUILD),$$($(1)_BUILD)/checks_place,check-clock-gates check-scan,$$($(1)_SETTINGS))
+endef
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -943,16 +1034,51 @@ check-dropin-faults: check-dropin
 	$(call expect_faults,$(DROPIN_CHECK),$(CHECK_DIR)/dropin_faults,$(DROPIN_FAULTS),drop-in)
 	@echo "DROP-IN FAULTS PASS: every faulty layout fails"
 
+# A level with an outline of its own keeps the low-power revision's ports:
+# names, directions and widths. The check must fail on a copy with one port
+# renamed.
+.PHONY: check-ports check-ports-faults
+
+PORTS_REFERENCE ?= $(LP_BUILD)/final/final.def
+PORTS_CHECK      = python3 scripts/check_dropin.py --ports --reference $(PORTS_REFERENCE)
+PORTS_FAULTS     = port_renamed:"FAIL: port "
+
+check-ports: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@$(PORTS_CHECK) $(CHECK_DEF) > $(CHECK_DIR)/ports.log; status=$$?; \
+	    cat $(CHECK_DIR)/ports.log; [ $$status -eq 0 ] && grep -q '^PORT CHECK PASS' $(CHECK_DIR)/ports.log
+
+check-ports-faults: check-ports
+	@mkdir -p $(CHECK_DIR)/ports_faults
+	$(PORTS_CHECK) $(CHECK_DEF) --write-faults $(CHECK_DIR)/ports_faults
+	$(call expect_faults,$(PORTS_CHECK),$(CHECK_DIR)/ports_faults,$(PORTS_FAULTS),port)
+	@echo "PORT FAULTS PASS: every faulty layout fails"
+
 # The level's own checks on its final layout, with its chain list, RTL and
 # spare clock gates, and equivalence of the synthesized and final netlists
 # with synthesis's gating hints; the clock gate check and the scan shift run
-# on the placed layout too.
-LP_CHECKS        = $(FINAL_CHECKS:check-spares=check-spares-faults) check-clock-gates-faults check-dropin-faults \
+# on the placed layout too. The drop-in check of a level in the B stepping's
+# frame compares macros and supply pins, that of a level with an outline of
+# its own the ports alone.
+gated_checks     = $(patsubst check-clock,check-clock-faults,$(patsubst check-floorplan,check-floorplan-faults, \
+                   $(FINAL_CHECKS:check-spares=check-spares-faults))) check-clock-gates-faults $(1) \
                    check-equiv-synth check-equiv-place
 
-signoff-checks-lp: lp-sources
-	$(call own_checks,$(LP_BUILD)/final/final.def,$(LP_BUILD),$(LP_BUILD)/checks_final,$(LP_CHECKS),$(LP_SETTINGS))
-	$(call own_checks,$(LP_BUILD)/place.def,$(LP_BUILD),$(LP_BUILD)/checks_place,check-clock-gates check-scan,$(LP_SETTINGS))
+# ============================================================================
+# Low-power revision
+# ============================================================================
+
+# Metal revision 1's function at 7.5 ns in the B stepping's frame. Power
+# patches in eco/ (power_*.patch) are applied after the metal revision's
+# patch.
+LP_DESIGN         = $(DESIGN)_lp
+LP_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/power_*.patch))
+LP_PERIOD         = 7.5
+LP_FRAME          = $(B_FRAME)
+LP_LEVEL_SETTINGS = TRUNK_STEP=520
+LP_CHECKS         = $(call gated_checks,check-dropin-faults)
+
+$(eval $(call gated_level,LP,lp))
 
 # ============================================================================
 # 150 MHz grade
@@ -967,44 +1093,63 @@ signoff-checks-lp: lp-sources
 # 350 um, whose two more trunk buffers than the low-power revision's bring the
 # mean clk arrival near the B stepping's. FAST_EXTRA takes a trial's settings
 # on top.
-.PHONY: fast fast-sources fast-synth fast-place fast-cts fast-route signoff-checks-fast
+FAST_DESIGN         = $(DESIGN)_fast
+FAST_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/speed_*.patch))
+FAST_PERIOD         = 6.667
+FAST_SYNTH_PERIOD  ?= 5.667
+FAST_FRAME          = $(B_FRAME)
+FAST_LEVEL_SETTINGS = SYNTH_PERIOD=$(FAST_SYNTH_PERIOD) PLACE_SETUP_MARGIN=0.8 SETUP_MARGIN=0.45 $(FAST_EXTRA)
+FAST_CHECKS         = $(LP_CHECKS)
 
-FAST_DESIGN       = $(DESIGN)_fast
-FAST_BUILD       ?= build/$(FAST_DESIGN)
-FAST_SOURCES      = $(FAST_BUILD)/sources
-FAST_PATCHES      = $(M1_PATCH) $(sort $(wildcard eco/speed_*.patch))
-FAST_RTL_FILES    = $(patsubst rtl/%,$(FAST_SOURCES)/rtl/%,$(RTL_FILES))
-FAST_CFG          = signoff/$(FAST_DESIGN).toml
-FAST_PERIOD       = 6.667
-FAST_SYNTH_PERIOD ?= 5.667
-FAST_SETTINGS     = -o $(ECO_FINAL)/final.def BUILD=$(FAST_BUILD) CLK_PERIOD=$(FAST_PERIOD) \
-                    SYNTH_PERIOD=$(FAST_SYNTH_PERIOD) RTL_FILES="$(FAST_RTL_FILES)" SIGNOFF_CFG=$(FAST_CFG) \
-                    $(GATED_SETTINGS) PLACE_SETUP_MARGIN=0.8 SETUP_MARGIN=0.45 $(FAST_EXTRA)
+$(eval $(call gated_level,FAST,fast))
 
-$(eval $(call content_stamp,fast_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(FAST_PATCHES)))
+# ============================================================================
+# Compact derivative
+# ============================================================================
 
-fast-sources: $(FAST_SOURCES)/applied
+# The low-power revision's function, clock gating and 7.5 ns clock, laid out
+# anew in a 1.6:1 outline of 292 rows by 3,679 sites (die 1,785.12 by
+# 1,118.88 um). Synthesis maps at 6.5 ns, as for the low-power revision.
+# Area patches in eco/ (compact_*.patch) are applied after the metal
+# revision's patch. The macros stand in the east_snapshots arrangement, with
+# a partial placement blockage over the corridor's hot spot between the two
+# middle pairs (trial b10). Placement fills up to 72% of a bin and repairs
+# slew to the transition limit, and its setup repair aims at the +0.8 ns
+# screen of placed slack that detailed routing waits for. COMPACT_ARRANGEMENT
+# and COMPACT_HOT_SPOTS take a study's arrangement and hot spots, and
+# COMPACT_EXTRA a trial's settings on top.
+COMPACT_DESIGN         = $(DESIGN)_compact
+COMPACT_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/compact_*.patch))
+COMPACT_PERIOD         = 7.5
+COMPACT_FRAME          =
+COMPACT_ARRANGEMENT   ?= east_snapshots
+COMPACT_HOT_SPOTS     ?= 700 420 890 530 50
+COMPACT_LEVEL_SETTINGS = CORE_WIDTH=1765.92 CORE_HEIGHT=1103.76 FLOORPLAN_ARRANGEMENT=$(COMPACT_ARRANGEMENT) \
+                         UTILIZATION_BAND="0.68 0.78" PLACE_DENSITY=0.72 HOT_SPOT_BLOCKAGES="$(COMPACT_HOT_SPOTS)" \
+                         PLACE_DESIGN_RULES=1 PLACE_SETUP_MARGIN=0.8 CHECK_UTILIZATION="70 76" $(COMPACT_EXTRA)
+COMPACT_CHECKS         = $(call gated_checks,check-ports-faults)
 
-$(FAST_SOURCES)/applied: $(BUILD)/stamps/fast_sources.sha
-	$(call patched_sources,$(FAST_SOURCES),$(FAST_PATCHES))
+$(eval $(call gated_level,COMPACT,compact))
 
-fast-synth: fast-sources
-	@$(MAKE) --no-print-directory $(FAST_SETTINGS) synth
+# Global route of the placed layout with the flow's layers and adjustments:
+# overflow, wire length and timing on the global routes, and the congestion
+# map drawn from the router's report of the gcell edges over capacity.
+.PHONY: route-study
 
-fast-place: fast-synth $(ECO_FINAL)/final.def
-	@$(MAKE) --no-print-directory $(FAST_SETTINGS) place
+SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+STUDY_TITLE ?= $(notdir $(BUILD))
 
-fast-cts: fast-synth $(ECO_FINAL)/final.def
-	@$(MAKE) --no-print-directory $(FAST_SETTINGS) cts
-
-fast-route: fast-synth $(ECO_FINAL)/final.def
-	@$(MAKE) --no-print-directory $(FAST_SETTINGS) route gds
-
-fast: fast-route
+route-study: $(BUILD)/place.odb
+	$(call PNR_RUN,scripts/route_study.tcl,$(BUILD)/logs/study.log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/study.log; exit 1; }
+	@grep -h -E '^Total |GRT-9011|GRT-0018' $(BUILD)/logs/study.log | sed 's/^\[INFO GRT-[0-9]*\] //'
+	@grep -h 'study_groute: slow *setup' $(BUILD)/logs/study.log
+	$(PYTHON_EXE) scripts/congestion_picture.py --def $(BUILD)/place.def --congestion $(BUILD)/reports/study_congestion.rpt \
+	    $(addprefix --lef ,$(SRAM_LEFS)) --title "$(STUDY_TITLE)" --output $(BUILD)/congestion_map.png
 
 # Setup endpoints of one stage grouped by pipeline stage, with the worst
 # path of each group split into logic, wire and clock
-.PHONY: path-groups fast-paths
+.PHONY: path-groups
 
 PATH_STAGE  ?= cts
 PATH_SCREEN ?= 0.8
@@ -1015,20 +1160,6 @@ path-groups: $(BUILD)/$(PATH_STAGE).odb
 	    || { tail -20 $(BUILD)/logs/path_groups_$(PATH_STAGE).log; exit 1; }
 	@cat $(BUILD)/reports/path_groups_$(PATH_STAGE).rpt
 
-fast-paths: fast-synth
-	@$(MAKE) --no-print-directory $(FAST_SETTINGS) path-groups
-
-ifneq ($(BUILD),$(FAST_BUILD))
-$(eval $(call content_stamp,fast_parasitics,$(FAST_BUILD)/final/final.def $(FAST_CFG)))
-
-$(FAST_BUILD)/parasitics/stamp: $(BUILD)/stamps/fast_parasitics.sha
-	$(call signoff_parasitics,$(FAST_CFG),$(FAST_BUILD)/parasitics)
-endif
-
-signoff-checks-fast: fast-sources
-	$(call own_checks,$(FAST_BUILD)/final/final.def,$(FAST_BUILD),$(FAST_BUILD)/checks_final,$(LP_CHECKS),$(FAST_SETTINGS))
-	$(call own_checks,$(FAST_BUILD)/place.def,$(FAST_BUILD),$(FAST_BUILD)/checks_place,check-clock-gates check-scan,$(FAST_SETTINGS))
-
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -1036,7 +1167,7 @@ signoff-checks-fast: fast-sources
 # GDS, abstract, netlist, and each corner's parasitics, timing view and
 # constraints of both modes, of one revision's final layout. REVISION=eco,
 # m1 or eco_m1 takes that level's layout, sign-off extraction and period.
-.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-fast views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
+.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-fast views-compact views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
 
 REVISION        ?= base
 ifeq ($(REVISION),base)
@@ -1057,8 +1188,11 @@ VIEWS_PERIOD     = $(LP_PERIOD)
 else ifeq ($(REVISION),fast)
 VIEWS_BUILD     ?= $(FAST_BUILD)
 VIEWS_PERIOD     = $(FAST_PERIOD)
+else ifeq ($(REVISION),compact)
+VIEWS_BUILD     ?= $(COMPACT_BUILD)
+VIEWS_PERIOD     = $(COMPACT_PERIOD)
 else
-$(error REVISION is base, eco, m1, eco_m1, lp or fast, not $(REVISION))
+$(error REVISION is base, eco, m1, eco_m1, lp, fast or compact, not $(REVISION))
 endif
 
 VIEWS_FINAL      = $(VIEWS_BUILD)/final
@@ -1093,6 +1227,9 @@ views-lp:
 
 views-fast:
 	@$(MAKE) --no-print-directory views REVISION=fast
+
+views-compact:
+	@$(MAKE) --no-print-directory views REVISION=compact
 
 views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/stamp
 	@rm -rf $(VIEWS_DIR)
@@ -1210,7 +1347,7 @@ $(VIEW_SDC_LOGS): $(VIEWS_DIR)/logs/check_sdc_%.log: FORCE
 # Each level's whole sign-off run and the project's own reports, with the
 # run id and commit that name its figures. SUMMARY_REVISIONS names the levels.
 SUMMARY_DOC          = doc/timing_summary.rst
-SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp fast
+SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp fast compact
 SUMMARY_COMMIT      ?= $(shell git rev-parse --short HEAD)
 SUMMARY_RUN_base    ?= build/signoff/$(DESIGN)
 SUMMARY_RUN_eco     ?= build/signoff/$(ECO_DESIGN)
@@ -1234,6 +1371,11 @@ SUMMARY_LAYOUT_fast ?= $(FAST_BUILD)
 SUMMARY_CONFIG_fast  = $(FAST_CFG)
 SUMMARY_ID_fast     ?= $(notdir $(SUMMARY_RUN_fast))
 SUMMARY_COMMIT_fast ?= $(SUMMARY_COMMIT)
+SUMMARY_RUN_compact ?= build/signoff/$(COMPACT_DESIGN)
+SUMMARY_LAYOUT_compact ?= $(COMPACT_BUILD)
+SUMMARY_CONFIG_compact = $(COMPACT_CFG)
+SUMMARY_ID_compact  ?= $(notdir $(SUMMARY_RUN_compact))
+SUMMARY_COMMIT_compact ?= $(SUMMARY_COMMIT)
 SUMMARY_ID_base     ?= $(notdir $(SUMMARY_RUN_base))
 SUMMARY_ID_eco      ?= $(notdir $(SUMMARY_RUN_eco))
 SUMMARY_ID_m1       ?= $(notdir $(SUMMARY_RUN_m1))
@@ -1287,6 +1429,9 @@ signoff: $(FINAL)/final.gds
 	signoff run $(FAST_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-fast || echo "own-checks-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory compact || echo "build-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(COMPACT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-compact || echo "own-checks-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them

@@ -26,6 +26,8 @@ proc edge_um {inst side} {
 
 set snapshot0 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot0]
 set snapshot1 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot1]
+set twiddle0  [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist bank0]
+set twiddle1  [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist bank1]
 set twiddle2  [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist bank2]
 set twiddle3  [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist bank3]
 set spectrum0 [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist buffer0]
@@ -47,11 +49,16 @@ foreach {port offset} [list clk $clk_pin_offset rst_n $rst_pin_offset] {
 }
 
 # ============================================================================
-# Samples (west edge, channel W1)
+# Samples (west edge, channel W1, or W2 where the snapshots stand east)
 # ============================================================================
 
-set w1_low  [expr {[edge_um $snapshot1 yMax] + $macro_halo}]
-set w1_high [expr {[edge_um $snapshot0 yMin] - $macro_halo}]
+if {$floorplan_arrangement eq "east_snapshots"} {
+    set w1_low  [expr {[edge_um $twiddle1 yMax] + $macro_halo}]
+    set w1_high [expr {[edge_um $twiddle0 yMin] - $macro_halo}]
+} else {
+    set w1_low  [expr {[edge_um $snapshot1 yMax] + $macro_halo}]
+    set w1_high [expr {[edge_um $snapshot0 yMin] - $macro_halo}]
+}
 set_io_pin_constraint -pin_names [ports_like {^s_}] -region [format "left:%.2f-%.2f" $w1_low $w1_high]
 
 # ============================================================================
@@ -62,23 +69,55 @@ set e1_low  [expr {[edge_um $spectrum1 yMax] + $macro_halo}]
 set e1_high [expr {[edge_um $spectrum0 yMin] - $macro_halo}]
 set e2_low  [expr {[edge_um $psf yMax] + $macro_halo}]
 set e2_high [expr {[edge_um $spectrum2 yMin] - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_like {^(d_valid|d_ready|d_data\[(3[2-9]|[45][0-9]|6[0-3])\])$}] \
-    -region [format "right:%.2f-%.2f" $e1_low $e1_high]
-set_io_pin_constraint -pin_names [ports_like {^d_data\[([0-9]|[12][0-9]|3[01])\]$}] \
-    -region [format "right:%.2f-%.2f" $e2_low $e2_high]
+# The compact outline's E2 is too shallow for a second group of pins beside
+# the CLEAN datapath, whose routes then crowd the east edge past spectrum
+# buffers 1 and 2: every detection pin faces E1 there.
+if {$floorplan_arrangement eq "columns"} {
+    set_io_pin_constraint -pin_names [ports_like {^(d_valid|d_ready|d_data\[(3[2-9]|[45][0-9]|6[0-3])\])$}] \
+        -region [format "right:%.2f-%.2f" $e1_low $e1_high]
+    set_io_pin_constraint -pin_names [ports_like {^d_data\[([0-9]|[12][0-9]|3[01])\]$}] \
+        -region [format "right:%.2f-%.2f" $e2_low $e2_high]
+} else {
+    set_io_pin_constraint -pin_names [ports_like {^d_}] -region [format "right:%.2f-%.2f" $e1_low $e1_high]
+}
 
 # ============================================================================
 # Control port (south edge, corridor) and scan ports (south edge, below W3)
 # ============================================================================
 
-set corridor_west [expr {[edge_um $snapshot0 xMax] + $macro_halo}]
-set corridor_east [expr {[edge_um $psf xMin] - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_like {^c_}] \
-    -region [format "bottom:%.2f-%.2f" $corridor_west $corridor_east]
+switch $floorplan_arrangement {
+    columns {
+        set corridor_west [expr {[edge_um $snapshot0 xMax] + $macro_halo}]
+        set corridor_east [expr {[edge_um $psf xMin] - $macro_halo}]
+        set_io_pin_constraint -pin_names [ports_like {^c_}] \
+            -region [format "bottom:%.2f-%.2f" $corridor_west $corridor_east]
 
-set scan_west [expr {[edge_um $twiddle3 xMax] + $macro_halo}]
-set_io_pin_constraint -pin_names [ports_like {^scan_}] \
-    -region [format "bottom:%.2f-%.2f" $scan_west $corridor_west]
+        set scan_west [expr {[edge_um $twiddle3 xMax] + $macro_halo}]
+        set_io_pin_constraint -pin_names [ports_like {^scan_}] \
+            -region [format "bottom:%.2f-%.2f" $scan_west $corridor_west]
+    }
+    south_row {
+        # The south row covers the middle of the edge: the control port takes
+        # the free stretch under the east column, scan the one under the west.
+        set core_east [expr {[edge_um $psf xMax] - $macro_halo}]
+        set_io_pin_constraint -pin_names [ports_like {^c_}] \
+            -region [format "bottom:%.2f-%.2f" [expr {[edge_um $twiddle3 xMax] + $macro_halo}] $core_east]
+        set_io_pin_constraint -pin_names [ports_like {^scan_}] \
+            -region [format "bottom:%.2f-%.2f" [expr {$clk_corner_clearance}] \
+                [expr {[edge_um $twiddle2 xMin] - $macro_halo}]]
+    }
+    east_snapshots {
+        # Scan in the west part of the corridor's south end, the control port
+        # in the east part.
+        set corridor_west [expr {[edge_um $twiddle3 xMax] + $macro_halo}]
+        set corridor_east [expr {[edge_um $psf xMin] - $macro_halo}]
+        set split [expr {$corridor_west + ($corridor_east - $corridor_west) / 3}]
+        set_io_pin_constraint -pin_names [ports_like {^scan_}] \
+            -region [format "bottom:%.2f-%.2f" $corridor_west $split]
+        set_io_pin_constraint -pin_names [ports_like {^c_}] \
+            -region [format "bottom:%.2f-%.2f" $split $corridor_east]
+    }
+}
 
 # ============================================================================
 # Placement

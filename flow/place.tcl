@@ -123,6 +123,9 @@ source $::env(FLOW_DIR)/spares.tcl
 # Repair and legalization
 # ============================================================================
 
+if {$place_design_rules} {
+    read_sdc $rules_sdc
+}
 estimate_parasitics -placement
 repair_design
 

@@ -53,9 +53,10 @@ set wire_rc_file   $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Outline frozen at RTL freeze (run r11, 53.9% on the final layout). The
 # floorplan stops when the netlist, grown as below, would fill it outside the
-# band, since that netlist needs another outline.
-set core_width         2056.8
-set core_height        1285.2
+# band, since that netlist needs another outline. A level with an outline of
+# its own gives its core in whole sites and rows (CORE_WIDTH, CORE_HEIGHT).
+set core_width         [level_setting CORE_WIDTH 2056.8]
+set core_height        [level_setting CORE_HEIGHT 1285.2]
 # The low-power revision keeps the B stepping's outline with a netlist that
 # clock gates made smaller, so UTILIZATION_BAND may lower the band's floor.
 set utilization_band   [level_setting UTILIZATION_BAND {0.52 0.56}]
@@ -69,10 +70,44 @@ set site_name          CoreSite
 set site_width         0.48
 set row_height         3.78
 
+# Macro arrangement (FLOORPLAN_ARRANGEMENT): columns is the B stepping's two
+# columns; south_row takes twiddle banks 2 and 3 out of the west column into
+# a row along the south edge under the corridor; east_snapshots moves the
+# snapshot buffers to the north of the east column.
+set floorplan_arrangement [level_setting FLOORPLAN_ARRANGEMENT columns]
+if {$floorplan_arrangement ni {columns south_row east_snapshots}} {
+    error "FLOORPLAN_ARRANGEMENT is columns, south_row or east_snapshots, not '$floorplan_arrangement'"
+}
+
 # West column stack, north to south, with the channel minimums of the plan.
 set west_channels      {W1 90.0 W2 150.0 W3 150.0}
 set back_to_back_gap   20.0
 set west_stack_min     1150.0
+
+# Channel minimums of the arrangements drawn for the compact outline: E1 and
+# E2 hold the CLEAN datapath, the corridor the control block and the spectrum
+# write path, and the two banks of the south row stand a gap apart.
+set east_channels      {E1 90.0 E2 90.0}
+set corridor_min       150.0
+set row_gap            20.0
+
+# With the snapshots in the east column, the middle pair of each column
+# stands back from the core edge, so that routes between its two channels
+# (E1 and E2 of the CLEAN datapath, W2 and W3 of the twiddle banks) have a
+# way round it at the edge as well as through the corridor. No cell is placed
+# there. At 60 and 40 um both overflowed on vertical tracks alone (trial b4).
+set edge_channels      {E3 100.0 W4 80.0}
+
+# The two middle pairs stand this far apart in height. At 60 um the overflow
+# between their facing corners grew from 398 to 1,243 tracks (trials b7, b8).
+set corridor_stagger   20.0
+
+# Macros on either side of the corridor, which the trunk climbs
+set corridor_roles [dict get {
+    columns        {snapshot0 psf}
+    south_row      {snapshot0 psf}
+    east_snapshots {bank0 psf}
+} $floorplan_arrangement]
 
 # Rows stop this far from every macro edge; gaps between macro backs are blocked whole.
 set macro_halo         5.0
@@ -110,6 +145,8 @@ set pin_size_h         {0.72 0.20}
 # clk and rst_n above the floor of channel W3
 set clk_pin_offset     4.0
 set rst_pin_offset     14.0
+# Scan pins of the south row arrangement stay this far east of the corner.
+set clk_corner_clearance 30.0
 
 # ============================================================================
 # Power grid
@@ -132,7 +169,18 @@ set tm2_pitch          75.0
 # Placement and scan
 # ============================================================================
 
-set place_density      0.62
+# A level in a smaller outline fills more of the free rows (PLACE_DENSITY).
+set place_density      [level_setting PLACE_DENSITY 0.62]
+
+# Partial placement blockages over the hot spots of a level's congestion map,
+# each as x0 y0 x1 y1 in um on the die and the highest cell density in percent
+# (HOT_SPOT_BLOCKAGES).
+set hot_spot_blockages [level_setting HOT_SPOT_BLOCKAGES ""]
+
+# PLACE_DESIGN_RULES=1 repairs slew to the specification's transition limit
+# at placement already, so that a long net out of a small flop is buffered
+# before the placed slack is judged.
+set place_design_rules [level_setting PLACE_DESIGN_RULES 0]
 
 # Setup repair at placement aims at met timing on ideal clocks. A level whose
 # path analysis screens ideas on placed slack aims its repair at that screen
@@ -356,9 +404,16 @@ proc find_macro {master word} {
     return [lindex $found 0]
 }
 
+# Each macro by its role
+proc find_role {role} {
+    set masters {snapshot RM_IHPSG13_1P_256x64_c2_bm_bist bank RM_IHPSG13_1P_256x48_c2_bm_bist
+                 buffer RM_IHPSG13_1P_64x64_c2_bm_bist psf RM_IHPSG13_1P_64x64_c2_bm_bist}
+    find_macro [dict get $masters [regsub {[0-9]+$} $role {}]] $role
+}
+
 # The clock trunk's L, in microns: from the clk pin east along W3 to the middle
-# of the corridor between the snapshot and PSF columns, then north to the
-# middle of the core. The tree stage builds it and the spare groups keep clear.
+# of the corridor between the two columns, then north to the middle of the
+# core. The tree stage builds it and the spare groups keep clear.
 proc trunk_corners {} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
@@ -366,9 +421,10 @@ proc trunk_corners {} {
     set pin_box   [[$block findBTerm clk] getBBox]
     set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     set start_x   [expr {[$core xMin] / double($dbu) + 2.0}]
-    set snapshot0 [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist snapshot0]
-    set psf       [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist psf]
-    set middle_x  [expr {([[$snapshot0 getBBox] xMax] + [[$psf getBBox] xMin]) / 2.0 / $dbu}]
+    lassign $::corridor_roles west_role east_role
+    set west_macro [find_role $west_role]
+    set east_macro [find_role $east_role]
+    set middle_x  [expr {([[$west_macro getBBox] xMax] + [[$east_macro getBBox] xMin]) / 2.0 / $dbu}]
     set middle_y  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
     return [list $start_x $pin_y $middle_x $middle_y]
 }

@@ -126,6 +126,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        continue
+    }
     set box [$blockage getBBox]
     lappend keep_out [list [expr {[$box xMin] / double($dbu) - $half_width}] \
         [expr {[$box yMin] / double($dbu) - $half_height}] \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_dropin.py  Macro places and supply pins against a reference layout
+# check_dropin.py  Macro places, supply pins and ports against a reference
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -50,6 +50,28 @@ def supply_pins(text, path, nets):
     return sorted(found)
 
 
+def signal_ports(text, path, nets):
+    """Each signal port's bus name, direction and width, as a dict."""
+    ports = {}
+    for statement in section(text, "PINS", path).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = re.search(r"\+ NET (\S+)", statement)
+        if net and net.group(1) in nets:
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        if not direction:
+            sys.exit(f"FAIL: unparsed pin statement in {path}: {statement.strip()[:80]}")
+        name = words[1].replace("\\", "")
+        bus = re.sub(r"\[\d+\]$", "", name)
+        entry = ports.setdefault(bus, [direction.group(1), 0])
+        if entry[0] != direction.group(1):
+            entry[0] = "MIXED"
+        entry[1] += 1
+    return {bus: tuple(entry) for bus, entry in ports.items()}
+
+
 # ============================================================================
 # Check
 # ============================================================================
@@ -77,14 +99,54 @@ def write_faults(path, masters, folder):
     print(f"macro_moved.def: {macro.group(0).split()[1]} one site east; supply_moved.def: a VDD shape 2 um west")
 
 
+def write_port_fault(path, supplies, folder):
+    """One copy with the first signal port renamed."""
+    text = open(path).read()
+    start = text.index("\nPINS")
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)", text[start:], re.M):
+        if match.group(2) not in supplies:
+            break
+    else:
+        sys.exit(f"no signal port in {path}")
+    begin = start + match.start(1)
+    renamed = text[:begin] + "renamed_" + text[begin:]
+    open(f"{folder}/port_renamed.def", "w").write(renamed)
+    print(f"port_renamed.def: port {match.group(1)} renamed")
+
+
+def check_ports(args):
+    supplies = set(args.supply)
+    mine = signal_ports(open(args.def_file).read(), args.def_file, supplies)
+    theirs = signal_ports(open(args.reference).read(), args.reference, supplies)
+    failures = []
+    if not theirs:
+        failures.append(f"the reference {args.reference} holds no signal port")
+    for bus in sorted(set(mine) | set(theirs)):
+        if mine.get(bus) != theirs.get(bus):
+            failures.append(f"port {bus}: {mine.get(bus)} here, {theirs.get(bus)} in the reference")
+    print(f"ports         {len(mine)} here, {len(theirs)} in the reference (name, direction and width)")
+    for line in failures[:10]:
+        print(f"FAIL: {line}")
+    print("PORT CHECK " + ("FAIL" if failures else "PASS"))
+    sys.exit(1 if failures else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--reference", required=True, help="the layout whose frame is held")
-    parser.add_argument("--master", action="append", required=True, help="macro master, once each")
+    parser.add_argument("--master", action="append", default=[], help="macro master, once each")
     parser.add_argument("--supply", action="append", default=["VDD", "VSS"], help="supply net")
+    parser.add_argument("--ports", action="store_true", help="compare the signal ports alone")
     parser.add_argument("--write-faults", metavar="FOLDER")
     args = parser.parse_args()
+    if args.ports:
+        if args.write_faults:
+            write_port_fault(args.def_file, set(args.supply), args.write_faults)
+            return
+        check_ports(args)
+    if not args.master:
+        parser.error("--master is needed for macros and supply pins")
     if args.write_faults:
         write_faults(args.def_file, set(args.master), args.write_faults)
         return

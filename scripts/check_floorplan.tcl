@@ -8,14 +8,17 @@
 
 set target_aspect       1.6
 set aspect_tolerance    0.01
-# 54% on the final layout; a placed layout lacks the tree and hold buffers and
-# sits up to two points lower.
-set utilization_low     52.0
-set utilization_high    55.0
+# The level's band on the final layout (CHECK_UTILIZATION)
+lassign $::env(CHECK_UTILIZATION) utilization_low utilization_high
 set sram_height         118.78
+set buffer_height       64.36
 set west_channels       {W1 90.0 W2 150.0 W3 150.0}
+set east_channels       {E1 90.0 E2 90.0}
 set back_to_back_gap    20.0
 set core_height_min     1150.0
+set row_height          3.78
+set arrangement         [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""
+                               ? $::env(FLOORPLAN_ARRANGEMENT) : "columns"}]
 set macro_halo          5.0
 set channel_depth_min   40.0
 set clock_pin_reach     250.0
@@ -263,21 +266,43 @@ record pin_edges [expr {[llength $pin_problems] == 0}] \
         : [format "every pin edge faces a channel, shallowest %.1f um (at least %.0f um)" $shallowest $channel_depth_min]}]
 
 # ============================================================================
-# Core height against the west column stack
+# Core height against the stack of the arrangement
 # ============================================================================
 
-set channel_sum [tcl::mathop::+ {*}[dict values $west_channels]]
-set west_stack  [expr {6 * $sram_height + $channel_sum + 2 * $back_to_back_gap}]
-set needed      [expr {max($west_stack, $core_height_min)}]
+# Each channel between the pin edges that face each other, as upper and lower
+# macro. Channels are cut to whole rows, so each may come out up to one row
+# below its minimum.
+switch $arrangement {
+    columns {
+        set channel_sum [tcl::mathop::+ {*}[dict values $west_channels]]
+        set stack       [expr {6 * $sram_height + $channel_sum + 2 * $back_to_back_gap}]
+        set needed      [expr {max($stack, $core_height_min)}]
+        set channel_pairs {W1 {snapshot0 snapshot1} W2 {bank0 bank1} W3 {bank2 bank3}}
+    }
+    south_row {
+        set stack  [expr {5 * $sram_height + [tcl::mathop::+ {*}[dict values $west_channels]] + $back_to_back_gap}]
+        set needed $stack
+        set channel_pairs {W1 {snapshot0 snapshot1} W2 {bank0 bank1} W3 {bank1 bank2} E1 {buffer0 buffer1}
+                           E2 {buffer2 psf}}
+    }
+    east_snapshots {
+        set stack  [expr {2 * $sram_height + 4 * $buffer_height + [dict get $west_channels W1]
+                          + [tcl::mathop::+ {*}[dict values $east_channels]] + 2 * $back_to_back_gap}]
+        set needed $stack
+        set channel_pairs {W1 {snapshot0 snapshot1} W2 {bank0 bank1} W3 {bank2 bank3} E1 {buffer0 buffer1}
+                           E2 {buffer2 psf}}
+    }
+    default {
+        error "no stack of the arrangement '$arrangement'"
+    }
+}
+set minimums [dict merge $west_channels $east_channels]
 set height_problems {}
 if {$core_height < $needed} {
     lappend height_problems [format "core height %.2f um below %.1f um" $core_height $needed]
 }
-
-# Channels of the west column, between the pin edges that face each other
-set west_pairs {W1 {snapshot0 snapshot1} W2 {bank0 bank1} W3 {bank2 bank3}}
 set measured {}
-foreach {channel pair} $west_pairs {
+foreach {channel pair} $channel_pairs {
     lassign $pair upper lower
     if {![dict exists $macro_of $upper] || ![dict exists $macro_of $lower]} {
         lappend height_problems "channel $channel has no macros"
@@ -287,12 +312,12 @@ foreach {channel pair} $west_pairs {
     set ceiling [[[dict get $macro_of $upper] getBBox] yMin]
     set depth   [um [expr {$ceiling - $floor}]]
     lappend measured [format "%s %.1f" $channel $depth]
-    if {$depth < [dict get $west_channels $channel]} {
-        lappend height_problems [format "%s is %.1f um, below %.0f um" $channel $depth [dict get $west_channels $channel]]
+    if {$depth < [dict get $minimums $channel] - $row_height} {
+        lappend height_problems [format "%s is %.1f um, below %.0f um" $channel $depth [dict get $minimums $channel]]
     }
 }
 record core_height [expr {[llength $height_problems] == 0}] \
-    [format "%.2f um against a stack of %.1f um and %.0f um; %s um%s" $core_height $west_stack $core_height_min \
+    [format "%s: %.2f um against a stack of %.1f um; %s um%s" $arrangement $core_height $needed \
         [join $measured ", "] [expr {[llength $height_problems] ? "; [join $height_problems {; }]" : ""}]]
 
 # ============================================================================
@@ -335,6 +360,18 @@ foreach lower $macros {
     }
 }
 
+# Hard placement blockages of the floorplan, such as channels kept for routes
+set hard_blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        continue
+    }
+    incr hard_blockages
+    set box [$blockage getBBox]
+    lappend zones [list "blockage at [format {%.0f %.0f} [um [$box xMin]] [um [$box yMin]]]" \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set intruders 0
 set examples  {}
 foreach inst $cells {
@@ -351,8 +388,8 @@ foreach inst $cells {
     }
 }
 record keep_outs [expr {$intruders == 0}] \
-    [format "%d cells in a halo of %.0f um or in %d back-to-back gaps (%s um)%s" $intruders $macro_halo \
-        [llength $gaps] [join [lmap gap $gaps {format %.1f $gap}] ", "] \
+    [format "%d cells in a halo of %.0f um, in %d back-to-back gaps (%s um) or in %d placement blockages%s" \
+        $intruders $macro_halo [llength $gaps] [join [lmap gap $gaps {format %.1f $gap}] ", "] $hard_blockages \
         [expr {$intruders ? ": [join $examples {; }]" : ""}]]
 
 # ============================================================================

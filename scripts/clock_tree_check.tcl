@@ -126,6 +126,10 @@ dict for {name pin} $sinks {
     set iterm [sta::sta_to_db_pin $pin]
     set inst  [$iterm getInst]
     set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        fail "$name is on no net"
+        continue
+    }
     if {[$net getWire] eq "NULL"} {
         incr unrouted
     }
