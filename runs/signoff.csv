@@ -16,6 +16,23 @@ digenite_dop,setup_slack_ns,0.817538
 digenite_dop,synth_cells,43229
 digenite_dop,timed_endpoints,25078
 digenite_dop,wire_length_um,2.76025e+06
+digenite_dop_compact,bench_cycles_per_bin,1154
+digenite_dop_compact,bench_samples_per_cycle,1
+digenite_dop_compact,bench_traffic_end_ns,841012
+digenite_dop_compact,bench_traffic_start_ns,551852
+digenite_dop_compact,cell_area_um2,743835
+digenite_dop_compact,core_area_um2,1.94915e+06
+digenite_dop_compact,die_area_um2,1.99734e+06
+digenite_dop_compact,excepted_endpoints,2684
+digenite_dop_compact,exceptions,21
+digenite_dop_compact,hold_slack_ns,0.096755
+digenite_dop_compact,max_delays_ns,67.5
+digenite_dop_compact,period_ns,7.5
+digenite_dop_compact,power_mw,59.1617
+digenite_dop_compact,setup_slack_ns,0.369663
+digenite_dop_compact,synth_cells,36946
+digenite_dop_compact,timed_endpoints,25834
+digenite_dop_compact,wire_length_um,2.63247e+06
 digenite_dop_eco,bench_cycles_per_bin,1154
 digenite_dop_eco,bench_samples_per_cycle,1
 digenite_dop_eco,bench_traffic_end_ns,852532
