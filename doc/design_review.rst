@@ -19,7 +19,8 @@ cover it, and rows 23 to 27 come from a review of its plan. Rows 28 to 32
 come from a review of the low-power revision's plan, and rows 33 to 40 from a
 review of its architecture change against the specification's sections on
 clocks, scan, spare cells and the low-power revision, with the first layout's
-figures. Rows 41 to 43 come from a review of the 150 MHz grade's plan. Test
+figures. Rows 41 to 43 come from a review of the 150 MHz grade's plan, and
+rows 44 to 48 from a review of the compact derivative's plan. Test
 names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -445,3 +446,70 @@ names are the testbench's runs (``+test=NAME``).
        ``peak_amp`` stays single-cycle.
      - Sign-off's exceptions check on the grade (21 exceptions, the same as
        the low-power revision's functional mode) and run r33, section 5
+   * - 44
+     - The B stepping's west column does not fit the compact core. It needs
+       1,143 um of height (six macros of 118.78 um, two gaps of 20 um and
+       channels of 90, 150 and 150 um), and a 1.6:1 core within
+       2,000,000 um2 is 1,103.76 um high. The plan had opened the aspect to
+       1.2:1 to 2.0:1.
+     - Serious
+     - The outline stays 1.6:1. Two arrangements were drawn with their
+       height and width tables: twiddle banks 2 and 3 in a row along the south
+       edge (``south_row``) and the snapshot buffers at the north of the east
+       column (``east_snapshots``), each checked by its own stack in the
+       floorplan script and the floorplan check. ``east_snapshots`` was
+       chosen on global-route overflow (3,007 against 19,936 tracks).
+     - Run r35, sections 3 and 4, and the floorplan check of the level with
+       its faulty copy of a narrowed channel
+   * - 45
+     - The placement screen is below the known loss to sign-off. The
+       low-power revision lost 0.76 ns from placement to sign-off (run r31);
+       a floorplan passing +0.5 ns would sign off near -0.26 ns, and narrower
+       channels give longer detours.
+     - Serious
+     - Detailed routing waits for +0.8 ns of placed slack on every group with
+       the placement's repair aimed at it, and for a global route with free
+       tracks on every gcell edge. Trial b10 placed at +1.106 ns and signed
+       off at +0.370 ns, a loss of 0.74 ns. Its global route exceeded the
+       adjusted capacity by 319 tracks at placement and by 413 before
+       detailed routing, each gcell edge with free tracks, so the gate of no
+       overflow holds on tracks and not on the adjusted capacity.
+     - Run r35, sections 5 and 6, with the placed, global-route and sign-off
+       slack of every trial side by side
+   * - 46
+     - The outline arithmetic overshoots the locked die area. The margins are
+       fixed (9.60 um east and west, 7.56 um north and south), so the plan's
+       core of 1,770 by 1,106 um gives a die of 2,005,900 um2, and the
+       floorplan's band of 52 to 56% stops near 74%.
+     - Serious
+     - The die is sized first: 292 rows by 3,679 sites, a core of 1,765.92 by
+       1,103.76 um in a die of 1,785.12 by 1,118.88 um (1,997,340 um2). The
+       level has bands of its own, 68 to 78% in the floorplan and 70 to 76%
+       in the floorplan check (72.6% final).
+     - Sign-off's die area figure of the level and its floorplan check; the
+       check failed the layout under the B stepping's band (run r35,
+       section 7)
+   * - 47
+     - The grade's rebuild is not guarded. The grade's final DEF hash stood
+       only in run r34's record, and the outline was a global value of the
+       flow's settings, so a change for the new level could reach the grade
+       unseen.
+     - Serious
+     - The grade's hash joined ``signoff/released_defs.sha256`` in a commit
+       of its own ahead of any flow change, and ``make signoff`` checks all
+       six after the grade is built. The outline, macro arrangement, stack
+       check and placement settings are level settings whose defaults are
+       the B stepping's, and the per-level make rules are one template.
+     - ``make check-released-defs`` over six levels, and two clean builds
+       before and after the change with equal final DEFs and GDS files (run
+       r35, section 8)
+   * - 48
+     - The synthesis period read as the layout period. Synthesis at 7.5 ns
+       saves about 2% of the cells but maps the 48-bit peak compare as a
+       ripple chain (run r09), and the cell budget comes from synthesis at
+       6.5 ns.
+     - Minor
+     - The level is synthesized at 6.5 ns with the low-power revision's
+       clock gating and laid out at 7.5 ns (36,946 cells, the low-power
+       revision's count).
+     - Sign-off's synthesized cell count of the level (run r35)

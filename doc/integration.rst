@@ -580,3 +580,106 @@ for this grade. On the views, the grade is told by its name in the hand-off
 folder, by the clock of 6.667 ns in its Liberty models and hand-off SDC, and
 by the GDS and DEF checksums of the release 1.5 run. The views are written as
 for the other levels (``make views-fast``).
+
+14. Compact derivative
+======================
+
+Release 1.6 adds ``digenite_dop_compact``, the low-power revision's function,
+register clock gates and 7.5 ns clock in an outline of 1,785.12 um by
+1,118.88 um (1,997,340 um2), 26% below the B stepping's 2,699,464 um2. It
+keeps the low-power revision's ports, register map, modes, scan ports and
+eight chains (720/720/721/720/721/720/721/133 flops), and at 133.3 MHz it
+serves 4,096 bins in 35.9 ms, within the requirements' 40 ms frame. Its
+outline, pin places, macro places and clock arrivals are its own, so it does
+not drop into the B stepping's slot.
+
+14.1 Outline and what the SoC changes
+-------------------------------------
+
+The slot is 1,785.12 um wide and 1,118.88 um high, still 1.6:1, with the core
+9.60 um in from the east and west edges and 7.56 um in from the north and
+south edges. The SoC changes the following for the compact derivative.
+
+- The slot, the routing channels round it and the placement of the radar cube
+  memory, the detection-list block and the control interconnect, for the pin
+  places of section 14.2.
+- The clock tree's balance, to the arrivals of section 14.3.
+- The supply connection, to the two supply pins on TopMetal2 at the east edge
+  (VDD at y 1,038.8 um and VSS at y 1,076.3 um, with the TopMetal2 straps
+  reaching both east and west edges every 75 um).
+
+``clk`` stays at 133.3 MHz, ``c_clk`` at 50 MHz and scan shift at 25 MHz, and
+the port budgets are those of section 6.
+
+14.2 Pins
+---------
+
+The pins are given below by interface, as the centre of each pin in um from
+the die's lower-left corner.
+
+==============================  ========  ==========  =================================
+Ports                           Edge      Layer       Place along the edge (um)
+==============================  ========  ==========  =================================
+``clk``                         west      Metal3      y 135.24
+``rst_n``                       west      Metal3      y 145.32
+``s_valid``, ``s_ready``        west      Metal3      y 749.70, 748.86
+``s_bin[11:0]``                 west      Metal3      y 740.46 to 817.74
+``s_chirp[5:0]``                west      Metal3      y 798.42 to 944.58
+``s_data[31:0]``                west      Metal3      y 900.06 to 973.14
+``d_data[63:0]``                east      Metal3      y 463.26 to 516.18
+``d_ready``, ``d_valid``        east      Metal3      y 517.02, 517.86
+``scan_in``, ``scan_out``,      south     Metal2      x 612.00 to 735.84
+``scan_en``, ``scan_mode``
+``c_*`` (81 ports, ``c_clk``    south     Metal2      x 736.80 to 816.48
+at 811.68)
+==============================  ========  ==========  =================================
+
+The order of the pins within each group is in the level's final DEF and
+abstract (``make views-compact``).
+
+14.3 Clock arrivals
+-------------------
+
+The mean arrivals at the compact derivative's registers are given below, for
+the SoC's tree to balance to (ns, sign-off's clocks check, functional mode).
+No B stepping arrival is matched.
+
+.. table:: Mean clock arrival at the compact derivative's registers
+
+   =========  ======  =======  ======
+   Clock      Slow    Typical  Fast
+   =========  ======  =======  ======
+   ``clk``    1.956   1.247    0.849
+   ``c_clk``  0.377   0.243    0.163
+   =========  ======  =======  ======
+
+The block's own clock check reads an insertion delay of 2.140 ns and a skew of
+0.275 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns.
+
+14.4 Power
+----------
+
+The power figures come from sign-off's power check on the sustained workload
+at 7.5 ns and the typical corner.
+
+==================================  ===========================  ===========================
+Figure                              Low-power revision           Compact derivative
+==================================  ===========================  ===========================
+Power in the traffic window         59.04 mW                     59.16 mW
+Power over the whole run            23.66 mW                     23.52 mW
+Static IR drop, worse rail          0.066%                       0.097%
+==================================  ===========================  ===========================
+
+The goal in the traffic window is 62.0 mW for both. The whole-run figure comes
+from the power check alone, run with
+``signoff/analysis/compact_whole_run.toml``.
+
+14.5 Telling the derivative apart
+---------------------------------
+
+The derivative has the same function and registers as the low-power revision,
+and software cannot tell them apart. The SoC records it in its own revision or
+chip identification register, as in section 11.3. On the views it is told by
+its name in the hand-off folder, by its abstract's size of 1,785.12 by
+1,118.88 um, and by the GDS and DEF checksums of the release 1.6 run. The
+views are written as for the other levels (``make views-compact``).

@@ -1582,3 +1582,220 @@ the placed and final netlists, reset, equivalence with the gating hints, and
 the spare, clock gate and drop-in checks with their faulty copies
 (``make signoff-checks-fast``). Sign-off's early run of the level reads its
 synthesized netlist in CI, as for every level that CI does not place.
+
+18. Compact derivative
+======================
+
+18.1 Level and outline
+----------------------
+
+Release 1.6 adds a seventh level, ``digenite_dop_compact``, for a SoC that
+budgets 2.0 mm2 an instance in a slot of the same 1.6:1 shape. It carries the
+low-power revision's function, register clock gating and 7.5 ns clock:
+metal revision 1's RTL, synthesized at 6.5 ns with the gating of section 16.3
+(36,946 cells), laid out anew. Synthesis at 7.5 ns would save about 2% of the
+cells but maps the 48-bit peak compare as a ripple chain (run r09). The ports,
+register map, modes, eight scan chains and the frame time are the low-power
+revision's, and its ports, by name, direction and width, are held to the
+low-power revision's final layout by sign-off's frozen check and by the port
+check. The six released levels rebuild byte for byte, the grade's final DEF
+joining ``signoff/released_defs.sha256``, and the outline, the macro
+arrangement and its stack check are level settings whose defaults are the B
+stepping's.
+
+The die is sized first. The die is the core plus 9.60 um east and west and
+7.56 um north and south, and the core is whole rows of 3.78 um and whole
+sites of 0.48 um. The largest 1.6:1 core within the goal of 2,000,000 um2 is
+given below.
+
+==================  ======================  ==================
+Item                Size                    Area
+==================  ======================  ==================
+Core                3,679 sites x 292 rows  1,765.92 x 1,103.76 um, 1,949,150 um2
+Die                 core and margins        1,785.12 x 1,118.88 um, 1,997,340 um2
+Macros              ten SRAMs               671,717 um2
+Standard cells      final layout            743,835 um2
+Utilization         cells and macros        72.6% of the core
+==================  ======================  ==================
+
+The locked die area replaces the requirements' 54% for this level. The
+floorplan's projection band is 68 to 78% (``UTILIZATION_BAND``) and the
+floorplan check's band on the final layout 70 to 76%.
+
+18.2 Floorplan study
+--------------------
+
+The B stepping's west column needs 1,143 um (six macros of 118.78 um, two
+gaps of 20 um and channels of 90, 150 and 150 um), and this core is
+1,103.76 um high, so at least one row of twiddle banks and its lane's channel
+must leave it. Two arrangements were drawn from the data flow of section 2,
+each with every macro R0 or MX, a 5 um halo on every macro and every
+back-to-back gap blocked. The floorplan script checks each with its own
+stack (``FLOORPLAN_ARRANGEMENT``).
+
+- ``south_row``: twiddle banks 2 and 3 side by side along the south edge,
+  centred under the corridor and facing north into W3, with both columns
+  standing on the far side of W3. It keeps the B stepping's west column above
+  W3. Its stack is 1,003.9 um west and 726.2 um east, and its south row
+  1,212.96 um wide.
+- ``east_snapshots``: the snapshot buffers at the north of the east column,
+  over the spectrum buffers and the PSF, and the twiddle banks alone in the
+  west column. The west column narrows to a bank's 596.48 um, so the corridor
+  widens to 384.6 um. Its stack is 795.1 um west and 805.0 um east.
+
+Both were placed and routed globally at 7.5 ns (run r35). The first figures
+of each are given below, with the low-power revision's placement for
+reference.
+
+===================================  ===============  ==================  ===============
+Figure                               ``south_row``    ``east_snapshots``  Low-power
+                                                      as drawn            revision
+===================================  ===============  ==================  ===============
+Global-route overflow (tracks)       19,936           3,007               190
+Gcell edges short of tracks          2,418            195                 0
+Wire length, global route            4.71 m           3.71 m              3.54 m
+Worst placed slack                   +0.873 ns        +0.313 ns (lanes)   +1.172 ns
+Standard cells after placement       707,605 um2      696,681 um2         700,593 um2
+===================================  ===============  ==================  ===============
+
+``south_row`` overflowed along a ring through the corridor and W3, which every
+path between the two columns and the south row shares. ``east_snapshots``
+overflowed only where the CLEAN datapath crosses between E1 and E2 and along
+the core edges beside the middle pairs, and was chosen. Its hot spots were
+then treated where they were (run r35, trials b2 to b10).
+
+1. The middle pair of each column stands back from the core edge, so that
+   routes between its two channels pass round both ends: spectrum buffers 1
+   and 2 by 100 um (E3) and twiddle banks 1 and 2 by 80 um (W4). No cell is
+   placed in either edge channel.
+2. W1 holds only the snapshot registers and keeps its minimum of 90 um. E1
+   and E2, which hold the CLEAN datapath, take the rest, 239.4 um each.
+3. The twiddle banks' middle pair stands 20 um above the spectrum buffers'
+   middle pair, so that the corridor narrows at one height only. W3 is then
+   353.7 um and W2 255.0 um.
+4. A partial placement blockage of 50% covers the transform's cluster in the
+   corridor between the two middle pairs (x 700 to 890 um, y 420 to
+   530 um).
+5. Placement fills up to 72% of a bin. At 0.62 the cells spread over the whole
+   free area and the wires grew by 16%. Placement also repairs slew to the
+   transition limit, which buffers the twiddle register's long nets before
+   the placed slack is judged.
+
+A blockage over the CLEAN datapath itself split it and cost 4.1 ns of placed
+slack, and was not kept. The chosen floorplan's stack, south to north, is
+given below.
+
+=====================  ======================  ==================================
+Column                 Item                    Height (um)
+=====================  ======================  ==================================
+West (596.48 wide)     twiddle bank 3 (MX)     118.78
+                       W3                      353.7
+                       twiddle bank 2 (R0)     118.78, 80 um from the core edge
+                       back-to-back gap        20
+                       twiddle bank 1 (MX)     118.78, 80 um from the core edge
+                       W2                      255.0
+                       twiddle bank 0 (R0)     118.78
+East (784.48 wide)     PSF (MX)                64.36
+                       E2                      239.4
+                       spectrum buffer 2 (R0)  64.36, 100 um from the core edge
+                       back-to-back gap        20
+                       spectrum buffer 1 (MX)  64.36, 100 um from the core edge
+                       E1                      239.4
+                       spectrum buffer 0 (R0)  64.36
+                       back-to-back gap        20
+                       snapshot 1 (MX)         118.78
+                       W1                      90.0
+                       snapshot 0 (R0)         118.78
+=====================  ======================  ==================================
+
+At placement no path group lies under +0.8 ns (worst +1.106 ns), the global
+route exceeds the adjusted capacity by 319 tracks with free tracks on every
+gcell edge, against 190 for the low-power revision, and the wires run 3.49 m.
+The standard cells take 701,591 um2 after placement repair, 0.1% over the
+low-power revision's. The loss from placement to sign-off was 0.74 ns.
+
+18.3 Pins
+---------
+
+The pins stand on the requirements' edges. The samples face W2 on the west
+edge, where the writer's input registers sit, and every detection pin faces
+E1 on the east edge, beside the detection output. The control port and scan
+share the corridor's south end, scan in its western third. ``clk`` and
+``rst_n`` enter on the west edge at the floor of W3, 135 um above the
+southwest corner, since twiddle bank 3 covers the corner itself. The places
+are given in the integration notes.
+
+18.4 Power grid
+---------------
+
+The grid of section 7 is drawn over the new outline by the same script:
+Metal1 rails, Metal5 straps over the rows every 37.8 um and over the SRAMs
+every 15 um, TopMetal1 straps north to south every 75 um (23 VDD and 24 VSS)
+and TopMetal2 straps east to west every 75 um (14 VDD and 15 VSS), which end
+on the block's supply pins at the die edge. Fed over the TopMetal2 pins, the
+static drop is 0.097% (1.16 mV) on the worse rail at the traffic window's
+power.
+
+18.5 Clock tree
+---------------
+
+The trunk runs from the ``clk`` pin east along the floor of W3 to the middle
+of the corridor, halfway between twiddle bank 0 and the PSF (x 798 um), then
+north to the middle of the core, with a ``sg13g2_buf_16`` every 350 um or less
+(five buffers, at (11.5, 136.1), (310.1, 143.6), (617.3, 136.1),
+(797.8, 249.5) and (808.8, 559.4) um). The trees below are built for the
+gates as in section 16.4, with the second ``c_clk`` build. No B stepping
+arrival is matched. The mean arrivals from sign-off's clocks check are given
+below, for the SoC to balance to.
+
+=========  =========  =========  =========
+Clock      Slow       Typical    Fast
+=========  =========  =========  =========
+``clk``    1.956 ns   1.247 ns   0.849 ns
+``c_clk``  0.377 ns   0.243 ns   0.163 ns
+=========  =========  =========  =========
+
+The block's own clock check reads an insertion delay of 2.140 ns and a skew
+of 0.275 ns over 5,053 clock pins, the ten SRAM clock pins included and the
+114 spare flops behind their tied-low gates counted apart, against the caps of
+3.0 and 0.6 ns.
+
+18.6 Results
+------------
+
+The compact derivative's sign-off figures are given below beside the
+low-power revision's (runs r35 and r32).
+
+=========================================  ==================  ==================
+Figure                                     Low-power revision  Compact derivative
+=========================================  ==================  ==================
+Die area                                   2,699,464 um2       1,997,340 um2
+Setup, worst over modes and corners        +0.414 ns           +0.370 ns
+Hold, worst over modes and corners         +0.150 ns           +0.097 ns
+Power in the traffic window                59.04 mW            59.16 mW
+Goal in the traffic window                 at most 62.0 mW     at most 62.0 mW
+Power over the whole run                   23.66 mW            23.52 mW
+Standard-cell area, final                  760,370 um2         743,835 um2
+Signal wire length                         2.767 m             2.632 m
+Cycles per bin (workload)                  1,154               1,154
+Spare groups and reach                     80, 178.0 um        57, 169.7 um
+=========================================  ==================  ==================
+
+The wires are 4.9% shorter and the cells 2.2% smaller, but the power in the
+traffic window is 0.12 mW higher, and over the whole run 0.14 mW lower. The SRAMs (14.26 mW) and the clock network
+(10.03 mW) dominate it, and neither shrinks with the outline. No pin is over
+its transition limit, and the closest comes within 0.213 ns of it, so every
+transition stays under 0.79 ns, within the aim of 0.9 ns.
+
+18.7 Checks of the level
+------------------------
+
+The level gets the low-power revision's checks of section 16.6 on its own
+layout (``make signoff-checks-compact``): the clock check with a faulty copy
+whose SRAM clock pin is open, the floorplan and scan check with the level's
+band and stack and faulty copies with a narrowed channel and with a sample pin
+on the north edge, the scan shift through all eight chains on the placed and
+final netlists, reset, equivalence with the gating hints, the spare and clock
+gate checks with their faulty copies, and the port part of the drop-in check
+against the low-power revision, which fails on a copy with a renamed port.
+Sign-off's early run of the level reads its synthesized netlist in CI.

@@ -13,6 +13,9 @@ Every run that decided something is listed below, with the commit whose
 scripts made it. Timing is at the slow corner (1.08 V, 125 C) in functional
 mode with scan flops, clock gates, 5% derates and 250 ps of setup uncertainty.
 Placement runs use ideal clocks, so their hold figures are before hold repair.
+On the placement rows of run r35 the overflow is that of a global route of the
+placed layout in tracks over the adjusted capacity. On routed rows it counts
+the gcell edges left without a free track before detailed routing.
 
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 Run    Commit    Stage reached    Period  WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)     Record
@@ -74,6 +77,10 @@ r34    00fa9c7   release, m1      7.8     +0.818     0.000     +0.064     0     
 r34    00fa9c7   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r34_release.rst`_
 r34    00fa9c7   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r34_release.rst`_
 r34    00fa9c7   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r34_release.rst`_
+r35    e4fd811   a2, placement    7.5     +0.873     0.000     -0.676     19,936    n/a    1,379,322      `r35_compact_study.rst`_
+r35    e4fd811   b, placement     7.5     +0.313     0.000     -0.365     3,007     n/a    1,368,398      `r35_compact_study.rst`_
+r35    e4fd811   b10, placement   7.5     +1.106     0.000     -0.418     319       n/a    1,373,308      `r35_compact_study.rst`_
+r35    e4fd811   record, compact  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r35_compact_study.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -99,6 +106,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r32_release.rst: r32_release.rst
 .. _r33_fast_grade.rst: r33_fast_grade.rst
 .. _r34_release.rst: r34_release.rst
+.. _r35_compact_study.rst: r35_compact_study.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
