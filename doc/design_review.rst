@@ -483,7 +483,7 @@ names are the testbench's runs (``+test=NAME``).
        floorplan's band of 52 to 56% stops near 74%.
      - Serious
      - The die is sized first: 292 rows by 3,679 sites, a core of 1,765.92 by
-       1,103.76 um in a die of 1,785.12 by 1,118.88 um (1,997,340 um2). The
+       1,103.76 um in a die of 1,785.12 by 1,118.88 um (1,997,335 um2). The
        level has bands of its own, 68 to 78% in the floorplan and 70 to 76%
        in the floorplan check (72.6% final).
      - Sign-off's die area figure of the level and its floorplan check; the

@@ -586,7 +586,7 @@ for the other levels (``make views-fast``).
 
 Release 1.6 adds ``digenite_dop_compact``, the low-power revision's function,
 register clock gates and 7.5 ns clock in an outline of 1,785.12 um by
-1,118.88 um (1,997,340 um2), 26% below the B stepping's 2,699,464 um2. It
+1,118.88 um (1,997,335 um2), 26% below the B stepping's 2,699,464 um2. It
 keeps the low-power revision's ports, register map, modes, scan ports and
 eight chains (720/720/721/720/721/720/721/133 flops), and at 133.3 MHz it
 serves 4,096 bins in 35.9 ms, within the requirements' 40 ms frame. Its

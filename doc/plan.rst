@@ -1612,7 +1612,7 @@ given below.
 Item                Size                    Area
 ==================  ======================  ==================
 Core                3,679 sites x 292 rows  1,765.92 x 1,103.76 um, 1,949,150 um2
-Die                 core and margins        1,785.12 x 1,118.88 um, 1,997,340 um2
+Die                 core and margins        1,785.12 x 1,118.88 um, 1,997,335 um2
 Macros              ten SRAMs               671,717 um2
 Standard cells      final layout            743,835 um2
 Utilization         cells and macros        72.6% of the core
@@ -1769,7 +1769,7 @@ low-power revision's (runs r35 and r32).
 =========================================  ==================  ==================
 Figure                                     Low-power revision  Compact derivative
 =========================================  ==================  ==================
-Die area                                   2,699,464 um2       1,997,340 um2
+Die area                                   2,699,464 um2       1,997,335 um2
 Setup, worst over modes and corners        +0.414 ns           +0.370 ns
 Hold, worst over modes and corners         +0.150 ns           +0.097 ns
 Power in the traffic window                59.04 mW            59.16 mW

@@ -37,7 +37,7 @@ uncertainty, by the path groups of ``scripts/path_groups.tsv``.
 The die is the core plus 9.60 um east and west and 7.56 um north and south.
 The core is 292 rows of 3.78 um by 3,679 sites of 0.48 um, 1,765.92 um by
 1,103.76 um (1.5999:1, 1,949,150 um2), in a die of 1,785.12 um by 1,118.88 um,
-1,997,340 um2. The synthesized netlist (6.5 ns, the low-power revision's clock
+1,997,335 um2. The synthesized netlist (6.5 ns, the low-power revision's clock
 gating, 36,946 cells) projects 69.8% at the floorplan, and the final layout
 fills 72.6%.
 

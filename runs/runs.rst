@@ -81,6 +81,13 @@ r35    e4fd811   a2, placement    7.5     +0.873     0.000     -0.676     19,936
 r35    e4fd811   b, placement     7.5     +0.313     0.000     -0.365     3,007     n/a    1,368,398      `r35_compact_study.rst`_
 r35    e4fd811   b10, placement   7.5     +1.106     0.000     -0.418     319       n/a    1,373,308      `r35_compact_study.rst`_
 r35    e4fd811   record, compact  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r35_compact_study.rst`_
+r36    f3a4a55   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r36_release.rst`_
+r36    f3a4a55   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r36_release.rst`_
+r36    f3a4a55   release, m1      7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r36_release.rst`_
+r36    f3a4a55   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r36_release.rst`_
+r36    f3a4a55   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r36_release.rst`_
+r36    f3a4a55   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r36_release.rst`_
+r36    f3a4a55   release, compact 7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r36_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -107,6 +114,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r33_fast_grade.rst: r33_fast_grade.rst
 .. _r34_release.rst: r34_release.rst
 .. _r35_compact_study.rst: r35_compact_study.rst
+.. _r36_release.rst: r36_release.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
