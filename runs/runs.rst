@@ -87,7 +87,7 @@ r36    f3a4a55   release, m1      7.8     +0.818     0.000     +0.064     0     
 r36    f3a4a55   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r36_release.rst`_
 r36    f3a4a55   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r36_release.rst`_
 r36    f3a4a55   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r36_release.rst`_
-r36    f3a4a55   release, compact 7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r36_release.rst`_
+r36    f3a4a55   compact release  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r36_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
