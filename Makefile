@@ -1428,8 +1428,8 @@ signoff: $(FINAL)/final.gds
 	@$(MAKE) --no-print-directory fast || echo "build-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	signoff run $(FAST_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-fast || echo "own-checks-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory compact || echo "build-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	signoff run $(COMPACT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-compact || echo "own-checks-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
@@ -1486,9 +1486,9 @@ patch-report:
 # Released final DEFs
 # ----------------------------------------------------------------------------
 
-# The four levels of release 1.3, the low-power revision of release 1.4 and
-# the 150 MHz grade of release 1.5 must rebuild to these final DEFs, byte for
-# byte.
+# The four levels of release 1.3, the low-power revision of release 1.4, the
+# 150 MHz grade of release 1.5 and the compact derivative of release 1.6 must
+# rebuild to these final DEFs, byte for byte.
 .PHONY: check-released-defs
 
 RELEASED_DEFS    = signoff/released_defs.sha256
