@@ -517,9 +517,9 @@ check-floorplan-faults: check-floorplan
 	python3 scripts/floorplan_faults.py $(CHECK_DEF) $(CHECK_DIR)/floorplan_faults
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	    name=$${fault%%:*}; finding=$${fault#*:}; log=$(CHECK_DIR)/floorplan_faults/$$name.log; \
-	    if CHECK_DEF=$(CHECK_DIR)/floorplan_faults/$$name.def SCAN_CHAINS=$(SCAN_CHAINS) FLOW_SETTINGS=$(CHECK_SETTINGS) \
-	        RTL_FILES="$(RTL_FILES)" FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) CHECK_UTILIZATION="$(CHECK_UTILIZATION)" \
-	        $(call CHECK_PNR_RUN,scripts/check_floorplan.tcl,$$log) > /dev/null 2>&1; then \
+	    if $(MAKE) --no-print-directory -o $(CHECK_DIR)/floorplan_faults/$$name.def \
+	        CHECK_DEF=$(CHECK_DIR)/floorplan_faults/$$name.def CHECK_DIR=$(CHECK_DIR)/floorplan_faults/$$name \
+	        check-floorplan > $$log 2>&1; then \
 	        echo "FAIL: the floorplan check passed $$name.def"; exit 1; \
 	    fi; \
 	    grep -q "$$finding" $$log || { echo "FAIL: the floorplan check failed $$name.def without '$$finding'"; exit 1; }; \

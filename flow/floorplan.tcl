@@ -67,7 +67,6 @@ set east_minimum   [tcl::mathop::+ {*}[dict values $east_channels]]
 switch $floorplan_arrangement {
     columns {
         set west_stack     [expr {6 * $sram_height + $channel_height + 2 * $back_to_back_gap}]
-        set stack_problems {}
         if {$core_height < $west_stack_min || $core_height < $west_stack} {
             error [format "core height %.1f um is below the west column stack (%.1f um, at least %.1f um): change the floorplan before placement" \
                 $core_height $west_stack $west_stack_min]
@@ -186,8 +185,6 @@ switch $floorplan_arrangement {
         # East column, flush with the east core edge: E2 between spectrum 2
         # and the PSF, E1 between spectrum 0 and spectrum 1.
         set east_channel [expr {($core_height - 4 * $buffer_height - $back_to_back_gap) / 2}]
-        set e1 $east_channel
-        set e2 $east_channel
 
         set y $core_lly
         place_sram $psf       $east_x $y MX
@@ -222,9 +219,8 @@ switch $floorplan_arrangement {
         place_sram $snapshot1 $core_llx $y MX
         place_sram $snapshot0 $core_llx [expr {$core_ury - $sram_height}] R0
 
-        set east_channel [expr {($core_ury - $shelf - 4 * $buffer_height - $back_to_back_gap) / 2}]
-        set e1 $east_channel
-        set e2 $east_channel
+        set e1 [expr {($core_ury - $shelf - 4 * $buffer_height - $back_to_back_gap) / 2}]
+        set e2 $e1
         set y $shelf
         place_sram $psf       $east_x $y MX
         set y [expr {$y + $buffer_height + $e2}]
@@ -281,7 +277,6 @@ switch $floorplan_arrangement {
         place_sram $snapshot1 $snapshot_x $y MX
         place_sram $snapshot0 $snapshot_x [expr {$core_ury - $sram_height}] R0
 
-        set east_channel $e1
         set gap_pairs [list $twiddle2 $twiddle1 $spectrum2 $spectrum1 $spectrum0 $snapshot1]
     }
 }
