@@ -223,8 +223,8 @@ Address          Name          Access   Reset         Contents
 0x800 to 0x83F   PSF[d]        RW       none (SRAM)   I in bits 31:16, Q in bits 15:0
 0xC00            CONTROL       RW       0             Bit 0 ENABLE. Other bits are ignored and read
                                                       as 0.
-0xC01            STATUS        R, W1C   0             Busy and sticky flags (section 6.3). Bit 6
-                                                      DET_STALL in metal revision 1 only.
+0xC01            STATUS        R, W1C   0             Busy and sticky flags (section 6.3). Bits 6
+                                                      and 7 exist on some levels only.
 0xC02            MAX_ITER      RW       16            Iteration limit 1 to 16 in bits 4:0. Other bits
                                                       read as 0.
 0xC08 to 0xC0F   THRESHOLD[z]  RW       0xFFFFFFFF    Power threshold of zone z, range bins 32z to
@@ -263,12 +263,9 @@ a bin never runs with a mix of old and new values.
 6.3 STATUS
 ----------
 
-Bit 6, DET_STALL, exists in metal revision 1 of both revisions, which are the
-levels ``digenite_dop_m1`` (7.8 ns) and ``digenite_dop_eco_m1`` (7.5 ns). Release
-1.2's levels, ``digenite_dop`` and ``digenite_dop_eco``, do not have it. The
-STATUS bits are given below. Writing 1 to a sticky bit clears it, and writing 0
-leaves it unchanged. Bits 31:7 read as 0 in metal revision 1, and bits 31:6 in
-release 1.2's levels. Writes to these bits and to BUSY are ignored.
+STATUS holds BUSY and the sticky flags, which are given below. Writing 1 to a
+sticky bit clears it, and writing 0 leaves it unchanged. Writes to BUSY and to
+the bits that read as 0 are ignored.
 
 ====  ==============  ==================================================================
 Bit   Name            Meaning
@@ -283,12 +280,32 @@ Bit   Name            Meaning
 3     ACCESS_ERR      TWIDDLE or PSF was accessed while ENABLE was 1 or BUSY was high.
 4     ADDR_ERR        An unmapped address was accessed.
 5     CFG_ERR         MAX_ITER was written with 0 or a value above 16.
-6     DET_STALL       Metal revision 1 only. CLEAN had a detection to emit while the
-                      detection output had no room for it.
+6     DET_STALL       CLEAN had a detection to emit while the detection output had no
+                      room for it.
+7     RES_SAT         A CLEAN update was clipped to 24 bits in I or Q.
 ====  ==============  ==================================================================
 
-An access that sets ACCESS_ERR, ADDR_ERR or CFG_ERR sets it before its own
-``c_ack`` rises. The engine is idle when BUSY is low.
+Bits 6 and 7 exist on some levels only, as the table below gives. On every
+level the bits above its highest flag read as 0.
+
+===========================  =========  =======  =============
+Level                        DET_STALL  RES_SAT  Bits read as 0
+===========================  =========  =======  =============
+``digenite_dop``             no         no       31:6
+``digenite_dop_eco``         no         no       31:6
+``digenite_dop_m1``          yes        no       31:7
+``digenite_dop_eco_m1``      yes        no       31:7
+``digenite_dop_lp``          yes        no       31:7
+``digenite_dop_fast``        yes        no       31:7
+``digenite_dop_compact``     yes        no       31:7
+``digenite_dop_compact_m1``  yes        yes      31:8
+===========================  =========  =======  =============
+
+``digenite_dop`` and ``digenite_dop_eco`` are the levels of release 1.2. An
+access that sets ACCESS_ERR, ADDR_ERR or CFG_ERR sets it before its own
+``c_ack`` rises. The engine is idle when BUSY is low. Every sticky flag is
+cleared by a main reset, a control reset alone leaves it unchanged, and a set
+wins over a clear in the same cycle (section 7).
 
 DET_STALL is set in every ``clk`` cycle in which CLEAN waits at step 3 of its loop
 (Digenite-DOP Specification, section 6.1). That is a cycle in which CLEAN has a
@@ -296,9 +313,24 @@ detection to emit and the detection output, the four-word FIFO and the output
 register, holds five words. A bin that waits can take longer than its budget of
 1,168 cycles, and the flag lets software see it. A bin that ends with the output
 full does not set the flag, because it has no detection left to emit. The output
-never fills while ``d_ready`` is high in every cycle, so the flag then stays 0. Like
-the other sticky flags it is cleared by reset and by a write of 1, and a set wins
-over a clear in the same cycle (section 7).
+never fills while ``d_ready`` is high in every cycle, so the flag then stays 0.
+
+RES_SAT is set when a CLEAN update, the residual X'(h) that a pass writes for
+each hypothesis (Digenite-DOP Specification, section 4), had to be saturated
+because its I or Q value lay outside -2^23 to 2^23 - 1. The update of hypothesis
+h is computed in cycle 5 + h of the pass and written to the destination buffer
+in cycle 6 + h (Digenite-DOP Specification, section 6.2). The flag is set in
+every write cycle, 6 to 69, whose update was clipped, and it reads as 1 from the
+next cycle on. A clip in the last pass of a bin counts, although that residual
+is never read. Only these 64 writes of a pass can set the flag, whatever the
+datapath computes on held values between passes or while CLEAN waits at step 3.
+An update that lands exactly on -2^23 or 2^23 - 1 is not clipped and does not
+set the flag. Neither does the saturation of the transform's own spectrum X0.
+
+Software reads STATUS once a frame and then writes 1 to the flags that it found
+set. A set RES_SAT means that a CLEAN update was clipped, so the detections that
+followed it in the same bin, whose amplitudes come from clipped residuals, are
+suspect. The flag does not say which bin clipped.
 
 7. Requests that meet
 =====================
@@ -332,12 +364,15 @@ says so and gives what holds in either order.
    * - Register read while the engine runs
      - Carried out at once. STATUS returns the flags of the cycle of the read.
    * - STATUS write of 1 to a flag that is set in the same cycle
-     - The set wins and the flag stays 1. DET_STALL (metal revision 1) is set in
-       every cycle of a wait, so a write of 1 while CLEAN still waits for room
-       leaves it 1.
+     - The set wins and the flag stays 1. DET_STALL is set in every cycle of a
+       wait, so a write of 1 while CLEAN still waits for room leaves it 1.
+       RES_SAT is set in the write cycle of every clipped update, so a write of
+       1 in such a cycle leaves it 1, and any later clipped update of the pass
+       sets it again.
    * - STATUS read in the cycle in which a flag is set
      - The order is free. The read returns the flag as 0 or 1, and the flag
-       is 1 for every later read. This applies to DET_STALL as well.
+       is 1 for every later read. This applies to DET_STALL and RES_SAT as
+       well.
    * - Access to an unmapped address (0x840 to 0xBFF, 0xC03 to 0xC07, 0xC10 to
        0xFFF)
      - A write is ignored and a read returns 0. ADDR_ERR is set and the transfer
