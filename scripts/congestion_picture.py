@@ -98,7 +98,9 @@ def main():
     view = klay.LayoutView()
     view.show_layout(layout, True)
     view.set_config("background-color", "#000000")
-    view.set_config("text-font", "1")
+    # Font 2 is the sans serif stroke font. Font 0 keeps one small pixel size
+    # whatever the text size.
+    view.set_config("text-font", "2")
     view.set_config("default-text-size", "24")
     for layer, colour, fill in [(outline, "#c0c0c0", False), (macro_layer, "#5080ff", True)] + \
             [(level_layers[index], LEVELS[index][1], True) for index in range(len(LEVELS))]:
