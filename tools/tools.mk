@@ -69,6 +69,9 @@ CHECK_REFERENCE_RUN = gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(1)) -
 # Job template, filled in per netlist; the run needs its inputs one folder down
 EQUIV_TEMPLATE   = tools/equiv_job.yaml.in
 
+# Job template of a metal revision's layout against its patched synthesis
+EQUIV_NETLISTS_TEMPLATE = tools/equiv_netlists.yaml.in
+
 # ============================================================================
 # Metal-revision patch stage
 # ============================================================================
