@@ -243,7 +243,8 @@ check-spares: $(CHECK_DEF)
 # the second copy wires an idle spare that the patch plan does not list.
 SPARE_FAULTS     = open_input:"input left open" \
                    $(if $(SPARES_PLAN),unlisted_spare:"not listed by the patch plan",group_removed:"no whole group within") \
-                   $(if $(SPARE_CLOCK_GATE),gate_enable_high:"enable not tied low")
+                   $(if $(SPARE_CLOCK_GATE),gate_enable_high:"enable not tied low") \
+                   $(if $(and $(SPARES_PLAN),$(SPARE_CLOCK_GATE)),gate_tied_low:"but it clocks")
 
 check-spares-faults: check-spares
 	@mkdir -p $(CHECK_DIR)/spare_faults
@@ -372,6 +373,20 @@ pictures-m1: $(PATCH_PICTURES)
 
 $(PATCH_PICTURES): $(FIGURES)/%_patch.png: FORCE
 	$(call draw_picture,patch,$*)
+
+# The compact derivative's metal revision, with its opened spare gate and the
+# drive of the new flag among the spares in use
+.PHONY: pictures-compact-m1
+
+PICTURE_FINAL_compact_m1 = $(COMPACT_M1_BUILD)/final
+PICTURE_BUILD_compact_m1 = $(COMPACT_M1_BUILD)
+PICTURE_NAME_compact_m1  = digenite_dop_compact_m1
+
+pictures-compact-m1: $(FIGURES)/compact_m1_patch.png
+	@stat -c '%10s  %n' $<
+
+$(FIGURES)/compact_m1_patch.png: FORCE
+	$(call draw_picture,patch,compact_m1)
 
 # The low-power revision's placement and routed layout, with its clock gates
 .PHONY: pictures-lp
@@ -642,6 +657,37 @@ EQUIV_NAME      ?= place
 check-equiv-place: $(CHECK_DIR)/reference_noscan.v $(EQUIV_NETLIST) $(NETLIST)
 	$(call equiv_job,$(EQUIV_NAME),$(CHECK_DIR)/reference_noscan.v,$(EQUIV_NETLIST),{scan_en: 0})
 
+# A metal revision's layout against the synthesis of its patched RTL,
+# register by register, with each spare flop in use named as its register
+# and the idle spare flops and gates taken out. With check-equiv-synth it
+# proves the layout equal to the patched RTL in two steps. The check must
+# fail on a copy in which the two new registers trade names.
+.PHONY: check-equiv-patch check-equiv-patch-faults
+
+# $(call patch_equiv_job,NAME,OPTIONS)
+define patch_equiv_job
+	@rm -rf $(CHECK_DIR)/equiv_$(1)
+	@mkdir -p $(CHECK_DIR)/equiv_$(1)/inputs
+	@python3 scripts/patch_equiv_inputs.py --synth $(NETLIST) --layout $(EQUIV_NETLIST) --plan $(SPARES_PLAN) \
+	    --golden $(CHECK_DIR)/equiv_$(1)/inputs/golden.v --candidate $(CHECK_DIR)/equiv_$(1)/inputs/candidate.v $(2)
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
+	    $(EQUIV_NETLISTS_TEMPLATE) > $(CHECK_DIR)/equiv_$(1)/job.yaml
+	@cd $$(realpath $(CHECK_DIR)/equiv_$(1)) && $(call EQUIV_RUN,job.yaml) > run.log 2>&1; echo $$? > status
+	@grep -h 'Verdict' $(CHECK_DIR)/equiv_$(1)/run.log | sed 's/^.*\] //; s/^/$(1): /'
+endef
+
+check-equiv-patch: $(EQUIV_NETLIST) $(NETLIST) $(SPARES_PLAN)
+	$(call patch_equiv_job,patch,)
+	@[ "$$(cat $(CHECK_DIR)/equiv_patch/status)" = 0 ] \
+	    || { echo "patch: equivalence check exit $$(cat $(CHECK_DIR)/equiv_patch/status)"; exit 1; }
+
+check-equiv-patch-faults: check-equiv-patch
+	$(call patch_equiv_job,patch_swapped,--swap-registers)
+	@[ "$$(cat $(CHECK_DIR)/equiv_patch_swapped/status)" = 1 ] \
+	    || { echo "FAIL: the patch equivalence check gave exit $$(cat $(CHECK_DIR)/equiv_patch_swapped/status)" \
+	         "on the copy with traded register names, not a difference"; exit 1; }
+	@echo "PATCH EQUIVALENCE FAULTS PASS: the copy with traded register names differs"
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -655,12 +701,17 @@ SIGNOFF_OUT = build/signoff
 
 ci: tools-check ci-function ci-flow
 
-# Metal revision 1's patched RTL, bench and model get the same function
-# checks as the frozen ones.
+# The patched RTL, bench and model of both metal revisions get the same
+# function checks as the frozen ones, and RES_SAT's faulty copies and the
+# STATUS flag module test run on the compact derivative's metal revision.
 ci-function: check-level-patches
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) --no-print-directory m1-sources
 	signoff run $(M1_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_m1
+	$(MAKE) --no-print-directory compact-m1-sources
+	signoff run $(COMPACT_M1_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_compact_m1
+	$(MAKE) --no-print-directory check-ctrl-flags
+	$(MAKE) --no-print-directory check-res-sat-faults
 	$(MAKE) --no-print-directory bench-lanes
 	$(MAKE) --no-print-directory bench-lanes-m1
 
@@ -681,7 +732,12 @@ bench-lanes-m1: m1-sources
 	$(MAKE) --no-print-directory bench-lanes CHECK_DIR=$(M1_BUILD)/checks \
 	    BENCH_FILES="$(M1_SOURCES)/tb/dop_model.sv $(M1_SOURCES)/tb/dop_tb.sv" RTL_FILES="$(M1_RTL_FILES)"
 
-ci-flow: place
+# The syntheses of the levels that CI does not lay out depend neither on each
+# other nor on the base's placement, so they run beside it in one make.
+CI_PARALLEL ?= 6
+
+ci-flow:
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) place m1-synth lp-synth fast-synth compact-synth compact-m1-synth
 	$(MAKE) check-floorplan
 	$(MAKE) check-spares-faults
 	$(MAKE) check-equiv-place
@@ -692,17 +748,19 @@ ci-flow: place
 
 # The other levels' constraints at every landing: the ECO revision on the
 # base's placed DEF, and the metal revisions, the low-power revision, the
-# 150 MHz grade and the compact derivative, which CI does not place, on their
-# synthesized netlists.
+# 150 MHz grade, the compact derivative and its metal revision, which CI does
+# not place, on their synthesized netlists. The compact derivative's metal
+# revision is checked on the one netlist that its patch stage also reads.
 .PHONY: early-levels
 
-early-levels: place m1-synth lp-synth fast-synth compact-synth
+early-levels: place m1-synth lp-synth fast-synth compact-synth compact-m1-synth
 	signoff run $(ECO_CFG) --early $(BUILD)/place.def
 	signoff run $(M1_CFG) --early $(M1_NETLIST)
 	signoff run $(ECO_M1_CFG) --early $(M1_NETLIST)
 	signoff run $(LP_CFG) --early $(LP_BUILD)/synth/synth.v
 	signoff run $(FAST_CFG) --early $(FAST_BUILD)/synth/synth.v
 	signoff run $(COMPACT_CFG) --early $(COMPACT_BUILD)/synth/synth.v
+	signoff run $(COMPACT_M1_CFG) --early $(COMPACT_M1_NETLIST)
 
 # ============================================================================
 # Timing ECO revision
@@ -852,17 +910,17 @@ export PATCH_DIFF_RUN PATCH_MAP_RUN PATCH_PROVE_RUN
 
 PATCH_SCRIPTS    = eco/metal_patch.py eco/netlist_logic.py eco/metal_patch.tcl tools/patch_map.tcl
 
-# $(call metal_patch,LEVEL_BUILD,START_FINAL,PERIOD)
+# $(call metal_patch,LEVEL_BUILD,START_FINAL,PERIOD[,BASE_NETLIST,PATCHED_NETLIST,CHAINS,OPTIONS])
 define metal_patch
 	@mkdir -p $(1)/logs $(1)/reports
 	@rm -rf $(1)/patch $(1)/final
-	python3 eco/metal_patch.py --base-netlist $(NETLIST) --patched-netlist $(M1_NETLIST) \
-	    --layout-netlist $(2)/final.v --layout-def $(2)/final.def --chains $(SCAN_CHAINS_BASE) \
+	python3 eco/metal_patch.py --base-netlist $(or $(4),$(NETLIST)) --patched-netlist $(or $(5),$(M1_NETLIST)) \
+	    --layout-netlist $(2)/final.v --layout-def $(2)/final.def --chains $(or $(6),$(SCAN_CHAINS_BASE)) \
 	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --work $(1)/patch --edits $(1)/patch/edits.tcl \
-	    --chains-out $(1)/scan_chains.tsv --plan $(1)/patch/plan.json > $(1)/logs/patch_plan.log 2>&1 \
+	    --chains-out $(1)/scan_chains.tsv --plan $(1)/patch/plan.json $(7) > $(1)/logs/patch_plan.log 2>&1 \
 	    || { tail -20 $(1)/logs/patch_plan.log; exit 1; }
 	@grep -E '^(registers|point|register|scan|spares)' $(1)/logs/patch_plan.log
-	BUILD_DIR=$(1) PATCH_START=$(2) PATCH_EDITS=$(1)/patch/edits.tcl PATCH_PERIOD=$(3) \
+	$(8) BUILD_DIR=$(1) PATCH_START=$(2) PATCH_EDITS=$(1)/patch/edits.tcl PATCH_PERIOD=$(3) \
 	    $(call PNR_RUN,eco/metal_patch.tcl,$(1)/logs/patch_route.log) > /dev/null 2>&1 \
 	    || { tail -20 $(1)/logs/patch_route.log; exit 1; }
 	@cat $(1)/reports/patch_summary.rpt
@@ -1000,7 +1058,10 @@ define expect_faults
 	done
 endef
 
-CLOCK_GATE_CHECK = python3 scripts/check_clock_gates.py --netlist $(NETLIST)
+# The layout's gates are those of the synthesis that laid it out. A metal
+# revision's base layers keep the gates of its frozen level's synthesis.
+CLOCK_GATE_NETLIST ?= $(NETLIST)
+CLOCK_GATE_CHECK = python3 scripts/check_clock_gates.py --netlist $(CLOCK_GATE_NETLIST)
 CLOCK_GATE_FAULTS = test_enable_moved:"not on scan_en" gate_removed:"is not in the layout"
 
 check-clock-gates: $(CHECK_DEF)
@@ -1131,6 +1192,144 @@ COMPACT_CHECKS         = $(call gated_checks,check-ports-faults)
 
 $(eval $(call gated_level,COMPACT,compact))
 
+# ============================================================================
+# Metal revision 1 of the compact derivative
+# ============================================================================
+
+# STATUS.RES_SAT on the compact derivative's spare cells. The patched RTL
+# (eco/res_sat.patch after the compact derivative's patches) is synthesized
+# with the compact derivative's settings in the level's own build folder, and
+# that one netlist serves both the patch stage and the early sign-off. The
+# patch stage works on the compact derivative's final layout as make rebuilds
+# it; the two new registers take both flops of the spare group nearest the
+# clip decision, whose gate enable is wired high.
+.PHONY: compact-m1 compact-m1-sources compact-m1-synth signoff-checks-compact-m1
+
+COMPACT_M1_DESIGN    = $(DESIGN)_compact_m1
+COMPACT_M1_PATCHES   = $(COMPACT_PATCHES) eco/res_sat.patch
+COMPACT_M1_BUILD     = build/$(COMPACT_M1_DESIGN)
+COMPACT_M1_SOURCES   = $(COMPACT_M1_BUILD)/sources
+COMPACT_M1_RTL_FILES = $(patsubst rtl/%,$(COMPACT_M1_SOURCES)/rtl/%,$(RTL_FILES))
+COMPACT_M1_NETLIST   = $(COMPACT_M1_BUILD)/synth/synth.v
+COMPACT_M1_CFG       = signoff/$(COMPACT_M1_DESIGN).toml
+COMPACT_M1_SETTINGS  = BUILD=$(COMPACT_M1_BUILD) CLK_PERIOD=$(COMPACT_PERIOD) RTL_FILES="$(COMPACT_M1_RTL_FILES)" \
+                       SIGNOFF_CFG=$(COMPACT_M1_CFG) $(GATED_SETTINGS) $(COMPACT_LEVEL_SETTINGS)
+COMPACT_FINAL        = $(COMPACT_BUILD)/final
+
+$(eval $(call content_stamp,compact_m1_sources,$(RTL_FILES) $(wildcard tb/*.sv) $(COMPACT_M1_PATCHES)))
+
+compact-m1-sources: $(COMPACT_M1_SOURCES)/applied
+
+$(COMPACT_M1_SOURCES)/applied: $(BUILD)/stamps/compact_m1_sources.sha
+	$(call patched_sources,$(COMPACT_M1_SOURCES),$(COMPACT_M1_PATCHES))
+
+compact-m1-synth: compact-m1-sources
+	@$(MAKE) --no-print-directory $(COMPACT_M1_SETTINGS) synth
+
+# The patch stage's router and mode views take the compact derivative's
+# settings, given to its commands as environment.
+COMPACT_M1_OPTIONS = --one-group --open-gate --local-controls --group-anchor u_clean.update_clip_s6 --drive-new-outputs sg13g2_buf_4
+
+# The patched synthesis comes first, so that the patch stage's stamp reads
+# the netlist that it made.
+compact-m1: compact-m1-synth
+	@$(MAKE) --no-print-directory $(COMPACT_M1_BUILD)/final/final.gds
+
+ifneq ($(BUILD),$(COMPACT_M1_BUILD))
+$(eval $(call content_stamp,compact_m1_patch,$(PATCH_SCRIPTS) $(FLOW_COMMON) $(TOOL_SETTINGS) $(COMPACT_BUILD)/synth/synth.v \
+    $(COMPACT_M1_NETLIST) $(COMPACT_FINAL)/final.def $(COMPACT_FINAL)/final.odb $(COMPACT_BUILD)/scan_chains.tsv))
+
+$(COMPACT_M1_BUILD)/final/final.gds: $(BUILD)/stamps/compact_m1_patch.sha
+	$(call metal_patch,$(COMPACT_M1_BUILD),$(COMPACT_FINAL),$(COMPACT_PERIOD),$(COMPACT_BUILD)/synth/synth.v, \
+	    $(COMPACT_M1_NETLIST),$(COMPACT_BUILD)/scan_chains.tsv,$(COMPACT_M1_OPTIONS),$(GATED_SETTINGS) $(COMPACT_LEVEL_SETTINGS))
+
+$(COMPACT_M1_BUILD)/final/final.def: $(COMPACT_M1_BUILD)/final/final.gds ;
+
+# The level's own extraction, for its hand-off views
+$(eval $(call content_stamp,compact_m1_parasitics,$(COMPACT_M1_BUILD)/final/final.def $(COMPACT_M1_CFG)))
+
+$(COMPACT_M1_BUILD)/parasitics/stamp: $(BUILD)/stamps/compact_m1_parasitics.sha
+	$(call signoff_parasitics,$(COMPACT_M1_CFG),$(COMPACT_M1_BUILD)/parasitics)
+endif
+
+# The compact derivative's checks on the patched layout, with the level's
+# chain list, patch plan and RTL: the spare check holds the opened gate and
+# the spares to the compact derivative's cells and places, the clock gate
+# check holds the base layers to the compact derivative's synthesis, and the
+# port check compares with the compact derivative's final layout. The layout
+# is proved equal to the patched RTL in two steps, the patched synthesis
+# against the RTL and the layout against that synthesis. A direct proof with
+# the patched synthesis's hints left 58 multiplier bits undecided after 40
+# minutes, since the base layers come from the compact derivative's synthesis.
+COMPACT_M1_CHECKS    ?= $(filter-out check-equiv-place,$(COMPACT_CHECKS)) check-equiv-patch-faults
+COMPACT_M1_CHECK_DIR ?= $(COMPACT_M1_BUILD)/checks_final
+
+signoff-checks-compact-m1: compact-m1-sources
+	$(call own_checks,$(COMPACT_M1_BUILD)/final/final.def,$(COMPACT_M1_BUILD),$(COMPACT_M1_CHECK_DIR), \
+	    $(COMPACT_M1_CHECKS),$(COMPACT_M1_SETTINGS) \
+	    SCAN_CHAINS=$(COMPACT_M1_BUILD)/scan_chains.tsv SPARES_SAME_AS=$(COMPACT_FINAL)/final.def \
+	    SPARES_PLAN=$(COMPACT_M1_BUILD)/patch/plan.json PORTS_REFERENCE=$(COMPACT_FINAL)/final.def \
+	    CLOCK_GATE_NETLIST=$(COMPACT_BUILD)/synth/synth.v)
+	@$(MAKE) --no-print-directory check-res-sat-faults
+	@$(MAKE) --no-print-directory check-ctrl-flags
+	@$(MAKE) --no-print-directory compact-m1-paths
+	@$(MAKE) --no-print-directory patch-report LEVEL_BUILD=$(COMPACT_M1_BUILD) LEVEL=$(COMPACT_M1_DESIGN) \
+	    RELEASE_LEVEL=$(COMPACT_DESIGN)
+
+# ----------------------------------------------------------------------------
+# RES_SAT faulty copies and the STATUS flag module test
+# ----------------------------------------------------------------------------
+
+# Each faulty copy of the RES_SAT logic (scripts/res_sat_faults.py names them)
+# must fail its bench test on the patched RTL of the compact derivative's
+# metal revision, and the good RTL must pass every one of those tests. The
+# flag module test must pass on both levels and fail on each level's copy in
+# which a STATUS clear wins over a set in the same cycle.
+.PHONY: check-res-sat-faults check-ctrl-flags
+
+RES_SAT_FAULT_DIR ?= $(COMPACT_M1_BUILD)/res_sat_faults
+
+check-res-sat-faults: compact-sources compact-m1-sources
+	@mkdir -p $(RES_SAT_FAULT_DIR)
+	@python3 scripts/res_sat_faults.py $(COMPACT_M1_SOURCES) $(COMPACT_SOURCES) $(RES_SAT_FAULT_DIR) \
+	    --models "$(CELL_MODELS)" --period $(COMPACT_PERIOD) \
+	    --simulate '$(call CHECK_SIM_RUN,{files},{top},{plusargs})'
+
+# The register module alone: every sticky flag set, held, cleared, and set in
+# the same cycle as a STATUS write of 1, with the level's count of flags
+# $(call ctrl_flags_run,RTL_FILES,FLAGS,FOLDER)
+define ctrl_flags_run
+	@mkdir -p $(3)
+	@printf '%s\n' tests/ctrl_regs_flags_tb.sv $(1) $(CELL_MODELS) > $(3)/files.f
+	@$(call CHECK_SIM_RUN,$(3)/files.f,ctrl_regs_flags_tb,+flags=$(2)) > $(3)/flags.log 2>&1; status=$$?; \
+	    grep -E '^(decode|ERROR|CTRL REGS FLAGS)' $(3)/flags.log; \
+	    [ $$status -eq 0 ] && grep -q '^CTRL REGS FLAGS PASS' $(3)/flags.log
+endef
+
+CTRL_FLAGS_DIR ?= $(COMPACT_M1_BUILD)/ctrl_flags
+
+check-ctrl-flags: compact-sources compact-m1-sources
+	$(call ctrl_flags_run,$(COMPACT_RTL_FILES),6,$(CTRL_FLAGS_DIR)/compact)
+	$(call ctrl_flags_run,$(COMPACT_M1_RTL_FILES),7,$(CTRL_FLAGS_DIR)/compact_m1)
+
+# Setup at the slow corner and hold at the fast corner into the two new
+# registers, beside the residual register of the subtract stage that the clip
+# register follows
+.PHONY: compact-m1-paths
+
+COMPACT_M1_FLOPS = $(shell python3 -c "import json; print(' '.join(entry['instance'] for entry in \
+                   json.load(open('$(COMPACT_M1_BUILD)/patch/plan.json'))['spares_used'] \
+                   if entry['role'].startswith('register ')))" 2>/dev/null)
+
+compact-m1-paths: $(COMPACT_M1_BUILD)/final/final.gds
+	@test -n "$(COMPACT_M1_FLOPS)" || { echo "the patch plan names no new register"; exit 1; }
+	$(GATED_SETTINGS) $(COMPACT_LEVEL_SETTINGS) BUILD_DIR=$(COMPACT_M1_BUILD) CLK_PERIOD=$(COMPACT_PERIOD) \
+	    PATCH_LAYOUT=$(COMPACT_M1_BUILD)/final PATCH_FLOPS="$(COMPACT_M1_FLOPS)" \
+	    PATCH_COMPARE="u_clean.u_datapath.residual_s6*/D" PATCH_PATHS_REPORT=$(COMPACT_M1_BUILD)/reports/patch_paths.rpt \
+	    $(call PNR_RUN,scripts/patch_paths.tcl,$(COMPACT_M1_BUILD)/logs/patch_paths.log) > /dev/null 2>&1 \
+	    || { tail -20 $(COMPACT_M1_BUILD)/logs/patch_paths.log; exit 1; }
+	@grep -h '^patch_paths:' $(COMPACT_M1_BUILD)/logs/patch_paths.log
+
 # Global route of the placed layout with the flow's layers and adjustments:
 # overflow, wire length and timing on the global routes, and the congestion
 # map drawn from the router's report of the gcell edges over capacity.
@@ -1146,6 +1345,24 @@ route-study: $(BUILD)/place.odb
 	@grep -h 'study_groute: slow *setup' $(BUILD)/logs/study.log
 	$(PYTHON_EXE) scripts/congestion_picture.py --def $(BUILD)/place.def --congestion $(BUILD)/reports/study_congestion.rpt \
 	    $(addprefix --lef ,$(SRAM_LEFS)) --title "$(STUDY_TITLE)" --output $(BUILD)/congestion_map.png
+
+# Worst transition at the slow corner in both modes, on the sign-off
+# command's extraction of a level's final layout. TRANSITION_BUILD names the
+# level's build folder (build/digenite_dop_compact, for example).
+.PHONY: worst-transition
+
+TRANSITION_BUILD ?= $(BUILD)
+
+worst-transition: $(TRANSITION_BUILD)/parasitics/stamp
+	@mkdir -p $(TRANSITION_BUILD)/reports $(TRANSITION_BUILD)/logs
+	@for pair in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    BUILD_DIR=$(TRANSITION_BUILD) TRANSITION_MODE=$$mode MODE_SDC=$$sdc RULES_SDC=$(RULES_SDC) \
+	        openroad -exit -no_splash -threads $(CHECK_THREADS) -log $(TRANSITION_BUILD)/logs/worst_transition_$$mode.log \
+	        scripts/worst_transition.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(TRANSITION_BUILD)/logs/worst_transition_$$mode.log; exit 1; }; \
+	    grep -h '^worst transition' $(TRANSITION_BUILD)/logs/worst_transition_$$mode.log; \
+	done
 
 # Setup endpoints of one stage grouped by pipeline stage, with the worst
 # path of each group split into logic, wire and clock
@@ -1167,7 +1384,7 @@ path-groups: $(BUILD)/$(PATH_STAGE).odb
 # GDS, abstract, netlist, and each corner's parasitics, timing view and
 # constraints of both modes, of one revision's final layout. REVISION=eco,
 # m1 or eco_m1 takes that level's layout, sign-off extraction and period.
-.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-fast views-compact views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
+.PHONY: views views-eco views-m1 views-eco-m1 views-lp views-fast views-compact views-compact-m1 views-check views-check-sdc summary signoff signoff-checks signoff-checks-eco
 
 REVISION        ?= base
 ifeq ($(REVISION),base)
@@ -1191,8 +1408,11 @@ VIEWS_PERIOD     = $(FAST_PERIOD)
 else ifeq ($(REVISION),compact)
 VIEWS_BUILD     ?= $(COMPACT_BUILD)
 VIEWS_PERIOD     = $(COMPACT_PERIOD)
+else ifeq ($(REVISION),compact_m1)
+VIEWS_BUILD     ?= $(COMPACT_M1_BUILD)
+VIEWS_PERIOD     = $(COMPACT_PERIOD)
 else
-$(error REVISION is base, eco, m1, eco_m1, lp, fast or compact, not $(REVISION))
+$(error REVISION is base, eco, m1, eco_m1, lp, fast, compact or compact_m1, not $(REVISION))
 endif
 
 VIEWS_FINAL      = $(VIEWS_BUILD)/final
@@ -1230,6 +1450,9 @@ views-fast:
 
 views-compact:
 	@$(MAKE) --no-print-directory views REVISION=compact
+
+views-compact-m1:
+	@$(MAKE) --no-print-directory views REVISION=compact_m1
 
 views: $(VIEWS_FINAL)/final.gds $(VIEWS_FINAL)/final.def $(VIEWS_PARASITICS)/stamp
 	@rm -rf $(VIEWS_DIR)
@@ -1347,7 +1570,7 @@ $(VIEW_SDC_LOGS): $(VIEWS_DIR)/logs/check_sdc_%.log: FORCE
 # Each level's whole sign-off run and the project's own reports, with the
 # run id and commit that name its figures. SUMMARY_REVISIONS names the levels.
 SUMMARY_DOC          = doc/timing_summary.rst
-SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp fast compact
+SUMMARY_REVISIONS   ?= base eco m1 eco_m1 lp fast compact compact_m1
 SUMMARY_COMMIT      ?= $(shell git rev-parse --short HEAD)
 SUMMARY_RUN_base    ?= build/signoff/$(DESIGN)
 SUMMARY_RUN_eco     ?= build/signoff/$(ECO_DESIGN)
@@ -1376,6 +1599,11 @@ SUMMARY_LAYOUT_compact ?= $(COMPACT_BUILD)
 SUMMARY_CONFIG_compact = $(COMPACT_CFG)
 SUMMARY_ID_compact  ?= $(notdir $(SUMMARY_RUN_compact))
 SUMMARY_COMMIT_compact ?= $(SUMMARY_COMMIT)
+SUMMARY_RUN_compact_m1 ?= build/signoff/$(COMPACT_M1_DESIGN)
+SUMMARY_LAYOUT_compact_m1 ?= $(COMPACT_M1_BUILD)
+SUMMARY_CONFIG_compact_m1 = $(COMPACT_M1_CFG)
+SUMMARY_ID_compact_m1 ?= $(notdir $(SUMMARY_RUN_compact_m1))
+SUMMARY_COMMIT_compact_m1 ?= $(SUMMARY_COMMIT)
 SUMMARY_ID_base     ?= $(notdir $(SUMMARY_RUN_base))
 SUMMARY_ID_eco      ?= $(notdir $(SUMMARY_RUN_eco))
 SUMMARY_ID_m1       ?= $(notdir $(SUMMARY_RUN_m1))
@@ -1432,6 +1660,9 @@ signoff: $(FINAL)/final.gds
 	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	signoff run $(COMPACT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-compact || echo "own-checks-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory compact-m1 || echo "build-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	signoff run $(COMPACT_M1_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-checks-compact-m1 || echo "own-checks-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The checks read the layout that sign-off judged, so -o keeps each of them

@@ -318,15 +318,16 @@ if {$view eq "changes"} {
 # ============================================================================
 
 # Each spare in use is marked by its role: the new register, a gate of a
-# register's input cone, or a buffer that taps an existing net for the cone.
-set role_colours {register "#ff3030" gate "#ffd000" tap "#00e0ff"}
-set role_names   {register "register flops" gate "cone gates" tap "tap buffers"}
+# register's input cone, a buffer that taps an existing net for the cone, a
+# buffer that drives a new register's output, or a spare clock gate opened.
+set role_colours {register "#ff3030" gate "#ffd000" tap "#00e0ff" drive "#ffffff" opened "#ff8c00"}
+set role_names   {register "flops" gate "gates" tap "taps" drive "drive" opened "opened gate"}
 set new_net_group       3
 set new_net_colour      "#b418b4"
 set rerouted_net_group  0
 set rerouted_net_colour "#18b418"
 if {$view eq "patch"} {
-    set role_counts [dict create register 0 gate 0 tap 0]
+    set role_counts [dict create register 0 gate 0 tap 0 drive 0 opened 0]
     set register_markers {}
     foreach spare [dict get $plan spares_used] {
         set name [dict get $spare instance]
@@ -339,6 +340,10 @@ if {$view eq "patch"} {
             set kind register
         } elseif {[string match "*, tap of *" $role]} {
             set kind tap
+        } elseif {[string match "drive of *" $role]} {
+            set kind drive
+        } elseif {[string match "clock gate of *" $role]} {
+            set kind opened
         } else {
             set kind gate
         }
@@ -362,6 +367,10 @@ if {$view eq "patch"} {
     set new_nets      {}
     set rerouted_nets {}
     foreach net $patch_nets {
+        # A bus bit's name stands in the database with its brackets escaped
+        if {[$block findNet $net] eq "NULL"} {
+            set net [string map {[ \\[ ] \\]} $net]
+        }
         if {[$block findNet $net] eq "NULL"} {
             error "patch net $net is not in $def_file"
         }
@@ -372,7 +381,7 @@ if {$view eq "patch"} {
         }
     }
     lappend legend $new_net_colour "\u25ac new nets [llength $new_nets]" \
-                   $rerouted_net_colour "\u25ac nets rerouted [llength $rerouted_nets]"
+                   $rerouted_net_colour "\u25ac rerouted [llength $rerouted_nets]"
 }
 
 # ============================================================================
@@ -549,7 +558,7 @@ gui::show {
     }
     foreach {colour text} $legend {
         add_label -position [list $legend_x $legend_y] -anchor "left center" -color $colour -size 14 $text
-        set legend_x [expr {$legend_x + ([string length $text] + 4) * $title_char}]
+        set legend_x [expr {$legend_x + ([string length $text] + 2) * $title_char}]
     }
 
     # Scale bar

@@ -222,6 +222,7 @@ def main():
         return False
 
     tie_low = next(master for master in tie_masters if master.endswith("lo"))
+    tie_high = next(master for master in tie_masters if master.endswith("hi"))
 
     # Clock pins behind a net, through the tree's buffers and inverters
     def clock_loads(net):
@@ -274,13 +275,24 @@ def main():
             gates = [name for name in names if components[name][0] == args.clock_gate]
             flops = sorted(name for name in names if (name, "CLK") in pin_net
                            and components[name][0] != args.clock_gate)
+            taken = [flop for flop in flops if flop in in_use]
             for gate in gates:
                 gated.add(gate)
                 enable = driver_of(pin_net.get((gate, gate_enable)))
+                enable_master = None if enable is None or enable[0] == "PIN" else components[enable[0]][0]
+                # A gate that the patch plan opens has its enable on the
+                # group's own high tie, and only then clocks flops in use.
                 if pin_net.get((gate, gate_enable)) is None:
                     failures.append(f"{gate}/{gate_enable}: input left open")
-                elif enable is None or enable[0] == "PIN" or components[enable[0]][0] != tie_low:
+                elif gate in in_use:
+                    if enable_master != tie_high or enable[0] not in names:
+                        failures.append(f"{gate}/{gate_enable}: enable of an opened gate not on the group's high tie")
+                    if not taken:
+                        failures.append(f"{gate}: opened, but it clocks no flop in use")
+                elif enable_master != tie_low:
                     failures.append(f"{gate}/{gate_enable}: enable not tied low")
+                elif taken:
+                    failures.append(f"{gate}/{gate_enable}: enable tied low, but it clocks {', '.join(taken)} in use")
                 if not reaches_port(pin_net.get((gate, gate_test))):
                     failures.append(f"{gate}/{gate_test}: test enable not on {args.test_port}")
                 clock = driver_of(pin_net.get((gate, gate_clock)))

@@ -77,6 +77,7 @@ foreach pin [all_registers -clock [get_clocks c_clk] -edge_triggered -clock_pins
 }
 set unreached 0
 set behind_spare_gates 0
+set behind_opened_gates 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
         continue
@@ -102,11 +103,29 @@ foreach inst [$block getInsts] {
             set known 1
         }
     }
+    # A metal revision opens a taken group's gate by tying its enable high,
+    # and the flops behind it are then sinks like any other.
+    set opened 0
+    if {$driver ne "" && [regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]]} {
+        set enable_net [[$driver findITerm GATE] getNet]
+        if {$enable_net ne "NULL"} {
+            foreach iterm [$enable_net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {tiehi} [[[$iterm getInst] getMaster] getName]]} {
+                    set opened 1
+                }
+            }
+        }
+    }
     if {[string match spare_* [$inst getName]] && $driver ne "" && [string match spare_* [$driver getName]]
-        && [regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]]} {
+        && [regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]] && !$opened} {
         incr behind_spare_gates
         dict unset sinks $raw
         dict unset sinks $name
+    } elseif {$opened && [string match spare_* [$inst getName]]} {
+        incr behind_opened_gates
+        if {!$known} {
+            fail "$name is behind an opened spare gate but is reached by neither clk nor c_clk"
+        }
     } elseif {!$known} {
         incr unreached
         if {$unreached <= 10} {
@@ -211,6 +230,7 @@ foreach group [lsort [dict keys $groups]] {
 puts $report ""
 puts $report [format "%-20s %6d" "sinks" [llength $rows]]
 puts $report [format "%-20s %6d  (spare flops behind spare clock gates, enable tied low)" "not clocked" $behind_spare_gates]
+puts $report [format "%-20s %6d  (spare flops in use behind spare clock gates, enable tied high)" "opened" $behind_opened_gates]
 puts $report [format "%-20s %9.3f ns  limit %.3f ns  (%s)" "insertion delay" $insertion $insertion_max $latest_pin]
 puts $report [format "%-20s %9.3f ns  limit %.3f ns  (from %s)" "skew" $skew $skew_max $first_pin]
 puts $report ""

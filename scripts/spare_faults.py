@@ -46,7 +46,8 @@ def main():
     # Enable tied high: the first spare gate's enable goes from its group's
     # low tie net to the group's high tie net
     if args.clock_gate:
-        gate = re.search(rf"^\s*- (spare_(\d+)_\w+)\s+{re.escape(args.clock_gate)}\b", text, re.M)
+        gate = next((match for match in re.finditer(rf"^\s*- (spare_(\d+)_\w+)\s+{re.escape(args.clock_gate)}\b",
+                                                      text, re.M) if match.group(1) not in used), None)
         if not gate:
             sys.exit(f"no spare {args.clock_gate} found")
         name, group = gate.group(1), gate.group(2)
@@ -62,6 +63,8 @@ def main():
         open(f"{args.out_dir}/gate_enable_high.def", "w").write(moved)
         print(f"gate_enable_high.def: {name}/GATE moved onto spare_{group}'s high tie net")
 
+    if args.plan and args.clock_gate:
+        opened_gate_tied_low(text, plan, args.clock_gate, args.out_dir)
     if args.plan:
         return unlisted_spare(text, plan, used, used_groups, args.out_dir)
 
@@ -111,6 +114,25 @@ def main():
     return 0
 
 
+def opened_gate_tied_low(text, plan, clock_gate, out_dir):
+    """The gate that the patch opens, with its enable back on its group's low tie."""
+    gate = next((entry for entry in plan["spares_used"] if entry["kind"] == clock_gate), None)
+    if gate is None:
+        return
+    name, group = gate["instance"], "%02d" % int(gate["group"])
+    pin = f"( {name} GATE )"
+    high = re.search(rf"^\s*- spare_{group}_high_net_\d+\b[^;]*?{re.escape(pin)}", text, re.M)
+    low = re.search(rf"^\s*- spare_{group}_low_net_\d+\b[^+;]*", text, re.M)
+    if not high or not low:
+        sys.exit(f"no high net with {pin} or no low net in group {group}")
+    start = high.start() + high.group(0).index(pin)
+    moved = text[:start] + text[start + len(pin):]
+    insert = moved.index(low.group(0)) + len(low.group(0).rstrip())
+    moved = moved[:insert] + f" {pin}" + moved[insert:]
+    open(f"{out_dir}/gate_tied_low.def", "w").write(moved)
+    print(f"gate_tied_low.def: {name}/GATE back on spare_{group}'s low tie net")
+
+
 def unlisted_spare(text, plan, used, used_groups, out_dir):
     """An idle gate of a group in use, wired to a net of the patch that the plan does not give it."""
     target = next((net for net in plan["touched_nets"]
@@ -125,7 +147,7 @@ def unlisted_spare(text, plan, used, used_groups, out_dir):
             continue
         for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", net.group(3)):
             name = pin.group(1)
-            if name not in used and "_tie" not in name and "_sdfrbpq_" not in name:
+            if name not in used and "_tie" not in name and "_sdfrbpq_" not in name and "_slgcp_" not in name:
                 stray = (net, pin)
                 break
         if stray:
