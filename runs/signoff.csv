@@ -33,6 +33,23 @@ digenite_dop_compact,setup_slack_ns,0.369663
 digenite_dop_compact,synth_cells,36946
 digenite_dop_compact,timed_endpoints,25834
 digenite_dop_compact,wire_length_um,2.63247e+06
+digenite_dop_compact_m1,bench_cycles_per_bin,1154
+digenite_dop_compact_m1,bench_samples_per_cycle,1
+digenite_dop_compact_m1,bench_traffic_end_ns,841012
+digenite_dop_compact_m1,bench_traffic_start_ns,551852
+digenite_dop_compact_m1,cell_area_um2,743835
+digenite_dop_compact_m1,core_area_um2,1.94915e+06
+digenite_dop_compact_m1,die_area_um2,1.99734e+06
+digenite_dop_compact_m1,excepted_endpoints,2686
+digenite_dop_compact_m1,exceptions,21
+digenite_dop_compact_m1,hold_slack_ns,0.097404
+digenite_dop_compact_m1,max_delays_ns,67.5
+digenite_dop_compact_m1,period_ns,7.5
+digenite_dop_compact_m1,power_mw,59.1901
+digenite_dop_compact_m1,setup_slack_ns,0.366921
+digenite_dop_compact_m1,synth_cells,36932
+digenite_dop_compact_m1,timed_endpoints,25844
+digenite_dop_compact_m1,wire_length_um,2.64054e+06
 digenite_dop_eco,bench_cycles_per_bin,1154
 digenite_dop_eco,bench_samples_per_cycle,1
 digenite_dop_eco,bench_traffic_end_ns,852532
