@@ -285,7 +285,9 @@ def main():
                 if pin_net.get((gate, gate_enable)) is None:
                     failures.append(f"{gate}/{gate_enable}: input left open")
                 elif gate in in_use:
-                    if enable_master != tie_high or enable[0] not in names:
+                    if enable_master == tie_low and taken:
+                        failures.append(f"{gate}/{gate_enable}: enable tied low, but it clocks {', '.join(taken)} in use")
+                    elif enable_master != tie_high or enable[0] not in names:
                         failures.append(f"{gate}/{gate_enable}: enable of an opened gate not on the group's high tie")
                     if not taken:
                         failures.append(f"{gate}: opened, but it clocks no flop in use")
