@@ -1274,7 +1274,8 @@ signoff-checks-compact-m1: compact-m1-sources
 	@$(MAKE) --no-print-directory check-ctrl-flags
 	@$(MAKE) --no-print-directory compact-m1-paths
 	@$(MAKE) --no-print-directory patch-report LEVEL_BUILD=$(COMPACT_M1_BUILD) LEVEL=$(COMPACT_M1_DESIGN) \
-	    RELEASE_LEVEL=$(COMPACT_DESIGN)
+	    RELEASE_LEVEL=$(COMPACT_DESIGN) RELEASE_NAME="the compact derivative" \
+	    PATCH_REPORT_EXTRA="--chains $(COMPACT_M1_BUILD)/scan_chains.tsv --spares-report $(COMPACT_M1_CHECK_DIR)/spares.rpt"
 
 # ----------------------------------------------------------------------------
 # RES_SAT faulty copies and the STATUS flag module test
@@ -1711,6 +1712,7 @@ signoff-checks-eco-m1:
 patch-report:
 	python3 scripts/patch_report.py --plan $(LEVEL_BUILD)/patch/plan.json --nets $(LEVEL_BUILD)/reports/patch_nets.rpt \
 	    --signoff build/signoff/$(LEVEL)/report.json --release build/signoff/$(RELEASE_LEVEL)/report.json \
+	    $(if $(RELEASE_NAME),--release-name "$(RELEASE_NAME)") $(PATCH_REPORT_EXTRA) \
 	    --output $(LEVEL_BUILD)/reports/patch_report.rpt
 
 # ----------------------------------------------------------------------------

@@ -47,7 +47,10 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--nets', required=True, help='patch_nets.rpt of the patch stage')
     parser.add_argument('--signoff', required=True, help='report.json of the metal revision')
-    parser.add_argument('--release', required=True, help='report.json of the same revision in release 1.2')
+    parser.add_argument('--release', required=True, help='report.json of the frozen level')
+    parser.add_argument('--release-name', default='release 1.2', help='the frozen level, as the report names it')
+    parser.add_argument('--chains', help="the metal revision's scan chain list")
+    parser.add_argument('--spares-report', help="the spare check's report on the metal revision")
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
@@ -99,15 +102,32 @@ def main():
     lines.append('')
 
     # Frozen check
-    lines.append('Frozen check of the metal revision against release 1.2')
+    lines.append('Frozen check of the metal revision against %s' % args.release_name)
     for name in ('cells_added', 'cells_removed', 'cells_resized', 'cells_moved', 'nets_rerouted'):
         lines.append('  %-16s %6g' % (name, figure(patched, name, args.signoff)))
     status = patched.get('checks', {}).get('frozen', {}).get('status') or fail('%s has no frozen check' % args.signoff)
     lines.append('  %-16s %6s' % ('status', status))
     lines.append('')
 
-    # Timing against release 1.2
-    lines.append('Worst figures, metal revision against release 1.2')
+    # Changed instances, chains and reach
+    placed = figure(patched, 'placed_cells', args.signoff)
+    lines.append('Changed instances: %d spares taken into use of %d placed instances (%.3f%%)' %
+                 (len(used), placed, 100.0 * len(used) / placed))
+    if args.chains:
+        lengths = Counter()
+        with open(args.chains) as handle:
+            header = handle.readline().rstrip('\n').split('\t')
+            for line in handle:
+                lengths[dict(zip(header, line.rstrip('\n').split('\t')))['chain']] += 1
+        lines.append('Chain lengths: %s' % '/'.join(str(lengths[chain]) for chain in sorted(lengths, key=int)))
+    if args.spares_report:
+        report = open(args.spares_report).read()
+        farthest = re.search(r'^farthest\s+(.*)$', report, re.M) or fail('%s gives no farthest reach' % args.spares_report)
+        lines.append('Farthest spare reach after the change: %s' % farthest.group(1))
+    lines.append('')
+
+    # Timing against the frozen level
+    lines.append('Worst figures, metal revision against %s' % args.release_name)
     lines.append('  %-40s %10s %10s' % ('figure', 'release', 'metal'))
     for name, label in (('setup_slack_func_slow_1p08V_125C_ns', 'setup, func, slow (ns)'),
                         ('hold_slack_func_fast_1p32V_m40C_ns', 'hold, func, fast (ns)'),
