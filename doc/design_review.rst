@@ -19,8 +19,9 @@ cover it, and rows 23 to 27 come from a review of its plan. Rows 28 to 32
 come from a review of the low-power revision's plan, and rows 33 to 40 from a
 review of its architecture change against the specification's sections on
 clocks, scan, spare cells and the low-power revision, with the first layout's
-figures. Rows 41 to 43 come from a review of the 150 MHz grade's plan, and
-rows 44 to 48 from a review of the compact derivative's plan. Test
+figures. Rows 41 to 43 come from a review of the 150 MHz grade's plan,
+rows 44 to 48 from a review of the compact derivative's plan, and rows 49 to
+53 from a review of the plan of the compact derivative's metal revision. Test
 names are the testbench's runs (``+test=NAME``).
 
 .. list-table::
@@ -513,3 +514,63 @@ names are the testbench's runs (``+test=NAME``).
        clock gating and laid out at 7.5 ns (36,946 cells, the low-power
        revision's count).
      - Sign-off's synthesized cell count of the level (run r35)
+   * - 49
+     - The flag's set path cannot close 7.5 ns in one cycle. The clip decision
+       comes at the end of the 28-bit subtract of stage 5, and a set in the
+       same cycle would add a tap, several hundred um of wire and two or
+       three drive-1 spare gates, 0.5 to 0.8 ns beyond the path into
+       ``residual_s6``. A gate enable on a functional enable would be worse.
+     - Serious
+     - Two registers on both flops of the spare group nearest the clip
+       decision: a clip register on the edge of ``residual_s6``, fed from the
+       clip selects near the group, and RES_SAT behind it, so that its set,
+       clear and read are whole-cycle register paths. The group's gate enable
+       is tied high.
+     - The clip register's setup (+1.263 ns) and hold (+0.592 ns) beside the
+       worst ``residual_s6`` input (+1.224 and +0.313 ns) in
+       ``make compact-m1-paths`` (run r37), and the level's sign-off at
+       7.5 ns
+   * - 50
+     - No net marks a valid stage-5 update. Stage 5 works on held data
+       outside a pass and on random data after reset. Two near full-scale
+       targets of opposite sign, the stronger at h = 63, clip on held data in
+       cycles 2 to 4 and through a wait at step 3. Qualified with
+       ``dest_write`` directly, the set misses hypothesis 0 and adds cycle
+       69's stale result.
+     - Serious
+     - Set = registered clip bit and ``dest_write``, which is exact. The
+       specification and the interface state that the set lands one cycle
+       after the update.
+     - ``res_sat_held`` and ``res_sat_first`` (in the run list behind
+       ``+test=numeric``), the faulty copies ``unqualified`` and
+       ``unregistered`` of ``make check-res-sat-faults``, and the function
+       checks on the patched RTL
+   * - 51
+     - Linking to the nearest chain breaks chain balance. The compact
+       derivative's chains are 720/720/721/720/721/720/721, and a new flop on
+       chain 2, 4 or 6 makes 722.
+     - Medium
+     - Each new flop goes on a chain of 720 flops whose link it lengthens
+       least, two different chains. Section 16.5, step 3, now says so.
+     - The floorplan and scan check (chains 720/721/721/721/721/720/721/133)
+       and the scan shift through all eight chains of the level (run r37)
+   * - 52
+     - CI's time is not planned. CI grew from 7 min 52 s with five levels to
+       15 min 37 s with seven, and an eighth adds a gated synthesis, an early
+       sign-off and function checks with mutants.
+     - Medium
+     - The syntheses that do not depend on each other run side by side with
+       the base's placement, one synthesis of the patched RTL serves the
+       patch stage and the early run, and CI's time is measured on an
+       unloaded machine.
+     - CI's time in the release record (run r38)
+   * - 53
+     - "Not released" for any miss contradicts the requirements, which keep
+       a miss listed and let the hand-off go on.
+     - Minor
+     - The level is held back only where the change cannot be wired on the
+       spares at all. A wired change that misses a limit after three
+       attempts stays in ``signoff/pending`` and the README with its best
+       figure.
+     - The patch was wired on the first attempt and no limit was missed, so
+       ``signoff/pending`` stays empty (runs r37 and r38)

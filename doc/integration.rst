@@ -16,8 +16,10 @@ only added, resized or moved standard cells. Both revisions have the same
 netlist function, pins, outline, macro placement and clock tree, so either one
 drops into the same place in the SoC. Release 1.3 adds metal revision 1 of each
 revision, with STATUS.DET_STALL (section 11). Release 1.4 adds a low-power
-revision of the B stepping (section 12), and release 1.5 a 150 MHz grade
-(section 13). The differences between the two
+revision of the B stepping (section 12), release 1.5 a 150 MHz grade
+(section 13), release 1.6 a compact derivative (section 14), and release 1.7
+its metal revision 1, with STATUS.RES_SAT (section 15). The differences
+between the two
 revisions of release 1.2 are given below.
 
 .. table:: Differences between the revisions
@@ -683,3 +685,82 @@ chip identification register, as in section 11.3. On the views it is told by
 its name in the hand-off folder, by its abstract's size of 1,785.12 by
 1,118.88 um, and by the GDS and DEF checksums of the release 1.6 run. The
 views are written as for the other levels (``make views-compact``).
+
+15. Metal revision 1 of the compact derivative
+==============================================
+
+Release 1.7 adds ``digenite_dop_compact_m1``, the compact derivative with
+STATUS bit 7, RES_SAT, made in the metal layers alone on its spare cells. Its
+outline, pins, pin order, macro places, clock tree and supply pins are the
+compact derivative's, so it drops into the compact derivative's slot with no
+change at the SoC. Sign-off's frozen check holds the base layers, clock tree,
+pins, pin order, outline and ports to the compact derivative's final layout.
+
+15.1 STATUS bit 7
+-----------------
+
+RES_SAT is sticky, 0 after the main reset, and cleared by a write of 1. A
+control reset alone leaves it. It is set in every ``clk`` cycle in which CLEAN
+writes a residual whose I or Q value had to be clipped to 24 bits, one cycle
+after the update is computed, and only for the 64 writes of a pass, the last
+pass of a bin included. A value that lands exactly on a 24-bit limit does not
+set it, and neither does the transform's own saturation. A set wins over a
+clear in the same cycle. Bits 31:8 read as 0 on this level. The other levels
+read bit 7 as 0 and ignore a write to it. The Digenite-DOP Interface, section
+6.3, gives the full definition and which levels have bits 6 and 7.
+
+Software reads STATUS once a frame, as for DET_STALL, and writes 1 to the
+flags that it found set. A set RES_SAT means that a subtracted reflection did
+not cancel, because a target stood near full scale or the point-spread function
+held sidelobes above unity, so the detections that followed it in the same bin
+are suspect. The flag does not say which bin clipped.
+
+15.2 Pins, clocks and supplies
+------------------------------
+
+The pins and their places are those of section 14.2, and the supply pins
+those of section 14.1. The mean arrivals at the registers are given below
+(ns, sign-off's clocks check of record run r37, functional mode). They are
+within 1 ps of the compact derivative's, so the SoC's balance holds.
+
+.. table:: Mean clock arrival at the registers of the compact derivative's metal revision
+
+   =========  ======  =======  ======
+   Clock      Slow    Typical  Fast
+   =========  ======  =======  ======
+   ``clk``    1.957   1.248    0.849
+   ``c_clk``  0.377   0.243    0.163
+   =========  ======  =======  ======
+
+The block's own clock check, with the two flops behind the opened spare gate
+counted, reads an insertion delay of 2.141 ns and a skew of 0.275 ns at the
+slow corner, against the caps of 3.0 ns and 0.6 ns.
+
+15.3 Power
+----------
+
+The power figures come from sign-off's power check on the sustained workload
+at 7.5 ns and the typical corner.
+
+==================================  ===========================  ===========================
+Figure                              Compact derivative           Metal revision 1
+==================================  ===========================  ===========================
+Power in the traffic window         59.16 mW                     59.19 mW
+Power over the whole run            23.52 mW                     23.54 mW
+Static IR drop, worse rail          0.097%                       0.097%
+==================================  ===========================  ===========================
+
+The goal in the traffic window is 62.0 mW. The whole-run figure comes from the
+power check alone, run with ``signoff/analysis/compact_m1_whole_run.toml``.
+
+15.4 Views and telling the levels apart
+---------------------------------------
+
+``make views-compact-m1`` writes the level's views, with the same files and
+checks as section 5. The netlist holds the spare cells in use under their
+spare names (``spare_28_sdfrbpq_1_0`` holds the clip register and
+``spare_28_sdfrbpq_1_1`` RES_SAT), and scan chains 1 and 3 hold 721 flops
+each. Software cannot tell this level from the compact derivative until a
+clip sets bit 7, so the SoC records the level in its own revision register,
+as in section 11.3. The GDS and DEF checksums of the release 1.7 run tell the
+views apart.

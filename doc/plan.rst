@@ -1349,7 +1349,9 @@ A metal change that takes a spare flop into use runs the steps below.
    register loads only in some cycles, ``GATE`` can take the functional enable
    instead, and the group's mux is not needed as a hold mux.
 3. The flop's ``D``, ``RESET_B`` and ``Q`` are wired as in section 14, and its
-   ``SCE`` and ``SCD`` link it into the nearest chain.
+   ``SCE`` and ``SCD`` link it into the ``clk`` chain of 720 flops whose link
+   it lengthens least, as in section 15.2. Two new flops go into two different
+   chains, so chains 0 to 6 still differ by one flop at most.
 4. The other flop of the group is clocked from then on, with its inputs still
    tied.
 5. The metal revision's sign-off times the flop with a clock that arrives
@@ -1784,8 +1786,9 @@ Spare groups and reach                     80, 178.0 um        57, 169.7 um
 The wires are 4.9% shorter and the cells 2.2% smaller, but the power in the
 traffic window is 0.12 mW higher, and over the whole run 0.14 mW lower. The SRAMs (14.26 mW) and the clock network
 (10.03 mW) dominate it, and neither shrinks with the outline. No pin is over
-its transition limit, and the closest comes within 0.213 ns of it, so every
-transition stays under 0.79 ns, within the aim of 0.9 ns.
+its transition limit. The worst transition at the slow corner is 0.730 ns, at
+``rebuffer9034/A`` on the ``scan_mode`` tree in both modes, within the aim of
+0.9 ns (``make worst-transition``, on run r36's layout and extraction).
 
 18.7 Checks of the level
 ------------------------
@@ -1799,3 +1802,212 @@ final netlists, reset, equivalence with the gating hints, the spare and clock
 gate checks with their faulty copies, and the port part of the drop-in check
 against the low-power revision, which fails on a copy with a renamed port.
 Sign-off's early run of the level reads its synthesized netlist in CI.
+
+19. Metal revision 1 of the compact derivative
+==============================================
+
+19.1 Level
+----------
+
+Release 1.7 adds an eighth level, ``digenite_dop_compact_m1``: the compact
+derivative with STATUS bit 7, RES_SAT, made in the metal layers alone on its
+spare cells. The change is the patch ``eco/res_sat.patch``, which make applies
+to a copy of the RTL, model and bench after ``eco/det_stall.patch``
+(``make compact-m1-sources``). The copy is synthesized with the compact
+derivative's script and settings in the level's own build folder, and that one
+netlist serves both the patch stage and the early sign-off of the level.
+``design_compact_m1.json`` names it for the sign-off command. The level's
+frozen check starts from the compact derivative's final layout as make
+rebuilds it, and keeps the base layers, the clock tree, the pins, their order,
+the outline and the ports, with no exception. The seven released levels
+rebuild byte for byte, and ``make check-released-defs`` holds all seven final
+DEFs to their hashes before the new level is built.
+
+The level is the first metal change on a layout whose spare flops stand
+behind spare clock gates tied low (section 16.5), so it also runs that
+procedure on a real change.
+
+19.2 Function
+-------------
+
+A CLEAN update that clips means that the subtracted reflection did not
+cancel, because a target stands near full scale or because the point-spread
+function was loaded with sidelobes above unity. The later detections of the
+bin are then suspect. RES_SAT records it, and software reads it once a frame
+(Digenite-DOP Interface, section 6.3).
+
+The subtract stage's clip decision (section 4, ``sat24`` of the CLEAN update)
+is registered as ``update_clip_s6`` on the same edge as ``residual_s6``, high
+where the I or the Q value left the 24-bit range. RES_SAT is set in every
+``clk`` cycle in which that bit is high and ``dest_write`` is asserted, which is
+cycles 6 to 69 of a pass, so the set lands one cycle after the update and only
+for the 64 hypotheses of a pass. The register is clocked by ``clk`` ahead of
+the datapath gate, because its spare flop's gate enable is tied high. Both
+clocks agree whenever ``dest_write`` reads the bit, since the datapath gate is
+open for the whole pass. Stage 5 works on held or unreset values outside a
+pass, so nothing but ``dest_write`` may qualify the set. A value that lands
+exactly on -2^23 or 2^23 - 1 does not set the flag. The flag is cleared by the
+main reset and by a STATUS write with bit 7 at 1, and a set wins over a clear
+in the same cycle. The control reset alone leaves it. A clip in a bin's last
+pass counts, although that residual is never read. The transform's own
+saturation of the spectrum is not included, since its eight saturators sit in
+the lanes and would take more spare cells than one metal change should.
+
+The bench adds six tests to the patched copy: the I and the Q component
+clipping alone, only hypothesis 0 clipping (a target at h* = 1 with gain 1.5
+at distance 1), a clipping value held in the stage outside a pass while CLEAN
+waits at step 3 (the flag stays 0), a value exactly on the limit (the flag
+stays 0), and the flag's hold, clear, main reset and control reset. They run
+in one of the twelve bench runs, behind the numeric test, and the workload
+test is unchanged. ``make check-res-sat-faults`` builds fourteen copies of the
+RTL with the flag's logic wrong and requires each to fail its test. A
+testbench of the control register module, ``make check-ctrl-flags``, drives
+each sticky flag's set and a STATUS clear in the same cycle on the compact
+derivative and on this level, and fails on a copy in which the clear wins.
+
+19.3 Patch
+----------
+
+The netlist-driven patch stage of section 15.2 runs on the compact derivative's
+final layout (``make compact-m1``), with the steps of section 16.5. Its
+options for this level put both new registers on the two flops of one spare
+group, the group nearest the sources of the clip register, open that group's
+gate, take the reset and scan enable of each new flop from the nearest copy in
+their trees of buffers and inverters, and drive the new flag's output through
+a spare ``sg13g2_buf_4``. The stage finds a taken flop's gate as the driver of
+its clock net, and the patched netlist's inferred gates take the frozen
+netlist's names by the registers that they clock, since a new synthesis can
+number its gates differently. One pattern set first gave the flag's ``D`` a
+cut on two nets that matched by simulation only, and the proof's
+counterexample showed a STATUS write with bit 7 at 0. That counterexample
+joined the patterns as a witness and the points were cut again. The patch is
+given below.
+
+.. table:: Patch of the compact derivative's metal revision
+
+   ==========================================  ====================================================
+   Point                                       Patch
+   ==========================================  ====================================================
+   ``u_clean.update_clip_s6`` (new), ``D``     2 gates on the two clip selects, the I select's root
+                                               tapped next to its driver and the Q select's buffered
+                                               copy
+   ``u_ctrl_regs.flags[7]`` (new), ``D``       4 gates on the STATUS write decode, write data bit 7,
+                                               the ``dest_write`` decode, the clip register and the
+                                               flag itself, each far net tapped next to its driver
+   ``u_ctrl_regs.flags[7]``, ``RESET_B``       wire to a copy of the flags' synchronized reset,
+                                               tapped next to its driver
+   ``u_ctrl_regs.read_value[7]``, ``D``        2 gates on its old ``D`` net, the STATUS read decode
+                                               and the flag, through the drive buffer
+   Spare clock gate                            ``spare_28_slgcp_1_0``, ``GATE`` from the low tie to
+                                               the group's high tie
+   Spares in use                               2 flops, 1 clock gate, 8 gates, 7 ``sg13g2_buf_4``
+                                               (6 taps, 1 drive), in 9 groups
+   Nets routed again                           46, of which 17 are new
+   Scan                                        chain 3 and chain 1, 720 to 721 flops each
+   ==========================================  ====================================================
+
+The two registers stand in group 28, 71.8 um from the clip selects. The I
+select's root drives only the three inverters that make its copies for the
+residual muxes, so it has no copy of its own polarity, and the stage taps it
+through a buffer placed next to its driver. The root sees one more input pin
+and no long wire. The clip register goes into chain 3 with a detour of
+8.6 um. The flag takes the least detour among the chains still at 720 flops,
+518 um in chain 1, so the chains are 720, 721, 721, 721, 721, 720 and 721 flops
+on ``clk`` and 133 on ``c_clk``. Wired straight, that detour left 0.964 ns of
+transition on the flops' own outputs, so the link into the flag is tapped next
+to its driver and the link out of it goes through the flag's drive buffer. The
+worst transition of the layout is then 0.752 ns.
+
+19.4 Timing of the clip register
+--------------------------------
+
+The clip register's input path is no longer than the residual's. Its setup at
+the slow corner and hold at the fast corner, with the patch stage's
+extraction (``make compact-m1-paths``), are given below beside the worst
+``residual_s6`` input. Its clock arrives through the opened gate.
+
+=====================================  ==========  ==========  ==========================================
+Endpoint                               Setup (ns)  Hold (ns)   Start of the setup path
+=====================================  ==========  ==========  ==========================================
+``update_clip_s6`` (spare flop ``D``)  +1.263      +0.592      ``u_clean.u_datapath.offset_im_s5[7]``
+``flags[7]`` (spare flop ``D``)        +1.588      +0.354      ``u_ctrl_regs.access_addr[6]``
+``residual_s6``, worst of 48           +1.224      +0.313      ``u_clean.u_datapath.offset_im_s5[7]``
+=====================================  ==========  ==========  ==========================================
+
+RES_SAT's set, clear and read then run register to register over a whole
+cycle.
+
+19.5 Results
+------------
+
+The level's sign-off figures are given below beside the compact derivative's
+(record run r37 and release run r36).
+
+=========================================  ===================  ======================
+Figure                                     Compact derivative   Metal revision 1
+=========================================  ===================  ======================
+Setup, worst over modes and corners        +0.370 ns            +0.367 ns
+Hold, worst over modes and corners         +0.097 ns            +0.097 ns
+Power in the traffic window                59.16 mW             59.19 mW
+Power over the whole run                   23.52 mW             23.54 mW
+Mean ``clk`` arrival, slow/typical/fast    1.956/1.247/0.849    1.957/1.248/0.849 ns
+Mean ``c_clk`` arrival, slow/typical/fast  0.377/0.243/0.163    0.377/0.243/0.163 ns
+Clock check, insertion delay and skew      2.140 / 0.275 ns     2.141 / 0.275 ns
+Static IR drop, worse rail                 0.097%               0.097%
+Worst transition, slow corner              0.730 ns             0.752 ns
+Base-layer cells changed                   n/a                  0, 51 nets rerouted
+Spares in use, share of instances          n/a                  18 of 48,047 (0.037%)
+Farthest spare reach                       169.7 um             257.3 um
+=========================================  ===================  ======================
+
+The change costs 0.03 mW in the traffic window, within the goal of 62.0 mW.
+The clock arrivals move by 1 ps at most, so the SoC's balance of the compact
+derivative holds. The worst transition is at the tap buffer of the
+``dest_write`` decode, whose net the tap lengthens. Sign-off counts 51 nets
+rerouted where the patch stage counts 46, because it also counts the nets whose
+wires the router moved beside the patch (the same difference as on the
+release 1.2 metal revisions). The farthest reach grows because eight groups
+are now partly in use and only whole groups count, so a later change on this
+level has fewer whole groups near the CLEAN engine.
+
+19.6 Checks of the level
+------------------------
+
+``make signoff-checks-compact-m1`` runs the compact derivative's checks of
+section 18.7 on the patched layout, with the level's chain list, patch plan and
+RTL, and the checks below. Each check that takes a faulty copy fails on it.
+
+.. table:: Checks of the compact derivative's metal revision
+
+   ===========================  ==========================================================  ===================================
+   Check                        Rule                                                        Faulty copies
+   ===========================  ==========================================================  ===================================
+   Clock tree                   As in section 16.6, with the flops behind an opened gate    An SRAM clock pin open
+                                counted as sinks (2, at 2.051 ns)
+   Floorplan and scan           Section 18.7, chains 720/721/721/721/721/720/721/133        A narrowed channel, a sample pin
+                                                                                            on the north edge
+   Scan shift and reset         All eight chains on the final netlist, and the control      None
+                                outputs after reset
+   Spare cells                  Section 16.5. A gate that the plan opens has its enable     An input left open, an idle spare
+                                on its group's high tie, and a gate tied low clocks no      wired to a patch net, a gate's
+                                flop in use                                                 enable on the high tie, the taken
+                                                                                            flop's gate tied low
+   Clock gates                  The layout holds the compact derivative's synthesis         A test enable moved, a gate
+                                gates and one spare gate a group                            removed
+   Ports                        Names, directions and widths of the compact derivative      A renamed port
+   Equivalence                  The patched synthesis against the patched RTL, and the      The layout with the two new
+                                layout against the patched synthesis register by            registers' names traded
+                                register, the spare flops in use named as their
+                                registers and the idle spare flops and gates taken out
+   RES_SAT                      The six bench tests and the module test of set over         Fourteen RTL copies, and a copy
+                                clear                                                       of each level in which the clear
+                                                                                            wins
+   ===========================  ==========================================================  ===================================
+
+The equivalence is proved in two steps because a direct proof of the layout
+against the patched RTL, with the patched synthesis's hints, left 58
+multiplier bits of the CLEAN datapath undecided after 40 minutes: the base
+layers come from the compact derivative's synthesis, and the hints name the
+other synthesis's nets. Sign-off adds its own checks, among them the frozen
+check of section 19.1, equivalence of the final and the synthesized netlist,
+and the RTL check on the final netlist.

@@ -88,6 +88,7 @@ r36    f3a4a55   release, B m1    7.5     +0.518     0.000     +0.102     0     
 r36    f3a4a55   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r36_release.rst`_
 r36    f3a4a55   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r36_release.rst`_
 r36    f3a4a55   compact release  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r36_release.rst`_
+r37    f19d526   record, cpt m1   7.5     +0.367     0.000     +0.097     0         0      1,415,552      `r37_compact_m1.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -115,6 +116,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r34_release.rst: r34_release.rst
 .. _r35_compact_study.rst: r35_compact_study.rst
 .. _r36_release.rst: r36_release.rst
+.. _r37_compact_m1.rst: r37_compact_m1.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
