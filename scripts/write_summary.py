@@ -603,7 +603,8 @@ def main():
 
     titles = {"base": "Base revision", "eco": "ECO revision (B stepping)",
               "m1": "Metal revision 1 of the base revision", "eco_m1": "Metal revision 1 of the B stepping",
-              "lp": "Low-power revision", "fast": "150 MHz grade", "compact": "Compact derivative"}
+              "lp": "Low-power revision", "fast": "150 MHz grade", "compact": "Compact derivative",
+              "compact_m1": "Metal revision 1 of the compact derivative"}
     sections = []
     for number, fields in enumerate(arguments.revision, start=1):
         revision = Revision(*fields)
