@@ -1626,9 +1626,10 @@ summary:
 
 # Every level from the checkout to GDS: the base first, the ECO round on it,
 # then the patch stage on each into its metal revision, the low-power
-# revision laid out anew, the released final DEFs against their recorded
-# hashes, and the 150 MHz grade, each level with the sign-off command whole
-# and the project's own checks on its final layout. Every part runs, and the target fails at the
+# revision and the 150 MHz grade laid out anew, the compact derivative and
+# the patch stage on it into its metal revision, then the eight released
+# final DEFs against their recorded hashes, each level with the sign-off
+# command whole and the project's own checks on its final layout. Every part runs, and the target fails at the
 # end if any of them failed. SIGNOFF_FLAGS passes --release or --record. The
 # sign-off command stays on a line of its own, away from $(MAKE), so that
 # make -n never starts it.
@@ -1658,10 +1659,10 @@ signoff: $(FINAL)/final.gds
 	signoff run $(FAST_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-fast || echo "own-checks-$(FAST_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory compact || echo "build-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	signoff run $(COMPACT_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-compact || echo "own-checks-$(COMPACT_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory compact-m1 || echo "build-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-released-defs || echo "released-defs" >> $(SIGNOFF_FAILED)
 	signoff run $(COMPACT_M1_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-checks-compact-m1 || echo "own-checks-$(COMPACT_M1_DESIGN)" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
@@ -1720,8 +1721,9 @@ patch-report:
 # ----------------------------------------------------------------------------
 
 # The four levels of release 1.3, the low-power revision of release 1.4, the
-# 150 MHz grade of release 1.5 and the compact derivative of release 1.6 must
-# rebuild to these final DEFs, byte for byte.
+# 150 MHz grade of release 1.5, the compact derivative of release 1.6 and its
+# metal revision of release 1.7 must rebuild to these final DEFs, byte for
+# byte.
 .PHONY: check-released-defs
 
 RELEASED_DEFS    = signoff/released_defs.sha256
