@@ -384,10 +384,10 @@ The merged GDS is now written without the build time in its headers, so a
 rebuild from the committed files gives the same SHA-256 sum. The GDS sums that
 release 1.3 recorded (run r29) were taken from files with build times in their
 headers, and a rebuild does not reproduce them. The SoC may rely on the final
-DEF hashes of the five released levels, which ``signoff/released_defs.sha256``
+DEF hashes of the eight released levels, which ``signoff/released_defs.sha256``
 holds and ``make check-released-defs`` compares, and on the GDS sums of the
-release 1.5 run, which run r34 gives for all six levels (the five of release
-1.4 unchanged from run r32).
+release 1.7 run, which run r38 gives for all eight levels (the seven of
+release 1.6 unchanged from run r36).
 
 12. Low-power revision
 ======================
@@ -762,5 +762,5 @@ spare names (``spare_28_sdfrbpq_1_0`` holds the clip register and
 ``spare_28_sdfrbpq_1_1`` RES_SAT), and scan chains 1 and 3 hold 721 flops
 each. Software cannot tell this level from the compact derivative until a
 clip sets bit 7, so the SoC records the level in its own revision register,
-as in section 11.3. The GDS and DEF checksums of the release 1.7 run tell the
-views apart.
+as in section 11.3. The GDS and DEF checksums of the release 1.7 run (run
+r38) tell the views apart.

@@ -89,6 +89,14 @@ r36    f3a4a55   release, LP      7.5     +0.414     0.000     +0.150     0     
 r36    f3a4a55   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r36_release.rst`_
 r36    f3a4a55   compact release  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r36_release.rst`_
 r37    f19d526   record, cpt m1   7.5     +0.367     0.000     +0.097     0         0      1,415,552      `r37_compact_m1.rst`_
+r38    cd1337c   release, base    7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r38_release.rst`_
+r38    cd1337c   release, ECO     7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r38_release.rst`_
+r38    cd1337c   release, m1      7.8     +0.818     0.000     +0.064     0         0      1,451,094      `r38_release.rst`_
+r38    cd1337c   release, B m1    7.5     +0.518     0.000     +0.102     0         0      1,451,211      `r38_release.rst`_
+r38    cd1337c   release, LP      7.5     +0.414     0.000     +0.150     0         0      1,432,087      `r38_release.rst`_
+r38    cd1337c   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r38_release.rst`_
+r38    cd1337c   compact release  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r38_release.rst`_
+r38    cd1337c   release, cpt m1  7.5     +0.367     0.000     +0.097     0         0      1,415,552      `r38_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -117,6 +125,7 @@ The project's own checks and their failing inputs are recorded in
 .. _r35_compact_study.rst: r35_compact_study.rst
 .. _r36_release.rst: r36_release.rst
 .. _r37_compact_m1.rst: r37_compact_m1.rst
+.. _r38_release.rst: r38_release.rst
 .. _r02_placement.rst: r02_placement.rst
 .. _r06_routing.rst: r06_routing.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
