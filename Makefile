@@ -1365,6 +1365,18 @@ worst-transition: $(TRANSITION_BUILD)/parasitics/stamp
 	    grep -h '^worst transition' $(TRANSITION_BUILD)/logs/worst_transition_$$mode.log; \
 	done
 
+# Nets of a metal revision against its released level: new, reconnected, and
+# with moved wires only, with those beside the patch plan listed by name
+# (the compact derivative's metal revision by default).
+.PHONY: net-diff
+
+NET_DIFF_RELEASED ?= $(COMPACT_FINAL)/final.def
+NET_DIFF_REVISION ?= $(COMPACT_M1_BUILD)/final/final.def
+NET_DIFF_PLAN     ?= $(COMPACT_M1_BUILD)/patch/plan.json
+
+net-diff:
+	python3 scripts/def_net_diff.py $(NET_DIFF_RELEASED) $(NET_DIFF_REVISION) --plan $(NET_DIFF_PLAN)
+
 # Setup endpoints of one stage grouped by pipeline stage, with the worst
 # path of each group split into logic, wire and clock
 .PHONY: path-groups

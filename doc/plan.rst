@@ -1966,7 +1966,12 @@ derivative holds. The worst transition is at the tap buffer of the
 ``dest_write`` decode, whose net the tap lengthens. Sign-off counts 51 nets
 rerouted where the patch stage counts 46, because it also counts the nets whose
 wires the router moved beside the patch (the same difference as on the
-release 1.2 metal revisions). The farthest reach grows because eight groups
+release 1.2 metal revisions). ``make net-diff``, which compares the two
+final DEFs' nets (run r38), finds the 17 new nets, 29 nets with changed connections, and five
+nets with the same connections and moved wires: ``net6310``, ``net9223``,
+``net9226`` and ``net10045``, and the clock leaf net
+``clknet_leaf_1_clk_trunk_4_out``, which gained a jog on Metal5 near
+(1,672, 457) um. The farthest reach grows because eight groups
 are now partly in use and only whole groups count, so a later change on this
 level has fewer whole groups near the CLEAN engine.
 

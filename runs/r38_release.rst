@@ -104,6 +104,26 @@ corner.
 3. Layouts
 ==========
 
+``make net-diff`` in the release clone, added after the release commit,
+sorts the metal revision's nets against the compact derivative's: 17 new,
+29 reconnected and five with the same connections and moved wires, 51 in
+all as sign-off counts. The patch plan names the 46 new and reconnected
+nets. The five beside it are given below, with the same report for the base
+revision's metal revision beside them (41 nets, ``net4403`` and ``net4410``
+beside the plan, as run r28 found).
+
+.. code-block:: text
+
+   clknet_leaf_1_clk_trunk_4_out            wires moved, 13 wire pieces new, 1 gone
+   net10045                                 wires moved, 5 wire pieces new, 1 gone
+   net6310                                  wires moved, 8 wire pieces new, 4 gone
+   net9223                                  wires moved, 8 wire pieces new, 3 gone
+   net9226                                  wires moved, 12 wire pieces new, 1 gone
+
+The clock leaf net gained a jog on Metal5 near (1,672, 457) um. The frozen
+check holds the clock tree's cells and connections and passed; the mean
+``clk`` arrivals moved by 1 ps at most.
+
 The final DEFs of all eight levels equal the recorded hashes, the compact
 derivative's metal revision's that of run r37 (``0524a071``), which joins
 ``signoff/released_defs.sha256`` after this release. The GDS sums, equal to
