@@ -1259,8 +1259,10 @@ endif
 # port check compares with the compact derivative's final layout. The layout
 # is proved equal to the patched RTL in two steps, the patched synthesis
 # against the RTL and the layout against that synthesis. A direct proof with
-# the patched synthesis's hints left 58 multiplier bits undecided after 40
-# minutes, since the base layers come from the compact derivative's synthesis.
+# the compact derivative's hints left 58 multiplier bits undecided after 40
+# minutes and 37 after 113, since the base layers come from the compact
+# derivative's synthesis and the patched RTL's reference numbers its cells
+# differently.
 COMPACT_M1_CHECKS    ?= $(filter-out check-equiv-place,$(COMPACT_CHECKS)) check-equiv-patch-faults
 COMPACT_M1_CHECK_DIR ?= $(COMPACT_M1_BUILD)/checks_final
 

@@ -2010,9 +2010,12 @@ RTL, and the checks below. Each check that takes a faulty copy fails on it.
    ===========================  ==========================================================  ===================================
 
 The equivalence is proved in two steps because a direct proof of the layout
-against the patched RTL, with the patched synthesis's hints, left 58
-multiplier bits of the CLEAN datapath undecided after 40 minutes: the base
-layers come from the compact derivative's synthesis, and the hints name the
-other synthesis's nets. Sign-off adds its own checks, among them the frozen
+against the patched RTL does not decide the multiplier bits of the CLEAN
+datapath: the base layers come from the compact derivative's synthesis, and
+neither synthesis's hints fit both sides. With the patched synthesis's hints
+598 points were undecided after 10 minutes, and with the compact
+derivative's 142 after 10 minutes, 58 after 40 (run r37) and 37 after
+113 minutes at 12 threads (run r38), each of about 3,000 gates over 33 to 35
+inputs and registers. Sign-off adds its own checks, among them the frozen
 check of section 19.1, equivalence of the final and the synthesized netlist,
 and the RTL check on the final netlist.

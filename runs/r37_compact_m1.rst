@@ -65,13 +65,17 @@ drive buffer: 0.752 ns, at the tap of ``dest_write``'s decode.
 ==============
 
 The compact derivative's direct proof of the final netlist against the RTL
-did not decide on this level.
+did not decide on this level. Each try ended without a verdict when its
+budget ran out, with the compare points below undecided (the tool's lines
+are in ``tools/README.rst``, section 5).
 
-.. code-block:: text
-
-   place: Verdict: INCONCLUSIVE (exit 2): budget-exhausted 598 compare points are not decided   (own hints, 600 s)
-   place: Verdict: INCONCLUSIVE (exit 2): budget-exhausted 142 compare points are not decided   (compact hints, 600 s)
-   place: Verdict: INCONCLUSIVE (exit 2): budget-exhausted 58 compare points are not decided    (compact hints, 2,400 s)
+=========================================  ==========  ==================
+Hints                                      Budget      Points undecided
+=========================================  ==========  ==================
+The patched synthesis's                    600 s       598
+The compact derivative's synthesis's       600 s       142
+The compact derivative's synthesis's       2,400 s     58
+=========================================  ==========  ==================
 
 The base layers come from the compact derivative's synthesis and the patched
 RTL's reference numbers its cells differently, so neither synthesis's hints

@@ -175,4 +175,11 @@ other levels' syntheses, and the early sign-off of all eight levels.
 
 Sign-off's DRC leaves out the density rules on every level, as in runs r34
 and r36. The compact derivative's metal revision is proved equal to its RTL
-in two steps, as in run r37, and not directly.
+in two steps, as in run r37, and not directly. After the release run a
+longer direct proof was tried in the release clone: the job that
+``check-equiv-place`` writes, with the compact derivative's hints, 12 threads
+and a budget of 8,400 s, on the level's final netlist without scan. It ended
+after 6,772 s without a verdict, with 37 compare points undecided, the data
+bits of one multiplier product (``_5790_[18]`` and up, 2,819 to over 3,000
+gates over 33 to 35 inputs and registers each), so the direct proof stays
+open. The tool's lines are in ``tools/README.rst``, section 5.
