@@ -168,7 +168,10 @@ the release run, the views and the summary had ended, and passed in
 11 minutes 24 seconds, against CI's aim of 20 minutes. Each ran the function
 checks of the frozen RTL and of both metal revisions' patched RTL, RES_SAT's
 faulty copies, the flag module test, the layout through placement beside the
-other levels' syntheses, and the early sign-off of all eight levels.
+other levels' syntheses, and the early sign-off of all eight levels. A third run,
+alone in a clean clone of commit 7c2c9bb after the changes that followed the
+release (the released DEF hash, ``make net-diff`` and the documents), passed
+in 10 minutes 33 seconds.
 
 6. Not run
 ==========
