@@ -16,31 +16,26 @@ import json
 import re
 import sys
 
-NET_RE = re.compile(r'^(?:NETS\s+\d+\s*)?-\s+(\S+)')
-
 
 def read_nets(path):
-    # Label: NETS section, one block per net up to its ';'
+    # Label: NETS section, one statement per net up to its ';'
     with open(path) as handle:
         text = handle.read()
-    start = text.find('\nNETS ')
-    end = text.find('END NETS', start)
-    if start < 0 or end < 0:
+    section = re.search(r'^NETS \d+ ;(.*?)^END NETS', text, re.M | re.S)
+    if not section:
         sys.exit(f'{path}: no NETS section')
     nets = {}
-    for block in text[start:end].split(';')[:-1]:
-        block = block.strip()
-        if not block or re.fullmatch(r'NETS\s+\d+', block):
+    for statement in section.group(1).split(';'):
+        words = statement.split()
+        if not words:
             continue
-        match = NET_RE.match(block)
-        if not match:
-            sys.exit(f'{path}: a net block does not start with its name: {block[:60]!r}')
-        name = match.group(1).replace('\\', '')
-        cut = block.find('+')
-        connections = ' '.join((block[:cut] if cut >= 0 else block).split()[2:])
-        routed = block.find('+ ROUTED')
-        wires = frozenset(re.split(r'\s+NEW\s+', block[routed:])) if routed >= 0 else frozenset()
-        nets[name] = (connections, wires)
+        if words[0] != '-':
+            sys.exit(f'{path}: a net statement does not start with its name: {statement.strip()[:60]!r}')
+        head = statement.split('+', 1)[0]
+        connections = ' '.join(head.split()[2:])
+        routed = statement.find('+ ROUTED')
+        wires = frozenset(re.split(r'\s+NEW\s+', statement[routed:].strip())) if routed >= 0 else frozenset()
+        nets[words[1].replace('\\', '')] = (connections, wires)
     return nets
 
 
@@ -74,8 +69,9 @@ def main():
         with open(args.plan) as handle:
             plan = json.load(handle)
         planned = {name.replace('\\', '') for name in plan.get('new_nets', []) + plan.get('touched_nets', [])}
-        beside = [name for name in added + reconnected + moved if name not in planned]
-        unchanged = sorted(name for name in planned if name not in added + reconnected + moved)
+        changed = added + reconnected + moved
+        beside = [name for name in changed if name not in planned]
+        unchanged = sorted(planned - set(changed))
         print(f'in the plan   {len(planned)}, of them unchanged {len(unchanged)}')
         print(f'beside it     {len(beside)}')
         for name in beside:
