@@ -40,7 +40,7 @@ diff -ruN a/rtl/dop_clean.v b/rtl/dop_clean.v
  
      input          bin_pending,
      output         buffer_take,
-@@ -274,6 +275,7 @@
+@@ -283,6 +284,7 @@
      wire [47:0] residual;
      wire [47:0] residual_late;
      wire [47:0] power;
@@ -48,7 +48,7 @@ diff -ruN a/rtl/dop_clean.v b/rtl/dop_clean.v
  
      dop_clean_datapath u_datapath (
          .clk           (gated_clk),
-@@ -282,6 +284,7 @@
+@@ -291,6 +293,7 @@
          .psf_q         (psf_q_s3),
          .spectrum      (source_data),
          .residual      (residual),
@@ -56,7 +56,7 @@ diff -ruN a/rtl/dop_clean.v b/rtl/dop_clean.v
          .residual_late (residual_late),
          .power         (power)
      );
-@@ -291,6 +294,24 @@
+@@ -300,6 +303,24 @@
      assign dest_data  = residual;
  
      // ------------------------------------------------------------------------

@@ -66,7 +66,7 @@ module dop_clean (
     wire        pass_go   = deciding & ~finished & detect_room;
     wire        pass_end  = running & (cycle == PASS_LAST);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             cycle <= 7'd0;
@@ -101,7 +101,7 @@ module dop_clean (
     end
 
     // Iteration count
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n)
             iteration <= 5'd0;
         else if (buffer_take)
@@ -142,14 +142,18 @@ module dop_clean (
     reg  [5:0]  access_addr;
     reg  [31:0] access_data;
 
+    always @(posedge clk) begin
+        if (!rst_n)
+            access <= 1'b0;
+        else
+            access <= psf_req;
+    end
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access      <= 1'b0;
+        if (!rst_n)
             access_capture <= 1'b0;
-        end else begin
-            access      <= psf_req;
+        else
             access_capture <= access & ~access_write;
-        end
     end
 
     always @(posedge clk) begin
@@ -203,7 +207,7 @@ module dop_clean (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             max_iter   <= 5'd16;
             peak_above <= 1'b0;
@@ -227,6 +231,11 @@ module dop_clean (
     assign source_read = fetch;
     assign source_addr = cycle[5:0];
 
+    // The PSF keeps its words through a main reset, so every register that
+    // decides its enable, write or address (access, the pass schedule's
+    // state, cycle, iteration, MAX_ITER and peak flags, and the detection
+    // FIFO's count) is cleared by that reset at a clk edge, never inside the
+    // macro's setup window.
     wire        psf_enable = access | fetch;
     wire        psf_write  = access & access_write;
     wire [5:0]  psf_pin_addr = access ? access_addr : psf_distance;

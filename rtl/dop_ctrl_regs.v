@@ -247,14 +247,14 @@ module dop_ctrl_regs (
     // Coefficient requests
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tw_req  <= 1'b0;
-            psf_req <= 1'b0;
-        end else begin
-            tw_req  <= decode & hit_twiddle & coef_ok;
-            psf_req <= decode & hit_psf & coef_ok;
-        end
+    // The requests clear at a clk edge, never inside a coefficient macro's
+    // setup window, since the macros keep their words through the reset.
+    always @(posedge clk) begin
+        if (!rst_n)
+            {tw_req, psf_req} <= 2'b00;
+        else
+            {tw_req, psf_req} <= {decode & hit_twiddle & coef_ok,
+                                  decode & hit_psf & coef_ok};
     end
 
     assign tw_we     = access_we;

@@ -64,17 +64,24 @@ module dop_detect_out (
         if (!rst_n) begin
             write_ptr <= 2'd0;
             read_ptr  <= 2'd0;
-            count     <= 3'd0;
         end else begin
             if (store)
                 write_ptr <= write_ptr + 2'd1;
             if (pop)
                 read_ptr <= read_ptr + 2'd1;
-            if (store && !pop)
-                count <= count + 3'd1;
-            else if (pop && !store)
-                count <= count - 3'd1;
         end
+    end
+
+    // The count gives CLEAN's room for a detection, which decides the PSF
+    // macro's enable, so the main reset clears it at a clk edge and never
+    // inside the macro's setup window.
+    always @(posedge clk) begin
+        if (!rst_n)
+            count <= 3'd0;
+        else if (store && !pop)
+            count <= count + 3'd1;
+        else if (pop && !store)
+            count <= count - 3'd1;
     end
 
     // ------------------------------------------------------------------------

@@ -73,10 +73,7 @@ module dop_transform #(
             state        <= S_IDLE;
             snap_sel     <= 1'b0;
             bin          <= 3'd0;
-            seq_valid    <= 1'b0;
-            seq_chirp    <= 6'd0;
             seq_group    <= 5'd0;
-            seq_base     <= 5'd0;
             snap_release <= 1'b0;
             tr_bin       <= 12'd0;
         end else begin
@@ -95,23 +92,16 @@ module dop_transform #(
 
                 S_WAIT: begin
                     if (tr_ready) begin
-                        seq_valid <= 1'b1;
-                        seq_chirp <= 6'd0;
                         seq_group <= 5'd0;
-                        seq_base  <= 5'd0;
                         state     <= S_SWEEP;
                     end
                 end
 
                 S_SWEEP: begin
-                    seq_chirp <= seq_chirp + 6'd1;
                     if (seq_last) begin
                         seq_group <= seq_group + 5'd1;
-                        seq_base  <= seq_base + BASE_STEP;
-                        if (seq_group == LAST_GROUP) begin
-                            seq_valid <= 1'b0;
-                            state     <= S_DRAIN;
-                        end
+                        if (seq_group == LAST_GROUP)
+                            state <= S_DRAIN;
                     end
                 end
 
@@ -131,6 +121,39 @@ module dop_transform #(
                 // tr_ready still shows the old target in the tr_done cycle
                 default: begin
                     state <= S_WAIT;
+                end
+            endcase
+        end
+    end
+
+    // The read enable, chirp and pair base decide the twiddle banks' enable
+    // and address, so the main reset clears them at a clk edge and never
+    // inside a bank's setup window.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            seq_valid <= 1'b0;
+            seq_chirp <= 6'd0;
+            seq_base  <= 5'd0;
+        end else begin
+            case (state)
+                S_WAIT: begin
+                    if (tr_ready) begin
+                        seq_valid <= 1'b1;
+                        seq_chirp <= 6'd0;
+                        seq_base  <= 5'd0;
+                    end
+                end
+
+                S_SWEEP: begin
+                    seq_chirp <= seq_chirp + 6'd1;
+                    if (seq_last) begin
+                        seq_base <= seq_base + BASE_STEP;
+                        if (seq_group == LAST_GROUP)
+                            seq_valid <= 1'b0;
+                    end
+                end
+
+                default: begin
                 end
             endcase
         end
