@@ -578,6 +578,48 @@ check-reset:
 	    [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(CHECK_DIR)/reset/reset.log
 
 # ----------------------------------------------------------------------------
+# Coefficient macros through a main reset
+# ----------------------------------------------------------------------------
+
+# The twiddle banks and the PSF macro keep their words through a main reset,
+# so no register or latch with a live asynchronous clear or preset may reach
+# a pin that decides their writes (enable, write, read, address, bit mask and
+# data) through combinational cells. The check reads synthesis's netlist by
+# default and the layout's netlist in the own checks. Its faulty copy moves
+# one register of that fan-in onto a live reset net, and the check must fail
+# on it.
+.PHONY: check-coef-reset check-coef-reset-faults check-coef-reset-layout check-coef-reset-levels
+
+COEF_NETLIST    ?= $(NETLIST)
+COEF_CHECK       = python3 scripts/check_coef_reset.py $(addprefix --liberty ,$(SLOW_LIBERTY))
+
+check-coef-reset: $(COEF_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@$(COEF_CHECK) $(COEF_NETLIST) --report $(CHECK_DIR)/coef_reset.rpt
+
+check-coef-reset-faults: check-coef-reset
+	@$(COEF_CHECK) $(COEF_NETLIST) --write-fault $(CHECK_DIR)/coef_reset_fault.v
+	@if $(COEF_CHECK) $(CHECK_DIR)/coef_reset_fault.v --report $(CHECK_DIR)/coef_reset_fault.rpt \
+	        > /dev/null; then \
+	    echo "FAIL: the coefficient reset check passed its faulty copy"; exit 1; \
+	else \
+	    grep -E '^(FAIL|COEFFICIENT)' $(CHECK_DIR)/coef_reset_fault.rpt | sed 's/^/faulty copy: /'; \
+	fi
+
+# The layout's own netlist, as the scan check reads it
+check-coef-reset-layout: $(SCAN_NETLIST)
+	@$(MAKE) --no-print-directory COEF_NETLIST=$(SCAN_NETLIST) check-coef-reset-faults
+
+# Every level's synthesized netlist, for CI
+check-coef-reset-levels: synth m1-synth lp-synth fast-synth compact-synth compact-m1-synth
+	@for netlist in $(NETLIST) $(M1_NETLIST) $(LP_BUILD)/synth/synth.v $(FAST_BUILD)/synth/synth.v \
+	        $(COMPACT_BUILD)/synth/synth.v $(COMPACT_M1_NETLIST); do \
+	    echo "== $$netlist"; \
+	    $(MAKE) --no-print-directory COEF_NETLIST=$$netlist CHECK_DIR=$$(dirname $$netlist)/../checks \
+	        check-coef-reset-faults || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Bench at three lanes
 # ----------------------------------------------------------------------------
 
@@ -743,6 +785,7 @@ ci-flow:
 	$(MAKE) check-equiv-place
 	$(MAKE) check-scan
 	$(MAKE) check-reset
+	$(MAKE) --no-print-directory check-coef-reset-levels
 	$(MAKE) early
 	$(MAKE) --no-print-directory early-levels
 
@@ -1650,7 +1693,7 @@ summary:
 SIGNOFF_JOBS    ?= 12
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FAILED   = $(BUILD)/reports/signoff_failed.txt
-FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset check-spares
+FINAL_CHECKS     = check-clock check-floorplan check-scan check-reset check-spares check-coef-reset-layout
 FINAL_CHECK_DIR  = $(BUILD)/checks_final
 
 signoff: $(FINAL)/final.gds
