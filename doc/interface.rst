@@ -76,12 +76,15 @@ Every accepted sample is written and counted. No accepted sample is lost, so
 The testbench measures this rate in its workload run as the figure
 ``samples_per_cycle``, which is 1 while a snapshot is free.
 
-A segment whose first sample has transferred is not stalled. While ENABLE is 1
-and the main domain is out of reset, ``s_ready`` is high in every cycle in which
-the open segment holds at least 1 and at most 510 samples, and in the cycle after
-its 511th sample transferred. This holds whether the other snapshot is free or
-not, so a source that holds ``s_valid`` high delivers a started segment at one
-sample per cycle.
+While ENABLE is 1, a segment whose first sample has transferred waits at most
+one cycle for ``s_ready``. While ENABLE is 1 and the main domain is out of reset,
+``s_ready`` is high in every cycle in which the open segment holds at least 1 and
+at most 510 samples, and in the cycle after its 511th sample transferred. After
+that, while the open segment holds 511 samples and the other snapshot a closed
+segment, ``s_ready`` is high in every second cycle. This holds whether the other
+snapshot is free or not, so a source that holds ``s_valid`` high delivers a
+started segment at one sample per cycle, with a wait of at most one cycle before
+its 512th sample.
 
 3.2 Segments
 ------------
@@ -129,8 +132,8 @@ each case is given below.
      - Both outcomes apply and both flags are set.
    * - Position that no sample covered
      - Holds the value that this snapshot held at that position before, which is
-       unknown after power-up. Because 512 samples are counted, such a position
-       exists if and only if a duplicate occurred.
+       unknown after power-up and after a main reset. Because 512 samples are
+       counted, such a position exists if and only if a duplicate occurred.
 
 A flag caused by a sample is set within 8 ``clk`` cycles of the sample's
 transfer.
@@ -200,9 +203,10 @@ through a two-flop synchronizer in the ``c_clk`` domain. ``c_rdata`` and
 ``c_ack`` are loaded on the edge after that. The latency from ``c_req`` to
 ``c_ack`` therefore depends on the clock phases and the access. It is about ten
 ``c_clk`` cycles at the nominal clocks, and it is not part of the interface. A
-master waits for ``c_ack`` without a time-out of its own. After ``c_ack`` falls,
-the block accepts the next request only when its acknowledge has returned low
-through the synchronizer, so a request raised early is simply held.
+master waits for ``c_ack`` without a time-out of its own. ``c_clk`` may be
+stopped between accesses, outside a reset. After ``c_ack`` falls, the block
+accepts the next request only when its acknowledge has returned low through the
+synchronizer, so a request raised early is simply held.
 
 The port budgets against ``c_clk`` are 8 ns of input and output delay in a 20 ns
 period, as the Digenite-DOP Specification, section 9.2, derives.
@@ -256,7 +260,8 @@ threshold. The reset value lies above every possible power, so the block emits n
 detection until the thresholds are programmed. A threshold of 0 makes every bin
 run ``MAX_ITER`` passes.
 
-A bin latches MAX_ITER and its zone's threshold when it enters CLEAN. A write to
+A bin enters CLEAN when CLEAN has ended the previous bin and the bin's transform
+has finished. It latches MAX_ITER and its zone's threshold then. A write to
 either register therefore takes effect from the next bin that enters CLEAN, and
 a bin never runs with a mix of old and new values.
 
@@ -413,12 +418,17 @@ in reset. What each reset does is given below.
    * - ``rst_n`` alone
      - Every main-domain register, flag, pipeline and the FIFO take their reset
        values. Both snapshots become free and an open segment is discarded. The
-       TWIDDLE and PSF contents are kept. ``s_ready`` and ``d_valid`` are low.
-       A control transfer in flight is not acknowledged while the main domain is
-       in reset. Once the main domain is out of reset, the transfer is carried
-       out (a second time if it had already taken effect) and acknowledged. A transfer whose
-       ``c_ack`` has already risen finishes normally. Other ``c_clk``-domain
-       state is unchanged.
+       TWIDDLE and PSF contents are kept. A reset during a coefficient write
+       leaves the addressed word either as it was or with the written value, and
+       no other word changes. ``s_ready`` and ``d_valid`` are low. A control
+       transfer in flight is not acknowledged from the 3rd ``c_clk`` edge after
+       ``rst_n`` falls until the main domain is out of reset. At the first two,
+       ``c_ack`` can still rise for a transfer carried out before the reset,
+       which then finishes normally. An assertion close to a ``c_clk`` edge may
+       be counted from the following edge. Once the main domain is out of reset,
+       the transfer is carried out (a second time if it had already taken
+       effect) and acknowledged. A transfer whose ``c_ack`` has already risen
+       finishes normally. Other ``c_clk``-domain state is unchanged.
    * - ``c_rst_n`` alone
      - The ``c_clk`` domain is cleared (``c_ack`` = 0, ``c_rdata`` = 0, the
        request dropped), and requests are ignored. Main-domain registers and

@@ -175,17 +175,19 @@ the next cycle. Spectrum word h holds I in bits 47:24 and Q in bits 23:0, and
 bits 63:48 are written as 0. The transform needs a free target buffer to start a
 bin.
 
-The transform's cycles per bin are derived below for each lane count. The drain
-(snapshot and twiddle reads, bank mux, multiply, accumulate, round and the last
-write) is about ten cycles.
+The transform's cycles per bin are given below for each lane count. When the
+transform sets the rate (``MAX_ITER`` = 1), the design takes the cycles between
+bins in the table, every bin alike. The figure for one lane, which is never
+built, is an estimate with a drain (snapshot and twiddle reads, bank mux,
+multiply, accumulate, round and the last write) of about ten cycles.
 
-=========  ======  ===========================  ============  =============
-``LANES``  Groups  Multiply-accumulate cycles   With drain    Against 1,168
-=========  ======  ===========================  ============  =============
-1          32      2,048                        about 2,058   890 over
-2          16      1,024                        about 1,034   134 spare
-3          11      704                          about 714     454 spare
-=========  ======  ===========================  ============  =============
+=========  ======  ===========================  ==============  =============
+``LANES``  Groups  Multiply-accumulate cycles   Between bins    Against 1,168
+=========  ======  ===========================  ==============  =============
+1          32      2,048                        about 2,058     890 over
+2          16      1,024                        1,045           123 spare
+3          11      704                          727             441 spare
+=========  ======  ===========================  ==============  =============
 
 One lane misses the bin rate by 76%, and a frame would take 65.8 ms. It stays
 legal for the parameter but is never built. With two or three lanes the transform
@@ -197,8 +199,9 @@ finishes inside CLEAN's worst case, so CLEAN sets the rate.
 6.1 Sequence
 ------------
 
-The transform hands over the spectrum X0 with its peak (h0, A0, pow0). When the
-bin enters CLEAN, CLEAN latches ``MAX_ITER`` and the threshold of the bin's zone,
+The transform hands over the spectrum X0 with its peak (h0, A0, pow0). A bin
+enters CLEAN when CLEAN has ended the previous bin and the bin's transform has
+finished. CLEAN then latches ``MAX_ITER`` and the threshold of the bin's zone,
 so a register write takes effect from the next bin that enters CLEAN. With the
 iteration k starting at 0, the loop below runs.
 
@@ -264,8 +267,8 @@ write at cycle 69 comes before the next pass reads that buffer at cycle 72.
 A pass takes 72 cycles, so 16 passes take 1,152 cycles. The bin switch (the end
 test, the buffer rotation and the first reads of the next bin) must take at most
 16 cycles, so that a sustained workload at 16 iterations measures at most 1,168
-cycles per bin. The transform of the next bin, at about 1,034 cycles with two
-lanes, is finished before that point. The workload run of the testbench measures
+cycles per bin. The transform of the next bin, whose cycles section 5 gives,
+is finished before that point. The workload run of the testbench measures
 the figure, which is also the sign-off goal ``bench_cycles_per_bin``.
 
 7. Size and lane count
