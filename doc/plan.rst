@@ -336,6 +336,28 @@ clear its handshake state. In scan mode the synchronized resets are bypassed.
 What each reset does, and its minimum length, are specified in the Digenite-DOP
 Interface, section 8.
 
+The twiddle banks and the PSF keep their words through a main reset, so no
+register with an asynchronous clear may reach a pin that decides their writes
+(enable, write, read, address, bit mask and data). Otherwise a reset asserted
+in the setup window of a coefficient write would change those pins at an
+arbitrary time against the macro's clock edge, and the macro could corrupt a
+word. The registers in that fan-in, and the PSF request beside the twiddle
+request, are therefore cleared synchronously by the main reset, which the
+minimum reset length of 4 ``clk`` cycles allows. They are listed below. Every other main-domain register keeps its asynchronous clear.
+
+==========================  ===========================================  =================
+Unit                        Registers                                    Macros
+==========================  ===========================================  =================
+``u_ctrl_regs``             ``tw_req``, ``psf_req``                      Twiddle banks
+``u_transform``             ``seq_valid``, ``seq_chirp``, ``seq_base``   Twiddle banks
+``u_clean``                 ``access``, ``state``, ``cycle``,            PSF
+                            ``iteration``, ``max_iter``, ``peak_above``
+``u_detect``                ``count``                                    PSF
+==========================  ===========================================  =================
+
+The project's coefficient reset check (``make check-coef-reset``) holds every
+level's synthesized and final netlists to this rule.
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``dop_clock_gate``, with the test
 enable on ``scan_en``. Each lane, the CLEAN datapath, the writer, the threshold
 table and the control registers have their own gate.
