@@ -943,7 +943,7 @@ $(M1_NETLIST): $(BUILD)/stamps/m1_synth.sha
 # Patch stage
 # ----------------------------------------------------------------------------
 
-# The same stage patches each revision's final layout of release 1.2 into its
+# The same stage patches each revision's final layout into its
 # metal revision: it compares the two netlists, cuts each changed register's
 # cone at nets that the layout already has, maps the rest onto spare kinds,
 # proves each piece, wires it onto free spares and routes the touched nets.
@@ -1747,7 +1747,7 @@ signoff-checks-eco:
 	    SPARES_SAME_AS=$(FINAL)/final.def)
 
 # Each metal revision's checks read its own chain list, patch plan and the
-# patched RTL, and hold its spares to release 1.2's cells and places. The
+# patched RTL, and hold its spares to the revision's cells and places. The
 # spare check is also seen failing on faulty copies of the level's layout.
 M1_CHECKS        = $(FINAL_CHECKS:check-spares=check-spares-faults)
 
@@ -1764,7 +1764,7 @@ signoff-checks-eco-m1:
 	@$(MAKE) --no-print-directory patch-report LEVEL_BUILD=$(ECO_M1_BUILD) LEVEL=$(ECO_M1_DESIGN) RELEASE_LEVEL=$(ECO_DESIGN)
 
 # The patch's size, spares, nets and frozen figures, and the level's worst
-# timing and transition against release 1.2's, from both whole sign-off runs
+# timing and transition against the revision's, from both whole sign-off runs
 .PHONY: signoff-checks-m1 signoff-checks-eco-m1 patch-report
 
 patch-report:
@@ -1777,9 +1777,7 @@ patch-report:
 # Released final DEFs
 # ----------------------------------------------------------------------------
 
-# The four levels of release 1.3, the low-power revision of release 1.4, the
-# 150 MHz grade of release 1.5, the compact derivative of release 1.6 and its
-# metal revision of release 1.7 must rebuild to these final DEFs, byte for
+# The eight levels of release 1.8 must rebuild to these final DEFs, byte for
 # byte.
 .PHONY: check-released-defs
 

@@ -48,7 +48,7 @@ def main():
     parser.add_argument('--nets', required=True, help='patch_nets.rpt of the patch stage')
     parser.add_argument('--signoff', required=True, help='report.json of the metal revision')
     parser.add_argument('--release', required=True, help='report.json of the frozen level')
-    parser.add_argument('--release-name', default='release 1.2', help='the frozen level, as the report names it')
+    parser.add_argument('--release-name', default='the revision', help='the frozen level, as the report names it')
     parser.add_argument('--chains', help="the metal revision's scan chain list")
     parser.add_argument('--spares-report', help="the spare check's report on the metal revision")
     parser.add_argument('--output', required=True)

@@ -36,7 +36,7 @@ name = "shift"
 sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_rules.sdc"]
 
 # ============================================================================
-# Frozen from release 1.6
+# Frozen from the compact derivative
 # ============================================================================
 
 # The start is the compact derivative's final layout, rebuilt by make. The
@@ -46,7 +46,7 @@ sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_r
 start  = "build/digenite_dop_compact/final/final.def"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = []
-reason = "metal revision 1 of the compact derivative changes the metal layers alone, on spare cells of release 1.6's layout"
+reason = "metal revision 1 of the compact derivative changes the metal layers alone, on spare cells of the compact derivative's layout"
 
 # ============================================================================
 # Power

@@ -30,17 +30,17 @@ name = "shift"
 sdc  = ["constraints/digenite_dop_shift.sdc", "constraints/digenite_dop_design_rules.sdc"]
 
 # ============================================================================
-# Frozen from release 1.2
+# Frozen from the revision's own layout
 # ============================================================================
 
-# The start is release 1.2's final layout of the same revision, rebuilt by make
+# The start is the same revision's final layout, rebuilt by make
 # in this build folder. The patch stage only rewires spare cells and routes
 # the nets that it touched, so the base layers keep every cell in its place.
 [frozen]
 start  = "build/digenite_dop/final/final.def"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = []
-reason = "metal revision 1 changes the metal layers alone, on spare cells of release 1.2's layout"
+reason = "metal revision 1 changes the metal layers alone, on spare cells of the same revision's layout"
 
 # ============================================================================
 # Design rules
