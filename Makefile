@@ -593,30 +593,38 @@ check-reset:
 COEF_NETLIST    ?= $(NETLIST)
 COEF_CHECK       = python3 scripts/check_coef_reset.py $(addprefix --liberty ,$(SLOW_LIBERTY))
 
+# The check on one netlist, then on its faulty copy, which must fail, as one
+# shell command. It runs inside the calling target, since a make below it
+# would not hold the layout that -o holds.
+# $(call coef_reset_check,NETLIST,CHECK_DIR)
+coef_reset_check = mkdir -p $(2) && $(COEF_CHECK) $(1) --report $(2)/coef_reset.rpt && \
+                   $(COEF_CHECK) $(1) --write-fault $(2)/coef_reset_fault.v && \
+                   if $(COEF_CHECK) $(2)/coef_reset_fault.v --report $(2)/coef_reset_fault.rpt > /dev/null; then \
+                       echo "FAIL: the coefficient reset check passed its faulty copy"; exit 1; \
+                   else \
+                       grep -E '^(FAIL|COEFFICIENT)' $(2)/coef_reset_fault.rpt | sed 's/^/faulty copy: /'; \
+                   fi
+
 check-coef-reset: $(COEF_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	@$(COEF_CHECK) $(COEF_NETLIST) --report $(CHECK_DIR)/coef_reset.rpt
 
-check-coef-reset-faults: check-coef-reset
-	@$(COEF_CHECK) $(COEF_NETLIST) --write-fault $(CHECK_DIR)/coef_reset_fault.v
-	@if $(COEF_CHECK) $(CHECK_DIR)/coef_reset_fault.v --report $(CHECK_DIR)/coef_reset_fault.rpt \
-	        > /dev/null; then \
-	    echo "FAIL: the coefficient reset check passed its faulty copy"; exit 1; \
-	else \
-	    grep -E '^(FAIL|COEFFICIENT)' $(CHECK_DIR)/coef_reset_fault.rpt | sed 's/^/faulty copy: /'; \
-	fi
+check-coef-reset-faults: $(COEF_NETLIST)
+	@$(call coef_reset_check,$(COEF_NETLIST),$(CHECK_DIR))
 
 # The layout's own netlist, as the scan check reads it
 check-coef-reset-layout: $(SCAN_NETLIST)
-	@$(MAKE) --no-print-directory COEF_NETLIST=$(SCAN_NETLIST) check-coef-reset-faults
+	@$(call coef_reset_check,$(SCAN_NETLIST),$(CHECK_DIR))
 
-# Every level's synthesized netlist, for CI
+# Every level's synthesized netlist, for CI, each with its check folder
+# beside its synthesis
+COEF_LEVEL_NETLISTS = $(NETLIST) $(M1_NETLIST) $(LP_BUILD)/synth/synth.v $(FAST_BUILD)/synth/synth.v \
+                      $(COMPACT_BUILD)/synth/synth.v $(COMPACT_M1_NETLIST)
+
 check-coef-reset-levels: synth m1-synth lp-synth fast-synth compact-synth compact-m1-synth
-	@for netlist in $(NETLIST) $(M1_NETLIST) $(LP_BUILD)/synth/synth.v $(FAST_BUILD)/synth/synth.v \
-	        $(COMPACT_BUILD)/synth/synth.v $(COMPACT_M1_NETLIST); do \
+	@for netlist in $(COEF_LEVEL_NETLISTS); do \
 	    echo "== $$netlist"; \
-	    $(MAKE) --no-print-directory COEF_NETLIST=$$netlist CHECK_DIR=$$(dirname $$netlist)/../checks \
-	        check-coef-reset-faults || exit 1; \
+	    $(call coef_reset_check,$$netlist,$$(dirname $$netlist)/../checks) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
