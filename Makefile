@@ -1182,12 +1182,15 @@ gated_checks     = $(patsubst check-clock,check-clock-faults,$(patsubst check-fl
 
 # Metal revision 1's function at 7.5 ns in the B stepping's frame. Power
 # patches in eco/ (power_*.patch) are applied after the metal revision's
-# patch.
+# patch. The trunk takes the released levels' step of 350 um and six buffers.
+# On the mended RTL's layout a step of 520 um, with four, put the mean clk
+# arrival 127 ps before the B stepping's at the slow corner, and six put it
+# 57 ps after (run r39).
 LP_DESIGN         = $(DESIGN)_lp
 LP_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/power_*.patch))
 LP_PERIOD         = 7.5
 LP_FRAME          = $(B_FRAME)
-LP_LEVEL_SETTINGS = TRUNK_STEP=520
+LP_LEVEL_SETTINGS =
 LP_CHECKS         = $(call gated_checks,check-dropin-faults)
 
 $(eval $(call gated_level,LP,lp))
@@ -1201,10 +1204,7 @@ $(eval $(call gated_level,LP,lp))
 # (speed_*.patch) are applied after the metal revision's patch. Synthesis
 # maps for 1.0 ns below the layout period, as the released levels do. The
 # placement's repair aims at the path analysis's screen of +0.8 ns and the
-# later repairs at +0.45 ns. The trunk keeps the released levels' step of
-# 350 um, whose two more trunk buffers than the low-power revision's bring the
-# mean clk arrival near the B stepping's. FAST_EXTRA takes a trial's settings
-# on top.
+# later repairs at +0.45 ns. FAST_EXTRA takes a trial's settings on top.
 FAST_DESIGN         = $(DESIGN)_fast
 FAST_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/speed_*.patch))
 FAST_PERIOD         = 6.667
