@@ -97,6 +97,15 @@ r38    cd1337c   release, LP      7.5     +0.414     0.000     +0.150     0     
 r38    cd1337c   release, fast    6.667   +0.240     0.000     +0.128     0         0      1,433,947      `r38_release.rst`_
 r38    cd1337c   compact release  7.5     +0.370     0.000     +0.097     0         0      1,415,552      `r38_release.rst`_
 r38    cd1337c   release, cpt m1  7.5     +0.367     0.000     +0.097     0         0      1,415,552      `r38_release.rst`_
+r39    42b7d62+  recovery, base   7.8     +0.433     0.000     +0.125     0         0      1,452,297      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, base     7.8     +1.003     0.000     +0.081     0         0      1,458,688      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, ECO      7.5     +0.703     0.000     +0.110     0         0      1,458,724      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, m1       7.8     +1.003     0.000     +0.082     0         0      1,458,688      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, B m1     7.5     +0.703     0.000     +0.110     0         0      1,458,724      `r39_coefficient_reset.rst`_
+r39    55ca7bf   record, LP       7.5     +0.818     0.000     +0.135     0         0      1,429,251      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, fast     6.667   +0.186     0.000     +0.093     0         0      1,429,454      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, compact  7.5     +0.839     0.000     +0.095     0         0      1,416,031      `r39_coefficient_reset.rst`_
+r39    42b7d62   record, cpt m1   7.5     +0.758     0.000     +0.094     0         0      1,416,031      `r39_coefficient_reset.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -145,3 +154,4 @@ The project's own checks and their failing inputs are recorded in
 .. _r22_record.rst: r22_record.rst
 .. _r23_release.rst: r23_release.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
+.. _r39_coefficient_reset.rst: r39_coefficient_reset.rst
