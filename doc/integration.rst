@@ -18,9 +18,13 @@ drops into the same place in the SoC. Release 1.3 adds metal revision 1 of each
 revision, with STATUS.DET_STALL (section 11). Release 1.4 adds a low-power
 revision of the B stepping (section 12), release 1.5 a 150 MHz grade
 (section 13), release 1.6 a compact derivative (section 14), and release 1.7
-its metal revision 1, with STATUS.RES_SAT (section 15). The differences
-between the two
-revisions of release 1.2 are given below.
+its metal revision 1, with STATUS.RES_SAT (section 15). Release 1.8 lays all
+eight levels out again, because the registers that decide the writes of the
+twiddle banks and the PSF macro now take the main reset as a synchronous
+clear. The pins stay on their edges and in their regions, but their places
+differ from release 1.7's, so the SoC takes them from the release 1.8
+abstracts. The differences between the base revision and the ECO revision are
+given below.
 
 .. table:: Differences between the revisions
 
@@ -28,21 +32,20 @@ revisions of release 1.2 are given below.
    Item                            Base (``digenite_dop``)      ECO (``digenite_dop_eco``)
    ==============================  ===========================  ===========================
    ``clk`` period                  7.8 ns                       7.5 ns
-   Changed instances               none (the start)             10 added hold cells (6
-                                                                delay cells, 4 buffers),
+   Changed instances               none (the start)             4 added hold cells (1
+                                                                delay cell, 3 buffers),
                                                                 none resized or moved
-                                                                (0.02%)
-   Hold slack, fast corner         +0.064 ns                    +0.102 ns
-   Setup slack, slow corner        +0.818 ns at 7.8 ns          +0.518 ns at 7.5 ns
-   Worst transition, slow corner   0.985 ns (limit 1.0 ns)      0.985 ns (limit 1.0 ns)
-   Power on the workload           32.7 mW at 7.8 ns            33.5 mW at 7.5 ns
+                                                                (0.007%)
+   Hold slack, fast corner         +0.081 ns                    +0.110 ns
+   Setup slack, slow corner        +1.003 ns at 7.8 ns          +0.703 ns at 7.5 ns
+   Worst transition, slow corner   0.938 ns (limit 1.0 ns)      0.938 ns (limit 1.0 ns)
+   Power on the workload           32.8 mW at 7.8 ns            33.7 mW at 7.5 ns
    Views                           ``make views``               ``make views-eco``
    ==============================  ===========================  ===========================
 
-The figures come from run r25 of commit 81c0afe, the release 1.2 candidate
-with spare cells, which the repository's ``runs/`` folder records. Its views
-were written by ``make views`` and ``make views-eco`` of section 5 and passed
-every view check.
+The figures come from the sign-off of run r39 on the layouts of release 1.8.
+The views of both revisions were written from those layouts by ``make views``
+and ``make views-eco`` of section 5 and passed every view check.
 
 The SoC carries four instances of ``digenite_dop``. Each serves 16 of the 64
 virtual channels over 256 range bins, which is 4,096 bins a frame. The channel
@@ -94,21 +97,22 @@ measured mean arrival of each revision is given below for the SoC's tree.
    =============  =========  ===============  ===============  ===============
    Revision       Clock      Slow (ns)        Typical (ns)     Fast (ns)
    =============  =========  ===============  ===============  ===============
-   Base (7.8 ns)  ``clk``    1.941            1.241            0.850
-   Base (7.8 ns)  ``c_clk``  0.368            0.237            0.159
-   ECO (7.5 ns)   ``clk``    1.941            1.241            0.850
-   ECO (7.5 ns)   ``c_clk``  0.368            0.237            0.159
+   Base (7.8 ns)  ``clk``    1.971            1.263            0.864
+   Base (7.8 ns)  ``c_clk``  0.377            0.242            0.162
+   ECO (7.5 ns)   ``clk``    1.971            1.263            0.864
+   ECO (7.5 ns)   ``c_clk``  0.377            0.242            0.162
    =============  =========  ===============  ===============  ===============
 
-The arrivals were measured by the sign-off runs of run r25 (release 1.1:
-1.858, 1.192 and 0.817 ns for ``clk`` at slow, typical and fast) on extracted
-wires, with maximum RC at the slow corner and minimum RC at the fast one. The
-ECO round held the clock tree, so both revisions give the same arrivals to
-within 1 ps. The block's own clock check reads an insertion delay of 2.111 ns
-and a skew of 0.217 ns at the slow corner over every ``clk`` sink of the
-release 1.2 candidate, the ten SRAM clock pins and 144 spare flops included
-(release 1.1: 2.172 ns and 0.348 ns). The hand-off SDC of section 5 carries the early and late
-arrival at each corner.
+The arrivals were measured by sign-off in run r39 on extracted wires, with
+maximum RC at the slow corner and minimum RC at the fast one. The ECO round
+held the clock tree, so both revisions give the same arrivals to within 1 ps.
+The ``clk`` arrivals are 14 to 30 ps later than release 1.7's and the
+``c_clk`` arrivals 3 to 9 ps later, so a tree balanced to release 1.7 must be
+balanced again to the figures above. The block's own clock check reads an
+insertion delay of 2.244 ns and a skew of 0.394 ns at the slow corner over
+every ``clk`` sink of the base revision, the ten SRAM clock pins and 150 spare
+flops included, and 2.245 ns and 0.394 ns on the ECO revision (run r39). The
+hand-off SDC of section 5 carries the early and late arrival at each corner.
 
 3. Port budgets
 ===============
@@ -226,12 +230,11 @@ Liberty and extraction, and times the block's own constraints in a separate
 session in the same way. It compares the worst setup and hold slack of every
 port, and fails where the hand-off reads more than 10 ps more slack than the
 block's own constraints, or where only one of the two sessions times a path.
-Input paths read the same slack under both. Output paths read up to 0.19 ns
-less slack at the slow corner and 0.09 ns less at the fast corner (run r25),
-which is the
-spread between the reference register's early and late arrival, because the
-block's own timing takes the late arrival for an output's setup check and the
-early one for its hold check.
+Input paths read the same slack under both. Output paths read up to 0.20 ns
+less slack at the slow corner and 0.09 ns less at the fast corner (run r39),
+which is the spread between the reference register's early and late arrival,
+because the block's own timing takes the late arrival for an output's setup
+check and the early one for its hold check.
 
 6. Power
 ========
@@ -244,11 +247,12 @@ of Metal1 to TopMetal2.
 
 The static IR drop is computed at the workload's power with each rail fed over
 all 51 of its TopMetal2 pin shapes, which assumes the SoC's straps join them
-along their length. It is 0.64 mV (0.05%) in the base revision and 0.66 mV
-(0.05%) in the ECO revision, against the limit of 3% per rail. The SoC's own
-drop to the pins adds to it and must be budgeted by the SoC. Power on the
-sustained workload at the typical corner is 32.7 mW at 7.8 ns and 33.5 mW at
-7.5 ns, 2.1 mW of it in the SRAMs, whose power comes from their Liberty tables.
+along their length. On the worse rail (``VDD``) it is 0.59 mV (0.049%) in the
+base revision and 0.62 mV (0.051%) in the ECO revision (run r39), against the
+limit of 3% per rail. The SoC's own drop to the pins adds to it and must be
+budgeted by the SoC. Power on the sustained workload at the typical corner is
+32.8 mW at 7.8 ns and 33.7 mW at 7.5 ns (run r39), 2.1 mW of it in the SRAMs,
+whose power comes from their Liberty tables.
 
 7. Scan
 =======
@@ -264,15 +268,15 @@ Specification, section 13, and the chain order is that of the hand-off netlist.
 8. Spare cells
 ==============
 
-Both revisions carry the same 72 spare groups in the same places, for a
-functional change that is to be made in the metal layers alone. Each group
-holds two scan flops with reset, two NAND2, two NOR2, an AOI21, an OAI21, an
-XOR2, an XNOR2, a 2:1 mux, two INV1, an INV4, a BUF1, a BUF4 and five tie
-cells. Every standard cell of the logic has a whole group within 200 um. The
-mix, the siting and the rules for using a spare are given in the Digenite-DOP
-Specification, section 14, and the places of every spare cell in the spare
-check's report (``spares.rpt`` of ``make check-spares``). The spare cells
-appear in the views as follows.
+Both revisions carry the same 75 spare groups in the same places (run r39),
+for a functional change that is to be made in the metal layers alone. Each
+group holds two scan flops with reset, two NAND2, two NOR2, an AOI21, an
+OAI21, an XOR2, an XNOR2, a 2:1 mux, two INV1, an INV4, a BUF1, a BUF4 and
+five tie cells. Every standard cell of the logic has a whole group within
+200 um. The mix, the siting and the rules for using a spare are given in the
+Digenite-DOP Specification, section 14, and the places of every spare cell in
+the spare check's report (``spares.rpt`` of ``make check-spares``). The spare
+cells appear in the views as follows.
 
 ===========  ===================================================================
 View         Spare cells
@@ -283,7 +287,7 @@ Netlist      Instances ``spare_<group>_<cell>_<n>`` with every input on a tie
 GDS, SPEF    Drawn and extracted like any other cell
 LEF          Not visible; they lie under the block's obstructions
 Liberty      No arc: no spare output reaches a port, and the spare flops are
-             144 of the ``clk`` sinks behind the tree
+             150 of the ``clk`` sinks behind the tree
 SDC          No constraint names them
 ===========  ===================================================================
 
@@ -318,38 +322,39 @@ The items below were not checked by the block's sign-off, and are the SoC's.
 11. Metal revision 1
 ====================
 
-Release 1.3 adds metal revision 1 of each revision. The base layers of release
-1.2's two layouts are unchanged, so the same base-layer masks serve both, and
-only the metal masks differ. The levels are given below.
+Release 1.3 adds metal revision 1 of each revision. A metal revision keeps
+the base layers of its revision's layout, so the same base-layer masks serve
+both, and only the metal masks differ. The levels are given below.
 
-.. table:: Levels of release 1.3
+.. table:: Levels of the two revisions and their metal revisions
 
    =======================  ==========================================  =======  ========================
    Level                    Layout                                      Clock    Views
    =======================  ==========================================  =======  ========================
-   ``digenite_dop``         Base revision, release 1.2                  7.8 ns   ``make views``
-   ``digenite_dop_eco``     B stepping (ECO revision), release 1.2      7.5 ns   ``make views-eco``
+   ``digenite_dop``         Base revision                               7.8 ns   ``make views``
+   ``digenite_dop_eco``     B stepping (ECO revision)                   7.5 ns   ``make views-eco``
    ``digenite_dop_m1``      Metal revision 1 of the base revision       7.8 ns   ``make views-m1``
    ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``make views-eco-m1``
    =======================  ==========================================  =======  ========================
 
-Each metal revision signs off with the setup, hold and transition figures of
-its release 1.2 layout (+0.818 / +0.064 ns and 0.985 ns for the base revision,
-+0.518 / +0.102 ns and 0.985 ns for the B stepping), and its power on the
-workload is 2 to 3 uW above that layout's (run r29).
+Each metal revision signs off with the setup slack and worst transition of
+its revision (+1.003 ns and 0.938 ns for the base revision, +0.703 ns and
+0.938 ns for the B stepping). Its hold slack is +0.082 ns on the base revision
+and +0.110 ns on the B stepping, and its power on the workload is 1.3 to
+1.4 uW above its revision's (run r39).
 
 11.1 Register change
 --------------------
 
-Metal revision 1 adds STATUS bit 6, DET_STALL. It is sticky, cleared by a write
-of 1, and 0 after reset. It is set in every ``clk`` cycle in which CLEAN has a
-detection to emit and the detection output (the FIFO and the output register)
-has no room for it, which happens only while ``d_ready`` is held low. A bin can
-then take longer than its 1,168-cycle budget. A set wins over a clear in the
-same cycle, as for the other flags. Bits 31:7 read as 0. In release 1.2's levels
-bit 6 reads as 0 and a write to it is ignored. The Digenite-DOP Interface,
-section 6.3, gives the full definition. Nothing else changes at the ports or
-in the register map.
+Metal revision 1 adds STATUS bit 6, DET_STALL. It is sticky, cleared by a
+write of 1, and 0 after reset. It is set in every ``clk`` cycle in which CLEAN
+has a detection to emit and the detection output (the FIFO and the output
+register) has no room for it, which happens only while ``d_ready`` is held
+low. A bin can then take longer than its 1,168-cycle budget. A set wins over a
+clear in the same cycle, as for the other flags. Bits 31:7 read as 0. In the
+base revision and the B stepping bit 6 reads as 0 and a write to it is
+ignored. The Digenite-DOP Interface, section 6.3, gives the full definition.
+Nothing else changes at the ports or in the register map.
 
 11.2 Views
 ----------
@@ -358,10 +363,10 @@ in the register map.
 revisions under ``build/digenite_dop_m1/views/`` and
 ``build/digenite_dop_eco_m1/views/``, with the same files and checks as
 section 5. The cell and module names stay ``digenite_dop``, and the pins, the
-outline and the abstract are those of release 1.2, so a metal revision drops
+outline and the abstract are those of its revision, so a metal revision drops
 into the same place in the SoC. The Liberty models and parasitics are the
 metal revision's own. The netlist holds the spare cells in use under their
-spare names (for example ``spare_18_sdfrbpq_1_0``, the register of DET_STALL),
+spare names (for example ``spare_19_sdfrbpq_1_0``, the register of DET_STALL),
 and scan chain 0 holds 721 flops.
 
 11.3 Telling the revisions apart
@@ -373,31 +378,63 @@ revision or chip identification register, whose metal-programmable value
 changes with the same metal masks. Software that has no such register can tell
 the two apart by the flag. With a bin whose detections outnumber the output's
 room (more than five) and ``d_ready`` held low until CLEAN waits, a read of
-STATUS returns bit 6 as 1 on a metal revision and as 0 on release 1.2. On the
+STATUS returns bit 6 as 1 on a metal revision and as 0 on its revision. On the
 views, a metal revision is told by its level name in the hand-off folder and by
 its layout checksums (section 11.4).
 
 11.4 Layout checksums
 ---------------------
 
-The merged GDS is now written without the build time in its headers, so a
-rebuild from the committed files gives the same SHA-256 sum. The GDS sums that
-release 1.3 recorded (run r29) were taken from files with build times in their
-headers, and a rebuild does not reproduce them. The SoC may rely on the final
-DEF hashes of the eight released levels, which ``signoff/released_defs.sha256``
-holds and ``make check-released-defs`` compares, and on the GDS sums of the
-release 1.7 run, which run r38 gives for all eight levels (the seven of
-release 1.6 unchanged from run r36).
+The merged GDS is written without the build time in its headers, so a rebuild
+from the committed files gives the same SHA-256 sum. Every level of release
+1.8 is laid out anew, so no sum of an earlier release applies. The SHA-256
+sums of the final DEF of each level, measured in run r39, are given below.
+``signoff/released_defs.sha256`` holds them, and ``make check-released-defs``
+compares a rebuild with them.
+
+.. table:: SHA-256 of the final DEF of each level (run r39)
+
+   ===========================  ================================================================
+   Level                        Final DEF
+   ===========================  ================================================================
+   ``digenite_dop``             971bcdc1b1d8f5408aca1825b0ced57ea62da427723568e72e5268c459925fe1
+   ``digenite_dop_eco``         e10bc9bd1b38770d3865c5d891bf7ed40158272b8205509ae85a4aa1e82bb4b3
+   ``digenite_dop_m1``          7f345788a39d330778f1ecec92b5f96202a7e546e707f12669162087e3d6e80d
+   ``digenite_dop_eco_m1``      fd5d92095a444432a20cfb9c61b1326c18f1e3ebf9bc865aaafdd05e4715f642
+   ``digenite_dop_lp``          7c4178f69d8021dc710ded8d8fb3a4294db219ea8299353eabd7600bbfda0f45
+   ``digenite_dop_fast``        069ad021ba90d7e37957de558d2fd723e925d50ec35996f2df2fd4926b93e493
+   ``digenite_dop_compact``     d496278afe3ed4f80697f3dc3364efad8281a02cadd2051498ddc5c8e1427441
+   ``digenite_dop_compact_m1``  ee7b55afd8bd864a3e8c3f8273b812c783936f30bf038f0ff6d9f331a8c98e9f
+   ===========================  ================================================================
+
+The SHA-256 sums of the merged GDS of each level, measured in run r39, are
+given below.
+
+.. table:: SHA-256 of the merged GDS of each level (run r39)
+
+   ===========================  ================================================================
+   Level                        Merged GDS
+   ===========================  ================================================================
+   ``digenite_dop``             c571e49a001fb4880d3f41c7d89e0c3cc89b6f71c543b7ebd78adf508017ccb8
+   ``digenite_dop_eco``         eb19c1618b90ddf0c19b698a7af1c136b3c1f1c38c3479fbfd6295a1d3de1fc5
+   ``digenite_dop_m1``          69c975f93ceb7210b48d8069661c8d47832567b657afa3fb0e353a54427059ef
+   ``digenite_dop_eco_m1``      f8270205ed4e834d1c3595718f9436e2014979c1998cbb8e4e060e53fb1b39ab
+   ``digenite_dop_lp``          93e07aaad41b5bb0d25bcf71cd13c0ba70f9058fa87eb34b1a75f6ebb7e2fb76
+   ``digenite_dop_fast``        dc7edd44cca1a9a6f54f5556044ee2ba11200215c99b86d130900b2eb24419dc
+   ``digenite_dop_compact``     fdd7bdafd6c877972a88a014b52a8e9057292b514b2e6d79dbd5cfab6362de45
+   ``digenite_dop_compact_m1``  a777e6fe7f3ba8906b0fb8ee35c46231f8a8ce2a5a04c34647934ab963447be5
+   ===========================  ================================================================
 
 12. Low-power revision
 ======================
 
-Release 1.4 adds ``digenite_dop_lp``, a low-power revision of the B stepping at
-7.5 ns (133.3 MHz). It carries the function of metal revision 1,
+Release 1.4 adds ``digenite_dop_lp``, a low-power revision of the B stepping
+at 7.5 ns (133.3 MHz). It carries the function of metal revision 1,
 STATUS.DET_STALL included, and it is laid out anew, with register clock gates
 that synthesis infers from the register enables and a clock tree built for
 them. All its masks are new. It drops into the place of the B stepping in the
-SoC, with the items below unchanged.
+SoC, with the items below unchanged, and the SoC balances its clock tree to
+the level's own arrivals (section 12.2).
 
 * The outline, the pins, their order and shapes, and the ports.
 * The macro places and orientations, and the ``VDD`` and ``VSS`` pins.
@@ -421,59 +458,64 @@ product that loads its coefficients once and then runs frame after frame.
 Figure                              B stepping, metal revision   Low-power revision
                                     1 (``digenite_dop_eco_m1``)  (``digenite_dop_lp``)
 ==================================  ===========================  ===========================
-Power in the traffic window         69.25 mW                     59.04 mW
-Power over the whole run            33.53 mW                     23.66 mW
-Static IR drop, worst rail          0.055%                       0.066%
+Power in the traffic window         69.25 mW                     59.17 mW
+Power over the whole run            33.65 mW                     24.04 mW
+Static IR drop, worst rail          0.051%                       0.149%
 ==================================  ===========================  ===========================
 
-The goal in the traffic window is at most 62.0 mW. The whole-run figure
-falls further than the window's (by 30% against 15%), since the gates also stop
-the units that idle while the coefficients load. It comes from the power check
+The figures come from run r39, except the B stepping's traffic-window figure,
+which comes from run r30 on the layout of release 1.3 and was not measured
+again.
+
+The goal in the traffic window is at most 62.0 mW. The whole-run figure falls
+further than the window's (by 29% against 15%), since the gates also stop the
+units that idle while the coefficients load. It comes from the power check
 alone, run with ``signoff/analysis/lp_whole_run.toml``, which takes the B
-stepping's limits without a window on the level's layout. The SoC's own drop to the
-supply pins adds to the block's drop, as in section 6.
+stepping's limits without a window on the level's layout. The SoC's own drop
+to the supply pins adds to the block's drop, as in section 6.
 
 12.2 Clock arrivals
 -------------------
 
 The clock tree is new, so the mean arrival at the block's registers is the
-level's own. It was built to the B stepping's arrivals within 50 ps at every
-corner for both clocks. The measured arrivals are given below, for the SoC's
-tree (ns).
+level's own. The arrivals measured by sign-off in run r39 are given below, for
+the SoC's tree (ns).
 
 .. table:: Mean clock arrival at the low-power revision's registers
 
    =========  =====================  ======  =======  ======
    Clock      Revision               Slow    Typical  Fast
    =========  =====================  ======  =======  ======
-   ``clk``    B stepping             1.941   1.241    0.850
-   ``clk``    Low-power revision     1.984   1.260    0.854
-   ``c_clk``  B stepping             0.368   0.237    0.159
-   ``c_clk``  Low-power revision     0.369   0.236    0.159
+   ``clk``    B stepping             1.971   1.263    0.864
+   ``clk``    Low-power revision     2.028   1.299    0.893
+   ``c_clk``  B stepping             0.377   0.242    0.162
+   ``c_clk``  Low-power revision     0.378   0.242    0.162
    =========  =====================  ======  =======  ======
 
 Where a figure of the low-power revision lies more than 50 ps from the B
 stepping's, the SoC rebalances its tree to the low-power revision's figures.
-Every figure lies within 50 ps of the B stepping's, so the SoC's tree needs
-no change; the ``clk`` arrival at the slow corner uses 43 of the 50 ps. The
-block's own clock check reads an insertion delay of 2.225 ns and a skew of
-0.383 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns. The
-detection output registers stand behind clock gates and come latest among the
-port registers, 0.099 ns after the mean at the slow corner. The hand-off SDC carries
-the early and late arrival at each corner, as for the other levels.
+The ``c_clk`` arrivals lie within 1 ps of the B stepping's. The ``clk``
+arrivals lie 57, 36 and 29 ps after the B stepping's at the slow, typical and
+fast corners. The slow corner's figure lies more than 50 ps away, so the SoC
+rebalances its ``clk`` tree for this level. The block's own clock check reads
+an insertion delay of 2.338 ns and a skew of 0.365 ns at the slow corner,
+against the caps of 3.0 ns and 0.6 ns (run r39). The detection output
+registers stand behind clock gates and come latest among the port registers,
+0.140 ns after the mean at the slow corner. The hand-off SDC carries the early
+and late arrival at each corner, as for the other levels.
 
 12.3 Spare cells
 ----------------
 
-The low-power revision has 80 spare groups of its own in new places. Each
-group holds the cells of section 8 and a clock gate (``sg13g2_slgcp_1``) ahead
-of its two flops, with a fifth low tie. The gate's enable is tied low, so the
-spare flops are not clocked in functional mode. In shift the test enable opens
-the gate. A metal change that takes a spare flop into use moves the gate's
-enable to the group's high tie, or to a functional enable, and wires the flop
-as before. The Digenite-DOP Specification, section 16.5, gives the steps. In
-the netlist the gates are named ``spare_<group>_slgcp_1_0``, and the Liberty
-models have no arc through them.
+The low-power revision has 79 spare groups of its own, placed apart from the B
+stepping's (run r39). Each group holds the cells of section 8 and a clock gate
+(``sg13g2_slgcp_1``) ahead of its two flops, with a fifth low tie. The gate's
+enable is tied low, so the spare flops are not clocked in functional mode. In
+shift the test enable opens the gate. A metal change that takes a spare flop
+into use moves the gate's enable to the group's high tie, or to a functional
+enable, and wires the flop as before. The Digenite-DOP Specification, section
+16.5, gives the steps. In the netlist the gates are named
+``spare_<group>_slgcp_1_0``, and the Liberty models have no arc through them.
 
 12.4 Telling the revisions apart
 --------------------------------
@@ -482,8 +524,8 @@ The low-power revision has the same function and registers as metal revision
 1 of the B stepping. No register differs, and software cannot tell the two
 apart. The SoC records the revision in its own revision or chip
 identification register, as in section 11.3. On the views, the level is told
-by its name in the hand-off folder and by the GDS and DEF checksums of the
-release 1.4 run (run r32). On silicon it differs by its power in operation.
+by its name in the hand-off folder and by its GDS and DEF checksums of run r39
+(section 11.4). On silicon it differs by its power in operation.
 
 12.5 Views
 ----------
@@ -513,9 +555,10 @@ pins, register map, scan ports and the eight chains (720/720/721/720/721/720/
 
 The SoC's clock controller gives the block's ``clk`` at 150 MHz instead of
 133.3 MHz. ``c_clk`` stays at 50 MHz and scan shift at 25 MHz. The block's
-clock arrival stays within 50 ps of the B stepping's (section 13.3), so the
-SoC's tree keeps its balance. The radar cube memory and the detection-list
-block must meet the port budgets below at the new period.
+``clk`` arrival lies up to 59 ps after the B stepping's (section 13.3), so the
+SoC rebalances its ``clk`` tree to the grade's arrivals. The radar cube memory
+and the detection-list block must meet the port budgets below at the new
+period.
 
 13.2 Port budgets
 -----------------
@@ -535,20 +578,23 @@ Ports          Clock    External delay                    Inside the block    At
 13.3 Clock arrivals
 -------------------
 
-The measured mean arrivals at the grade's registers are given below, for the
-SoC's tree (ns). Every figure lies within 50 ps of the B stepping's, so the
-SoC's tree needs no change. The ``clk`` arrival at the slow corner uses 40 of
-the 50 ps.
+The mean arrivals at the grade's registers, measured by sign-off in run r39,
+are given below for the SoC's tree (ns). The ``c_clk`` arrivals lie within
+1 ps of the B stepping's. The ``clk`` arrivals lie 59, 44 and 36 ps after the
+B stepping's at the slow, typical and fast corners. The slow corner's figure
+lies more than 50 ps from the B stepping's, so the SoC rebalances its ``clk``
+tree to the grade's figures, as section 12.2 describes for the low-power
+revision.
 
 .. table:: Mean clock arrival at the 150 MHz grade's registers
 
    =========  =====================  ======  =======  ======
    Clock      Revision               Slow    Typical  Fast
    =========  =====================  ======  =======  ======
-   ``clk``    B stepping             1.941   1.241    0.850
-   ``clk``    150 MHz grade          1.981   1.267    0.868
-   ``c_clk``  B stepping             0.368   0.237    0.159
-   ``c_clk``  150 MHz grade          0.370   0.237    0.160
+   ``clk``    B stepping             1.971   1.263    0.864
+   ``clk``    150 MHz grade          2.030   1.307    0.900
+   ``c_clk``  B stepping             0.377   0.242    0.162
+   ``c_clk``  150 MHz grade          0.377   0.242    0.163
    =========  =====================  ======  =======  ======
 
 13.4 Power
@@ -564,12 +610,14 @@ Figure                              B stepping, metal revision   150 MHz grade
                                     1, 7.5 ns                    (``digenite_dop_fast``),
                                                                  6.667 ns
 ==================================  ===========================  ===========================
-Power in the traffic window         69.25 mW                     67.31 mW
-Power over the whole run            33.53 mW                     26.92 mW
+Power in the traffic window         69.25 mW                     67.37 mW
+Power over the whole run            33.65 mW                     27.33 mW
 ==================================  ===========================  ===========================
 
-The whole-run figure comes from the power check alone, run with
-``signoff/analysis/fast_whole_run.toml``.
+The grade's figures and the B stepping's whole-run figure come from run r39.
+The B stepping's traffic-window figure comes from run r30, on the layout of
+release 1.3, and was not measured again. The grade's whole-run figure comes
+from the power check alone, run with ``signoff/analysis/fast_whole_run.toml``.
 
 13.5 Telling the grade apart
 ----------------------------
@@ -580,8 +628,8 @@ The SoC records the grade in its own revision or chip identification
 register, as in section 11.3, and sets its clock controller to 150 MHz only
 for this grade. On the views, the grade is told by its name in the hand-off
 folder, by the clock of 6.667 ns in its Liberty models and hand-off SDC, and
-by the GDS and DEF checksums of the release 1.5 run. The views are written as
-for the other levels (``make views-fast``).
+by its GDS and DEF checksums of run r39 (section 11.4). The views are written
+as for the other levels (``make views-fast``).
 
 14. Compact derivative
 ======================
@@ -617,23 +665,23 @@ the port budgets are those of section 6.
 ---------
 
 The pins are given below by interface, as the centre of each pin in um from
-the die's lower-left corner.
+the die's lower-left corner, as placed in the final layout of run r39.
 
 ==============================  ========  ==========  =================================
 Ports                           Edge      Layer       Place along the edge (um)
 ==============================  ========  ==========  =================================
 ``clk``                         west      Metal3      y 135.24
 ``rst_n``                       west      Metal3      y 145.32
-``s_valid``, ``s_ready``        west      Metal3      y 749.70, 748.86
-``s_bin[11:0]``                 west      Metal3      y 740.46 to 817.74
-``s_chirp[5:0]``                west      Metal3      y 798.42 to 944.58
-``s_data[31:0]``                west      Metal3      y 900.06 to 973.14
+``s_valid``, ``s_ready``        west      Metal3      y 748.86, 748.02
+``s_bin[11:0]``                 west      Metal3      y 740.46 to 821.94
+``s_chirp[5:0]``                west      Metal3      y 837.06 to 939.54
+``s_data[31:0]``                west      Metal3      y 890.82 to 968.10
 ``d_data[63:0]``                east      Metal3      y 463.26 to 516.18
 ``d_ready``, ``d_valid``        east      Metal3      y 517.02, 517.86
 ``scan_in``, ``scan_out``,      south     Metal2      x 612.00 to 735.84
 ``scan_en``, ``scan_mode``
-``c_*`` (81 ports, ``c_clk``    south     Metal2      x 736.80 to 816.48
-at 811.68)
+``c_*`` (81 ports, ``c_clk``    south     Metal2      x 736.80 to 828.96
+at 805.92)
 ==============================  ========  ==========  =================================
 
 The order of the pins within each group is in the level's final DEF and
@@ -643,20 +691,20 @@ abstract (``make views-compact``).
 -------------------
 
 The mean arrivals at the compact derivative's registers are given below, for
-the SoC's tree to balance to (ns, sign-off's clocks check, functional mode).
-No B stepping arrival is matched.
+the SoC's tree to balance to (ns, sign-off's clocks check of run r39,
+functional mode). No B stepping arrival is matched.
 
 .. table:: Mean clock arrival at the compact derivative's registers
 
    =========  ======  =======  ======
    Clock      Slow    Typical  Fast
    =========  ======  =======  ======
-   ``clk``    1.956   1.247    0.849
-   ``c_clk``  0.377   0.243    0.163
+   ``clk``    1.912   1.222    0.833
+   ``c_clk``  0.377   0.242    0.162
    =========  ======  =======  ======
 
-The block's own clock check reads an insertion delay of 2.140 ns and a skew of
-0.275 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns.
+The block's own clock check reads an insertion delay of 2.185 ns and a skew of
+0.424 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns (run r39).
 
 14.4 Power
 ----------
@@ -667,14 +715,14 @@ at 7.5 ns and the typical corner.
 ==================================  ===========================  ===========================
 Figure                              Low-power revision           Compact derivative
 ==================================  ===========================  ===========================
-Power in the traffic window         59.04 mW                     59.16 mW
-Power over the whole run            23.66 mW                     23.52 mW
-Static IR drop, worse rail          0.066%                       0.097%
+Power in the traffic window         59.17 mW                     59.80 mW
+Power over the whole run            24.04 mW                     24.06 mW
+Static IR drop, worse rail          0.149%                       0.108%
 ==================================  ===========================  ===========================
 
-The goal in the traffic window is 62.0 mW for both. The whole-run figure comes
-from the power check alone, run with
-``signoff/analysis/compact_whole_run.toml``.
+The goal in the traffic window is 62.0 mW for both. The figures come from run
+r39. The compact derivative's whole-run figure comes from the power check
+alone, run with ``signoff/analysis/compact_whole_run.toml``.
 
 14.5 Telling the derivative apart
 ---------------------------------
@@ -683,7 +731,7 @@ The derivative has the same function and registers as the low-power revision,
 and software cannot tell them apart. The SoC records it in its own revision or
 chip identification register, as in section 11.3. On the views it is told by
 its name in the hand-off folder, by its abstract's size of 1,785.12 by
-1,118.88 um, and by the GDS and DEF checksums of the release 1.6 run. The
+1,118.88 um, and by its GDS and DEF checksums of run r39 (section 11.4). The
 views are written as for the other levels (``make views-compact``).
 
 15. Metal revision 1 of the compact derivative
@@ -720,21 +768,21 @@ are suspect. The flag does not say which bin clipped.
 
 The pins and their places are those of section 14.2, and the supply pins
 those of section 14.1. The mean arrivals at the registers are given below
-(ns, sign-off's clocks check of record run r37, functional mode). They are
-within 1 ps of the compact derivative's, so the SoC's balance holds.
+(ns, sign-off's clocks check of run r39, functional mode). They are within
+2 ps of the compact derivative's, so the SoC's balance holds.
 
 .. table:: Mean clock arrival at the registers of the compact derivative's metal revision
 
    =========  ======  =======  ======
    Clock      Slow    Typical  Fast
    =========  ======  =======  ======
-   ``clk``    1.957   1.248    0.849
-   ``c_clk``  0.377   0.243    0.163
+   ``clk``    1.913   1.222    0.834
+   ``c_clk``  0.378   0.242    0.162
    =========  ======  =======  ======
 
 The block's own clock check, with the two flops behind the opened spare gate
-counted, reads an insertion delay of 2.141 ns and a skew of 0.275 ns at the
-slow corner, against the caps of 3.0 ns and 0.6 ns.
+counted, reads an insertion delay of 2.184 ns and a skew of 0.423 ns at the
+slow corner, against the caps of 3.0 ns and 0.6 ns (run r39).
 
 15.3 Power
 ----------
@@ -745,22 +793,23 @@ at 7.5 ns and the typical corner.
 ==================================  ===========================  ===========================
 Figure                              Compact derivative           Metal revision 1
 ==================================  ===========================  ===========================
-Power in the traffic window         59.16 mW                     59.19 mW
-Power over the whole run            23.52 mW                     23.54 mW
-Static IR drop, worse rail          0.097%                       0.097%
+Power in the traffic window         59.80 mW                     59.84 mW
+Power over the whole run            24.06 mW                     24.08 mW
+Static IR drop, worse rail          0.108%                       0.108%
 ==================================  ===========================  ===========================
 
-The goal in the traffic window is 62.0 mW. The whole-run figure comes from the
-power check alone, run with ``signoff/analysis/compact_m1_whole_run.toml``.
+The goal in the traffic window is 62.0 mW. The figures come from run r39. The
+metal revision's whole-run figure comes from the power check alone, run with
+``signoff/analysis/compact_m1_whole_run.toml``.
 
 15.4 Views and telling the levels apart
 ---------------------------------------
 
 ``make views-compact-m1`` writes the level's views, with the same files and
 checks as section 5. The netlist holds the spare cells in use under their
-spare names (``spare_28_sdfrbpq_1_0`` holds the clip register and
-``spare_28_sdfrbpq_1_1`` RES_SAT), and scan chains 1 and 3 hold 721 flops
+spare names (``spare_29_sdfrbpq_1_1`` holds the clip register and
+``spare_29_sdfrbpq_1_0`` RES_SAT), and scan chains 1 and 3 hold 721 flops
 each. Software cannot tell this level from the compact derivative until a
 clip sets bit 7, so the SoC records the level in its own revision register,
-as in section 11.3. The GDS and DEF checksums of the release 1.7 run (run
-r38) tell the views apart.
+as in section 11.3. The GDS and DEF checksums of run r39 (section 11.4) tell
+the views apart.

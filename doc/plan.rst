@@ -418,8 +418,8 @@ E2 next to the detection pins.
 ----------------------------------
 
 After RTL freeze the ECO may only resize, buffer or move standard cells, at most
-3% of instances, which is about 1,500 instances at the 51,000 of the routed
-layout (fill cells aside). The frozen design must
+3% of instances, which is about 1,600 instances at the 53,600 of the routed
+layout of run r39 (fill cells aside). The frozen design must
 therefore already be within reach of 7.5 ns. The RTL is frozen only when placed
 timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in,
 meets 7.5 ns with a WNS of zero or better.
@@ -440,17 +440,18 @@ last hold pass. The failing
 endpoint count at 7.5 ns on the routed base layout and the ECO's changed-instance
 count are recorded with the runs.
 
-On the routed base layout no endpoint fails at 7.5 ns (+0.517 ns at the slow
-corner by the ECO round's timing on the sign-off parasitics, run r25). The base
-keeps 61 ps of hold at the fast corner on those parasitics, less than the
-0.1 ns that the ECO round aims for. The sign-off extraction makes the clock tree 0.04 to 0.08 ns later
-at the fast corner, and the SRAM inputs need 0.28 to 0.42 ns of hold there.
-The ECO round therefore repairs hold to 0.1 ns at every corner on the sign-off
-parasitics, with the clock tree held, and repairs setup under a guard band of
-0.1 ns, which nothing reaches. Each short endpoint gets one buffer or delay
-cell right in front of its own pin, so that no path to another endpoint is
-slowed. The round adds 10 cells (6 delay cells and 4 buffers), 0.02% of the
-base's instances, and moves none (101 in release 1.1).
+On the routed base layout no endpoint fails at 7.5 ns (+0.702 ns at the slow
+corner by the ECO round's timing on the sign-off parasitics, run r39). The base
+keeps 82 ps of hold at the fast corner on those parasitics, less than the 0.1
+ns that the ECO round aims for. The sign-off extraction makes the clock tree
+0.04 to 0.08 ns later at the fast corner, and the SRAM inputs need 0.28 to 0.42
+ns of hold there. The ECO round therefore repairs hold to 0.1 ns at every
+corner on the sign-off parasitics, with the clock tree held, and repairs setup
+under a guard band of 0.1 ns, which nothing reaches. Each short endpoint gets
+one buffer or delay cell right in front of its own pin, so that no path to
+another endpoint is slowed. In run r39 the round adds 4 cells (1 delay cell and
+3 buffers), 0.007% of the base's instances, and moves none (101 in release
+1.1).
 
 Synthesis maps the RTL for 6.5 ns while every later stage uses the real period.
 Mapped at 7.5 ns, the peak search's 48-bit compare came out as a ripple chain
@@ -536,13 +537,19 @@ A_c = 619,091 um2 and A_s = 76,669 um2 of the frozen RTL's synthesis.
    Die          2,076.0 x 1,300.3     2,699,423
    ===========  ====================  =====================
 
-The final layout of the freeze fills 53.9% of the core (754,241 um2 of
-standard cells without fill and 671,717 um2 of macros). From the freeze on, the
+The final layout of the freeze fills 53.9% of the core (754,241 um2 of standard
+cells without fill and 671,717 um2 of macros). From the freeze on, the
 floorplan builds this core and die directly. It computes the fill that the
 netlist will reach by the relation above, and stops when that lies outside 52
 to 56%, because such a netlist needs another outline. After the skid buffer was
-removed from the segment writer the netlist projects to 53.4%, and the final
-layouts fill 53.7% (base) and 54.0% (ECO).
+removed from the segment writer the netlist projects to 53.4%, as does the
+netlist of release 1.8. The final layouts of run r39 fill 55.2% of the core,
+both the base (786,971 um2 of standard cells) and the ECO revision (787,007
+um2). This is above the 52 to 55% that the floorplan check accepts on a final
+layout, and the check fails on both levels and on their metal revisions.
+Release 1.7's base, rebuilt to its recorded layout, fills 54.9%. Of the growth,
+synthesis accounts for 1,586 um2 and the layout's repairs for the rest (run
+r39).
 
 10.2 Macro columns
 ------------------
@@ -713,30 +720,34 @@ budgeted by the SoC.
 
 The drop is solved with each instance's power on the workload at the typical
 corner, fed at the 51 TopMetal2 pin shapes of each net. The base revision's
-drops in the last two releases are given below.
+drops in releases 1.1, 1.2 and 1.8 are given below.
 
-==========================  =====================  =====================
-Figure                      Release 1.1 (run r23)  Release 1.2 (run r25)
-==========================  =====================  =====================
-Power on the workload       30.82 mW               32.66 mW
-Worst drop, ``VDD``         0.998 mV (0.083%)      0.635 mV (0.053%)
-Worst drop, ``VSS``         0.527 mV (0.044%)      0.562 mV (0.047%)
-Average drop, ``VDD``       0.125 mV               0.131 mV
-Average drop, ``VSS``       0.121 mV               0.128 mV
-==========================  =====================  =====================
+==========================  =====================  =====================  =====================
+Figure                      Release 1.1 (run r23)  Release 1.2 (run r25)  Release 1.8 (run r39)
+==========================  =====================  =====================  =====================
+Power on the workload       30.82 mW               32.66 mW               32.77 mW
+Worst drop, ``VDD``         0.998 mV (0.083%)      0.635 mV (0.053%)      0.591 mV (0.049%)
+Worst drop, ``VSS``         0.527 mV (0.044%)      0.562 mV (0.047%)      0.474 mV (0.040%)
+Average drop, ``VDD``       0.125 mV               0.131 mV               0.131 mV
+Average drop, ``VSS``       0.121 mV               0.128 mV               0.128 mV
+==========================  =====================  =====================  =====================
 
 The grid, the feed points, the layer resistances and the corner and Liberty of
-the power figures are the same in both releases. The average drops and the
-``VSS`` worst drop rose by 5 to 7%, as the power did. The worst drop is one
-point of one rail, so it follows the placement. In release 1.1 the worst point
-was the west end of the Metal1 rail at y = 1,062.18 um, where sample input
-buffers sit between the core edge and the rail's first via stack, 56 um east.
-The solver takes the current of that rail end through the power pin of a
-16.8 um scan flop placed on the rail instead of along the rail, and with that
-flop left out of the solver's model the point reads 0.561 mV. Release 1.2
-places other cells there, the same point reads 0.579 mV, and the worst point is
-the clock trunk buffer ``clkbuf_5_0_0_clk_trunk_5_out`` (run r27). Both worst
-drops are below 1 mV, against the limit of 36 mV.
+the power figures are the same in all three releases. From release 1.1 to
+release 1.2 the average drops and the ``VSS`` worst drop rose by 5 to 7%, as
+the power did. The worst drop is one point of one rail, so it follows the
+placement. In release 1.1 the worst point was the west end of the Metal1 rail
+at y = 1,062.18 um, where sample input buffers sit between the core edge and
+the rail's first via stack, 56 um east. The solver takes the current of that
+rail end through the power pin of a 16.8 um scan flop placed on the rail
+instead of along the rail, and with that flop left out of the solver's model
+the point reads 0.561 mV. Release 1.2 places other cells there, the same point
+reads 0.579 mV, and the worst point is the clock trunk buffer
+``clkbuf_5_0_0_clk_trunk_5_out`` (run r27). In release 1.8 the worst ``VDD``
+point is the input cell of ``s_data[21]`` (``input7501``) at the west edge, at
+(11.7, 1,085.2) um, and the worst ``VSS`` point is the gate ``_64452_`` at
+(535.3, 658.1) um (run r39). Every worst drop is below 1 mV, against the limit
+of 36 mV.
 
 13. Scan
 ========
@@ -764,17 +775,17 @@ stitched netlist and entered below.
 The spare flops of section 14 are scan flops but stay out of the chains while
 they are idle.
 
-Metal revision 1 takes one spare flop (``spare_18_sdfrbpq_1_0``) into use as the
-register of STATUS.DET_STALL. Its ``SCE`` is connected to ``scan_en``, and it is
-linked into chain 0 between ``u_ctrl_regs.flags[4]`` and
-``u_ctrl_regs.g_zone[6].value[4]``, which lengthens the chain by 7.6 um of
-wire. Chain 0 was one of the shorter chains, so chains 0 to 6 stay within one
-flop. The patch writes the level's own chain list, and the floorplan check and
-the scan shift simulation of each metal-revision level read that list. A spare
-flop whose ``Q`` drives a net is checked as every other scan flop: ``scan_en`` on
-``SCE``, exactly one chain, and a clock from ``clk``. The chain lengths of both
-metal-revision levels (``digenite_dop_m1`` and ``digenite_dop_eco_m1``) are given
-below.
+Metal revision 1 takes one spare flop (``spare_19_sdfrbpq_1_0``) into use as
+the register of STATUS.DET_STALL. Its ``SCE`` is connected to ``scan_en``, and
+it is linked into chain 0 between ``u_ctrl_regs.g_zone[5].value[15]`` and
+``u_ctrl_regs.g_zone[4].value[15]``, which lengthens the chain by 7.6 um of
+wire (run r39). Chain 0 was one of the shorter chains, so chains 0 to 6 stay
+within one flop. The patch writes the level's own chain list, and the floorplan
+check and the scan shift simulation of each metal-revision level read that
+list. A spare flop whose ``Q`` drives a net is checked as every other scan
+flop: ``scan_en`` on ``SCE``, exactly one chain, and a clock from ``clk``. The
+chain lengths of both metal-revision levels (``digenite_dop_m1`` and
+``digenite_dop_eco_m1``) in run r39 are given below.
 
 .. table:: Scan chains of metal revision 1
 
@@ -825,7 +836,8 @@ legalization. Where a bin is out of that reach, a group is added at the
 heaviest such bin until none is. The sites keep clear of the macros with their
 5 um halo, of the blockages between macro backs and of the clock trunk (by
 20 um plus half a group), and each group is set in three rows around its site
-before legalization. On the full-size netlist this gives the groups below.
+before legalization. On the base revision's final layout this gives the
+groups below (run r39).
 
 .. table:: Spare groups on the full-size layout
 
@@ -833,11 +845,11 @@ before legalization. On the full-size netlist this gives the groups below.
    Item                                Value
    ==================================  ================
    Groups by density                   47
-   Groups added for reach              25
-   Groups in all                       72
-   Spare cells, ties included          1,512
-   Spare area                          21,686 um2, 0.82% of the core
-   Farthest cell from a whole group    165.2 um
+   Groups added for reach              28
+   Groups in all                       75
+   Spare cells, ties included          1,575
+   Spare area                          22,590 um2, 0.85% of the core
+   Farthest cell from a whole group    178.1 um
    ==================================  ================
 
 Four points of the spare cells are set as follows.
@@ -877,58 +889,60 @@ left open, and on one with every group near the farthest cell removed. On the
 routed base layout the nearest group alone is not enough, because a second
 group lies within 197 um of that cell.
 
-On a metal revision the spare cells stay in release 1.2's places, and the patch
-wires some of them into use. The check then reads the patch plan, which lists
-each spare in use with its group, kind and role. A listed spare must be in the
-layout with that group and kind. Every input of it must be on a driven net, and
-one of its outputs must drive a load. Every other spare is held to the rules
-above, and a spare wired in the layout but not listed by the plan fails the
-check. A tie may be left without loads in a group in use, where the patch took
-every input off it. The check is shown failing on copies of the layout with one
-idle spare input left open, and with an idle gate of a group in use wired onto a
-net of the patch.
+On a metal revision the spare cells stay in the places of the layout that it
+patches, and the patch wires some of them into use. The check then reads the
+patch plan, which lists each spare in use with its group, kind and role. A
+listed spare must be in the layout with that group and kind. Every input of it
+must be on a driven net, and one of its outputs must drive a load. Every other
+spare is held to the rules above, and a spare wired in the layout but not
+listed by the plan fails the check. A tie may be left without loads in a group
+in use, where the patch took every input off it. The check is shown failing on
+copies of the layout with one idle spare input left open, and with an idle gate
+of a group in use wired onto a net of the patch.
 
 A group counts as whole while none of its cells is in use. A group in part in
 use still serves the kinds that it has left. The 200 um reach is a rule of the
-base layers' spare plan, and it is judged on release 1.2's levels. On a metal
-revision the reach that the whole groups still have is reported as a figure and
-is not a failure, because the spare plan can no longer change. For each kind the
-check also reports the farthest logic cell from a group with a cell of that kind
-left, measured to the group's centre plus its radius. A spare flop in use adds
-no clock sink, and the clock tree check times it as every other sink of
-``clk``.
+base layers' spare plan, and it is judged on every level that is not a metal
+revision. On a metal revision the reach that the whole groups still have is
+reported as a figure and is not a failure, because the spare plan can no longer
+change. For each kind the check also reports the farthest logic cell from a
+group with a cell of that kind left, measured to the group's centre plus its
+radius. A spare flop in use adds no clock sink, and the clock tree check times
+it as every other sink of ``clk``.
 
-Metal revision 1 takes the spare cells below into use. The two metal-revision
-levels use the same cells.
+Metal revision 1 takes the spare cells below into use (run r39). The two
+metal-revision levels use the same cells.
 
 .. table:: Spare cells in use in metal revision 1
 
    ======================  =====  ======================  ==================================================
    Cell                    Count  Groups                  Role
    ======================  =====  ======================  ==================================================
-   ``sg13g2_sdfrbpq_1``    1      18                      Register of STATUS.DET_STALL
-   ``sg13g2_o21ai_1``      3      18, 19, 28              Gates of the register's and the read data's cones
+   ``sg13g2_sdfrbpq_1``    1      19                      Register of STATUS.DET_STALL
+   ``sg13g2_o21ai_1``      3      18, 19, 20              Gates of the register's and the read data's cones
    ``sg13g2_nand2_1``      2      18, 19                  Gates of the register's and the read data's cones
-   ``sg13g2_inv_1``        3      18 (2), 19              Gates of the register's and the read data's cones
-   ``sg13g2_buf_4``        6      5, 11, 18, 30, 31, 32   Taps of existing nets for the cones
-   In all                  15     8 groups
+   ``sg13g2_nor2_1``       1      19                      Gate of the register's cone
+   ``sg13g2_inv_1``        3      18, 19 (2)              Gates of the register's and the read data's cones
+   ``sg13g2_buf_4``        6      7, 18, 20, 30, 31, 32   Taps of existing nets for the cones
+   In all                  16     7 groups
    ======================  =====  ======================  ==================================================
 
-The reach of the spare cells on metal revision 1 is compared with release 1.2's
-in the table below. The figures are the same on both levels.
+The reach of the spare cells on metal revision 1 is compared with that of the
+base revision's final layout in the table below (run r39). The figures are the
+same on both metal-revision levels.
 
 .. table:: Reach of the spare groups
 
    ============================================  ============  ==================
-   Item                                          Release 1.2   Metal revision 1
+   Item                                          Base layout   Metal revision 1
    ============================================  ============  ==================
-   Whole groups                                  72            64
-   Farthest logic cell from a whole group        165.2 um      293.8 um
-   Logic cells beyond 200 um of a whole group    0             2,527
-   Farthest cell by kind, ``sg13g2_o21ai_1``     165.2 um      255.1 um
-   Farthest cell by kind, ``sg13g2_buf_4``       165.2 um      249.8 um
-   Farthest cell by kind, ``sg13g2_inv_1``       165.2 um      215.2 um
-   Farthest cell by kind, every other kind       165.2 um      165.2 um
+   Whole groups                                  75            68
+   Farthest logic cell from a whole group        178.1 um      292.5 um
+   Logic cells beyond 200 um of a whole group    0             2,967
+   Farthest cell by kind, ``sg13g2_buf_4``       178.1 um      283.5 um
+   Farthest cell by kind, ``sg13g2_o21ai_1``     178.1 um      236.6 um
+   Farthest cell by kind, ``sg13g2_inv_1``       178.1 um      195.7 um
+   Farthest cell by kind, every other kind       178.1 um      178.1 um
    ============================================  ============  ==================
 
 
@@ -987,15 +1001,15 @@ release 1.3 are given below.
    ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``digenite_dop_eco_m1.toml``
    =======================  ==========================================  =======  ===========================
 
-The frozen RTL, bench and model stay as they are, so that make rebuilds release
-1.2's layouts. The change to all three is the patch ``eco/det_stall.patch``,
-which make applies to a copy (``make m1-sources``). The copy is synthesized
-with the base's script and settings (``make m1-synth``), and
-``design_m1.json`` names it for the sign-off command. Each metal revision's
-configuration starts its frozen check from release 1.2's final layout of the
-same revision, as make rebuilds it in the same build folder, and keeps the base
-layers, the clock tree, the pins, their order, the outline and the ports, with
-no exception.
+The frozen RTL, bench and model stay as they are, so that make rebuilds the two
+layouts that the metal revision starts from. The change to all three is the
+patch ``eco/det_stall.patch``, which make applies to a copy
+(``make m1-sources``). The copy is synthesized with the base's script and settings
+(``make m1-synth``), and ``design_m1.json`` names it for the sign-off command.
+Each metal revision's configuration starts its frozen check from the final
+layout of the same revision, as make rebuilds it in the same build folder, and
+keeps the base layers, the clock tree, the pins, their order, the outline and
+the ports, with no exception.
 
 15.2 Patch stage
 ----------------
@@ -1033,32 +1047,36 @@ layout, as follows.
    routing on Metal2 to Metal5. The stage fails if any cell of the base
    layers, fill and antenna diodes included, differs afterwards.
 
-The new flop takes ``RESET_B`` from the net that the other flags' reset
-pins take, the main domain's synchronized reset behind its scan bypass, and
-``SCE`` from the nearest buffer of ``scan_en`` with room for a load. It is
-stitched into the ``clk`` chain of 720 flops whose link it lengthens least,
-so chains 0 to 6 still differ by one flop at most, and the stage writes the
-metal revision's chain list. The patch found for both revisions is given
-below.
+The new flop takes ``RESET_B`` from a buffered copy of the signal that the
+other flags' reset pins take, the main domain's synchronized reset behind its
+scan bypass, and ``SCE`` from the nearest buffer of ``scan_en`` with room for a
+load. It is stitched into the ``clk`` chain of 720 flops whose link it
+lengthens least, so chains 0 to 6 still differ by one flop at most, and the
+stage writes the metal revision's chain list. The patch found for both
+revisions in run r39 is given below.
 
 .. table:: Patch of metal revision 1, both revisions
 
    ========================================  ===================================================
    Point                                     Patch
    ========================================  ===================================================
-   ``u_ctrl_regs.flags[6]`` (new), ``D``     5 gates on 5 existing nets and the flop's own output
-   ``u_ctrl_regs.flags[6]``, ``RESET_B``     wire to the flags' synchronized reset net
+   ``u_ctrl_regs.flags[6]`` (new), ``D``     6 gates on 6 existing nets and the flop's own output
+   ``u_ctrl_regs.flags[6]``, ``RESET_B``     wire to a buffered copy of the flags' synchronized
+                                             reset
    ``u_ctrl_regs.read_value[6]``, ``D``      3 gates on its old ``D`` net, 2 existing nets and
                                              the new flop
-   Spares in use                             1 flop, 8 gates, 6 buffers for far taps
+   Spares in use                             1 flop, 9 gates, 6 buffers for far taps
+   Nets routed again                         42, of which 16 are new
    Scan                                      chain 0, 720 to 721 flops
    ========================================  ===================================================
 
 The existing nets are the STATUS write decode, the inverted write data bit 6,
-the CLEAN state decode, the decision that a bin goes on, and the FIFO count
-decode on the flag's side, and the STATUS read decode and the access decode
-on the read side. Both revisions give the same patch on the same spares,
-because the ECO round left these cells and nets as they were.
+the CLEAN state decode, the decision that a bin goes on, and bit 2 of the FIFO
+count with the decode of its bits 1 and 0 on the flag's side, and the STATUS
+read decode and the access decode on the read side. The stage found no set of
+three existing nets for the flag's ``D``, so it cut that cone at these six.
+Both revisions give the same patch on the same spares, because the ECO round
+left these cells and nets as they were.
 
 16. Low-power revision
 ======================
@@ -1120,7 +1138,8 @@ the base layers and the clock tree are the level's own.
 The netlist with clock gates has 14% fewer cells than metal revision 1's, and
 it is placed in the B stepping's outline, so its projected fill lies below the
 54% of section 10.1 (51.5% at the first synthesis). The floorplan accepts a
-projected fill of 48 to 56% for this level, and the final fill is 54%.
+projected fill of 48 to 56% for this level, and the final fill is 54.1%
+(run r39).
 
 The level runs the base's stages in its own build folder with the make
 variables below. The released levels leave every one of them empty, and the
@@ -1161,17 +1180,22 @@ at the slow corner on sign-off's extraction. Run r31 records the layouts
 that led to these settings.
 
 The level's timing is given below. The placed and tree figures are the flow's
-estimates at the slow corner, and the others are sign-off's.
+estimates at the slow corner, and the others are sign-off's. The first layout
+is that of run r31, and the final layout that of run r39.
 
 =========================================  ==============  ==============
 Figure                                     First layout    Final layout
 =========================================  ==============  ==============
-Setup after placement, 7.5 ns              +1.14 ns        +1.17 ns
-Setup after the clock tree, 7.5 ns         +0.85 ns        +1.04 ns
-Setup, slow corner (sign-off)              +0.247 ns       +0.414 ns
-Hold, fast corner (sign-off)               +0.065 ns       +0.150 ns
-Worst transition, slow corner (sign-off)   1.019 ns        0.859 ns
+Setup after placement, 7.5 ns              +1.14 ns        +1.18 ns
+Setup after the clock tree, 7.5 ns         +0.85 ns        +0.18 ns
+Setup, slow corner (sign-off)              +0.247 ns       +0.818 ns
+Hold, fast corner (sign-off)               +0.065 ns       +0.135 ns
+Worst transition, slow corner (sign-off)   1.019 ns        0.934 ns
 =========================================  ==============  ==============
+
+The worst transition of the final layout, 0.934 ns at ``output6486/A`` in
+both modes (``make worst-transition`` on sign-off's extraction), lies 34 ps
+over the aim of 0.9 ns and within the limit of 1.0 ns.
 
 16.2 Power window and goal
 --------------------------
@@ -1193,12 +1217,16 @@ below.
 
 ====================================  ========================  ==================
 Figure                                B stepping, metal         Low-power revision
-                                      revision 1 (run r30)
+                                      revision 1
 ====================================  ========================  ==================
-Power in the traffic window           69.25 mW                  59.04 mW
-Power over the whole run              33.53 mW                  23.66 mW
+Power in the traffic window           69.25 mW                  59.17 mW
+Power over the whole run              33.65 mW                  24.04 mW
 Goal in the traffic window            none                      at most 62.0 mW
 ====================================  ========================  ==================
+
+The low-power revision's figures and the B stepping's over the whole run come
+from run r39. The B stepping's figure in the traffic window comes from run
+r30, on release 1.3's layout.
 
 The goal of 62.0 mW is 10% below the B stepping's 69.25 mW and stands as a
 goal on ``power_mw`` in the locked limits. Every other limit is the B
@@ -1299,8 +1327,11 @@ stops its flops' clock pins, that buffer and its leaf net, and an idle unit
 stops its whole subtree. The gated tree has 1,491 clock nets against the B
 stepping's 989, and on Metal4 and Metal5 alone some of them detoured by up to
 2 mm, so this level's clock nets route on Metal3 to Metal5. The buffer behind
-each gate makes a gated branch deeper, and the trunk's step is 520 um instead
-of 350 um, which takes two trunk buffers out (four instead of six). The
+each gate makes a gated branch deeper. Release 1.4 took the trunk's step to
+520 um, four buffers instead of six, to make up for it. On the layout of the
+mended RTL (run r39) four buffers put the arrivals 127, 82 and 54 ps before
+the B stepping's, so the level is back at the step of 350 um and six buffers.
+The
 insertion delay and skew caps of section 11 (3.0 ns and 0.6 ns at the slow
 corner) hold for this level too.
 
@@ -1311,38 +1342,44 @@ slow corner, so the ``c_clk`` tree is built a second time from
 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` buffers. Where a target cannot be met,
 the integration notes give the new arrivals and state that the SoC rebalances.
 The mean arrivals at the registers are taken from sign-off's clocks check and
-given below (ns).
+given below (ns). The first layout is that of run r31, and the final layout
+that of run r39.
 
 =========  =======  ==========  ======================  ==============  ==============
 Clock      Corner   Target      Accepted                First layout    Final layout
 =========  =======  ==========  ======================  ==============  ==============
-``clk``    Slow     1.941       1.891 to 1.991          1.981           1.984
-``clk``    Typical  1.241       1.191 to 1.291          1.277           1.260
-``clk``    Fast     0.850       0.800 to 0.900          0.881           0.854
-``c_clk``  Slow     0.368       0.318 to 0.418          0.486 (over)    0.369
-``c_clk``  Typical  0.237       0.187 to 0.287          0.308 (over)    0.236
-``c_clk``  Fast     0.159       0.109 to 0.209          0.209 (over)    0.159
+``clk``    Slow     1.971       1.921 to 2.021          1.981           2.028 (late)
+``clk``    Typical  1.263       1.213 to 1.313          1.277           1.299
+``clk``    Fast     0.864       0.814 to 0.914          0.881           0.893
+``c_clk``  Slow     0.377       0.327 to 0.427          0.486 (over)    0.378
+``c_clk``  Typical  0.242       0.192 to 0.292          0.308 (over)    0.242
+``c_clk``  Fast     0.162       0.112 to 0.212          0.209 (over)    0.162
 =========  =======  ==========  ======================  ==============  ==============
 
 The gated tree spreads the arrivals more than the B stepping's. Sign-off's
-skew figures are given below for the slow corner.
+skew figures are given below for the slow corner. The B stepping's figures
+are those of run r39.
 
 =========================================  ==========  ==============  ==============
 Figure                                     B stepping  First layout    Final layout
 =========================================  ==========  ==============  ==============
-Clock skew over all ``clk`` sinks          0.223 ns    0.543 ns        0.337 ns
-Port register skew, ``clk`` (limit 0.5)    0.046 ns    0.260 ns        0.099 ns
-Clock pins in the tree                     5,329       5,186           5,186
+Clock skew over all ``clk`` sinks          0.348 ns    0.543 ns        0.390 ns
+Port register skew, ``clk`` (limit 0.5)    0.083 ns    0.260 ns        0.140 ns
+Clock pins in the tree                     5,335       5,186           5,186
 =========================================  ==========  ==============  ==============
 
 On the first layout the latest port registers were those of
 ``u_detect.out_data``, behind their inferred gates, 0.260 ns after the mean,
-and on the final layout the latest is ``u_detect.out_data[60]``, 0.099 ns
+and on the final layout the latest is ``u_detect.out_data[34]``, 0.140 ns
 after it. Run r31 gives the causes and the changes between the two: clock nets
 that detoured on Metal4 and Metal5 alone, and a buffer that the tree builder
-puts behind every gate, which the longer trunk step of 520 um makes up for.
+puts behind every gate.
 The ``clk`` arrival moved by up to 0.14 ns between layouts whose placement
-differed, so the margin of 7 ps to the slow corner's window is small. The tree holds 134 fewer clock pins than the B stepping's,
+differed. The targets above are the B stepping's arrivals of run r39. On the
+final layout the ``clk`` arrival comes 57, 36 and 29 ps after them at the
+slow, typical and fast corners, 7 ps beyond the slow corner's window. A trunk
+of five buffers was not tried. The integration notes give the level's own
+arrivals, to which the SoC balances its tree. The tree holds 149 fewer clock pins than the B stepping's,
 because the spare flops stand behind spare gates (section 16.5).
 
 16.5 Spare clock gates
@@ -1357,7 +1394,9 @@ from 32 to 33, so a fifth low tie is added, and a group holds 23 cells. The
 first layout has 67 groups, 41 by density and 26 for reach. Cells that the
 repair on detailed routes puts at the east edge fell beyond the reach of
 200 um, so this level plans its groups with a site reach of 155 um instead of
-165 um, and the final layout has 80 groups, 41 by density and 39 for reach.
+165 um. The final layout of run r39 has 79 groups, 41 by density and 38 for
+reach. On it one buffer (``load_slew13737``, at (999.8, 1,154.8) um) has no
+whole group within 200 um, so the spare check fails on that layout.
 
 The spare flops are therefore unclocked in functional mode, and their clock
 pins no longer draw power. In shift the gate is opened by ``SCE``, and the flops
@@ -1429,7 +1468,9 @@ holds the drop-in frame of section 16.1. Its equivalence and RTL checks prove
 the gates as enables independently of synthesis's hints, and its gate-level
 simulation runs the bench through the gates themselves. The level's sign-off
 result is SIGNOFF PASS, recorded by a run with ``--record`` (run r31) and
-repeated with ``--release`` from a clean checkout (run r32).
+repeated with ``--release`` from a clean checkout (run r32). On the layout of
+release 1.8 a run with ``--record`` gives SIGNOFF PASS again (run r39), and the
+project's spare check fails there on the one cell of section 16.5.
 
 17. 150 MHz grade
 =================
@@ -1459,7 +1500,7 @@ Clock            Period      Time for 4,096 bins
 The lowest clock that fits is 143.5 MHz, and 150 MHz leaves 1.4 ms of the
 frame for its start and the control traffic. No pass gains a cycle, since a
 73-cycle pass gives 16 x 73 + 2 = 1,170 cycles a bin. The workload measures
-1,154 cycles a bin on the grade, the same as on the other levels.
+1,154 cycles a bin on the grade, the same as on the other levels (run r39).
 
 The level's sources are those of the low-power revision: the frozen RTL,
 bench and model with ``eco/det_stall.patch`` applied to a copy. An RTL change
@@ -1557,48 +1598,56 @@ Metal3 to Metal5 and the second ``c_clk`` build. The low-power revision's
 trunk step of 520 um gave four trunk buffers, and at 6.667 ns the tree below
 them came out shallower, so ``clk`` arrived up to 148 ps before the B
 stepping's at the slow corner. The released step of 350 um gives six trunk
-buffers and puts every arrival within 50 ps of the target. The mean arrivals
-from sign-off's clocks check are given below (ns).
+buffers, and on the grade's layout of release 1.5 it put every arrival within
+50 ps of the target. The targets below are the B stepping's arrivals of run
+r39, and the column of the low-power flow was measured against release 1.5's.
+The mean arrivals from sign-off's clocks check are given below (ns). The final
+layout is that of run r39.
 
 =========  =======  ==========  ======================  ============================  ==============
 Clock      Corner   Target      Accepted                Low-power flow at 6.667 ns    Final layout
 =========  =======  ==========  ======================  ============================  ==============
-``clk``    Slow     1.941       1.891 to 1.991          1.817 (early)                 1.981
-``clk``    Typical  1.241       1.191 to 1.291          1.161 (early)                 1.267
-``clk``    Fast     0.850       0.800 to 0.900          0.793 (early)                 0.868
-``c_clk``  Slow     0.368       0.318 to 0.418          0.374                         0.370
-``c_clk``  Typical  0.237       0.187 to 0.287          0.239                         0.237
-``c_clk``  Fast     0.159       0.109 to 0.209          0.160                         0.160
+``clk``    Slow     1.971       1.921 to 2.021          1.817 (early)                 2.030 (late)
+``clk``    Typical  1.263       1.213 to 1.313          1.161 (early)                 1.307
+``clk``    Fast     0.864       0.814 to 0.914          0.793 (early)                 0.900
+``c_clk``  Slow     0.377       0.327 to 0.427          0.374                         0.377
+``c_clk``  Typical  0.242       0.192 to 0.292          0.239                         0.242
+``c_clk``  Fast     0.162       0.112 to 0.212          0.160                         0.163
 =========  =======  ==========  ======================  ============================  ==============
 
-The ``clk`` arrival at the slow corner uses 40 of the 50 ps. Sign-off reads a
-clock skew of 0.183 ns over all ``clk`` sinks at the slow corner. The block's
-own clock check reads an insertion delay of 2.128 ns and a skew of 0.210 ns
-over 5,053 clock pins, with the 158 spare flops behind their tied-low gates
-counted apart, against the caps of 3.0 and 0.6 ns.
+On the final layout the ``clk`` arrival comes 59, 44 and 36 ps after the
+targets at the slow, typical and fast corners, 9 ps beyond the slow corner's
+window. The integration notes give the grade's own arrivals, to which
+the SoC balances its tree. Sign-off reads a clock skew of 0.183 ns over all
+``clk`` sinks at the slow corner. The block's own clock check reads an
+insertion delay of 2.186 ns and a skew of 0.238 ns over 5,053 clock pins, with
+the 156 spare flops behind their tied-low gates counted apart, against the
+caps of 3.0 and 0.6 ns.
 
 17.5 Results
 ------------
 
-The grade's sign-off figures are given below beside the low-power
+The grade's sign-off figures of run r39 are given below beside the low-power
 revision's.
 
 =========================================  ==================  ==================
 Figure                                     Low-power revision  150 MHz grade
 =========================================  ==================  ==================
 Clock                                      7.5 ns              6.667 ns
-Setup, worst over modes and corners        +0.414 ns           +0.240 ns
-Hold, worst over modes and corners         +0.150 ns           +0.128 ns
-Worst transition, slow corner              0.859 ns            0.878 ns
-Power in the traffic window                59.04 mW            67.309 mW
+Setup, worst over modes and corners        +0.818 ns           +0.186 ns
+Hold, worst over modes and corners         +0.135 ns           +0.093 ns
+Worst transition, slow corner              0.934 ns            0.8995 ns
+Power in the traffic window                59.17 mW            67.37 mW
 Goal in the traffic window                 at most 62.0 mW     at most 69.2 mW
 Cycles per bin (workload)                  1,154               1,154
-Cells after synthesis (sign-off count)     36,946              37,879
-Fill of the core, final                    54.2%               54%
+Cells after synthesis (sign-off count)     36,987              37,865
+Fill of the core, final                    54.1%               54.1%
 =========================================  ==================  ==================
 
-The low-power revision's 59.04 mW scaled to 150 MHz is about 66.4 mW, so the
-speed settings cost about 0.9 mW. The transition aim of 0.9 ns holds.
+The low-power revision's 59.17 mW scaled to 150 MHz is about 66.6 mW, so the
+speed settings cost about 0.8 mW. The grade's worst transition, at
+``load_slew14927/A``, holds the aim of 0.9 ns, and the low-power revision's
+lies 34 ps over it (section 16.1).
 
 17.6 Checks of the level
 ------------------------
@@ -1618,22 +1667,22 @@ synthesized netlist in CI, as for every level that CI does not place.
 
 Release 1.6 adds a seventh level, ``digenite_dop_compact``, for a SoC that
 budgets 2.0 mm2 an instance in a slot of the same 1.6:1 shape. It carries the
-low-power revision's function, register clock gating and 7.5 ns clock:
-metal revision 1's RTL, synthesized at 6.5 ns with the gating of section 16.3
-(36,946 cells), laid out anew. Synthesis at 7.5 ns would save about 2% of the
-cells but maps the 48-bit peak compare as a ripple chain (run r09). The ports,
-register map, modes, eight scan chains and the frame time are the low-power
-revision's, and its ports, by name, direction and width, are held to the
-low-power revision's final layout by sign-off's frozen check and by the port
-check. The six released levels rebuild byte for byte, the grade's final DEF
-joining ``signoff/released_defs.sha256``, and the outline, the macro
+low-power revision's function, register clock gating and 7.5 ns clock: metal
+revision 1's RTL, synthesized at 6.5 ns with the gating of section 16.3 (36,987
+cells in run r39), laid out anew. Synthesis at 7.5 ns would save about 2% of
+the cells but maps the 48-bit peak compare as a ripple chain (run r09). The
+ports, register map, modes, eight scan chains and the frame time are the
+low-power revision's, and its ports, by name, direction and width, are held to
+the low-power revision's final layout by sign-off's frozen check and by the
+port check. The six released levels rebuild byte for byte, the grade's final
+DEF joining ``signoff/released_defs.sha256``, and the outline, the macro
 arrangement and its stack check are level settings whose defaults are the B
 stepping's.
 
 The die is sized first. The die is the core plus 9.60 um east and west and
 7.56 um north and south, and the core is whole rows of 3.78 um and whole
 sites of 0.48 um. The largest 1.6:1 core within the goal of 2,000,000 um2 is
-given below.
+given below, with the final layout of run r39.
 
 ==================  ======================  ==================
 Item                Size                    Area
@@ -1641,7 +1690,7 @@ Item                Size                    Area
 Core                3,679 sites x 292 rows  1,765.92 x 1,103.76 um, 1,949,150 um2
 Die                 core and margins        1,785.12 x 1,118.88 um, 1,997,335 um2
 Macros              ten SRAMs               671,717 um2
-Standard cells      final layout            743,835 um2
+Standard cells      final layout            744,314 um2
 Utilization         cells and macros        72.6% of the core
 ==================  ======================  ==================
 
@@ -1755,13 +1804,13 @@ are given in the integration notes.
 18.4 Power grid
 ---------------
 
-The grid of section 7 is drawn over the new outline by the same script:
+The grid of section 12 is drawn over the new outline by the same script:
 Metal1 rails, Metal5 straps over the rows every 37.8 um and over the SRAMs
 every 15 um, TopMetal1 straps north to south every 75 um (23 VDD and 24 VSS)
 and TopMetal2 straps east to west every 75 um (14 VDD and 15 VSS), which end
 on the block's supply pins at the die edge. Fed over the TopMetal2 pins, the
-static drop is 0.097% (1.16 mV) on the worse rail at the traffic window's
-power.
+static drop is 0.108% (1.30 mV) on the worse rail at the traffic window's
+power (run r39).
 
 18.5 Clock tree
 ---------------
@@ -1769,51 +1818,56 @@ power.
 The trunk runs from the ``clk`` pin east along the floor of W3 to the middle
 of the corridor, halfway between twiddle bank 0 and the PSF (x 798 um), then
 north to the middle of the core, with a ``sg13g2_buf_16`` every 350 um or less
-(five buffers, at (11.5, 136.1), (310.1, 143.6), (617.3, 136.1),
-(797.8, 249.5) and (808.8, 559.4) um). The trees below are built for the
-gates as in section 16.4, with the second ``c_clk`` build. No B stepping
-arrival is matched. The mean arrivals from sign-off's clocks check are given
-below, for the SoC to balance to.
+(five buffers, at (11.5, 136.1), (312.0, 136.1), (609.6, 136.1),
+(800.6, 260.8) and (795.8, 559.4) um on the final layout of run r39). The
+trees below are built for the gates as in section 16.4, with the second
+``c_clk`` build. No B stepping arrival is matched. The mean arrivals from
+sign-off's clocks check in run r39 are given below, for the SoC to balance to.
 
 =========  =========  =========  =========
 Clock      Slow       Typical    Fast
 =========  =========  =========  =========
-``clk``    1.956 ns   1.247 ns   0.849 ns
-``c_clk``  0.377 ns   0.243 ns   0.163 ns
+``clk``    1.912 ns   1.222 ns   0.833 ns
+``c_clk``  0.377 ns   0.242 ns   0.162 ns
 =========  =========  =========  =========
 
-The block's own clock check reads an insertion delay of 2.140 ns and a skew
-of 0.275 ns over 5,053 clock pins, the ten SRAM clock pins included and the
-114 spare flops behind their tied-low gates counted apart, against the caps of
+The block's own clock check reads an insertion delay of 2.185 ns and a skew
+of 0.424 ns over 5,053 clock pins, the ten SRAM clock pins included and the
+110 spare flops behind their tied-low gates counted apart, against the caps of
 3.0 and 0.6 ns.
 
 18.6 Results
 ------------
 
-The compact derivative's sign-off figures are given below beside the
-low-power revision's (runs r35 and r32).
+The compact derivative's sign-off figures of run r39 are given below beside
+the low-power revision's, with the power over the whole run from each level's
+whole-run configuration of the same run.
 
 =========================================  ==================  ==================
 Figure                                     Low-power revision  Compact derivative
 =========================================  ==================  ==================
 Die area                                   2,699,464 um2       1,997,335 um2
-Setup, worst over modes and corners        +0.414 ns           +0.370 ns
-Hold, worst over modes and corners         +0.150 ns           +0.097 ns
-Power in the traffic window                59.04 mW            59.16 mW
+Setup, worst over modes and corners        +0.818 ns           +0.839 ns
+Hold, worst over modes and corners         +0.135 ns           +0.095 ns
+Power in the traffic window                59.17 mW            59.80 mW
 Goal in the traffic window                 at most 62.0 mW     at most 62.0 mW
-Power over the whole run                   23.66 mW            23.52 mW
-Standard-cell area, final                  760,370 um2         743,835 um2
-Signal wire length                         2.767 m             2.632 m
+Power over the whole run                   24.04 mW            24.06 mW
+Standard-cell area, final                  757,534 um2         744,314 um2
+Signal wire length                         2.659 m             2.615 m
 Cycles per bin (workload)                  1,154               1,154
-Spare groups and reach                     80, 178.0 um        57, 169.7 um
+Spare groups and reach                     79, 165.0 um        55, 164.0 um
 =========================================  ==================  ==================
 
-The wires are 4.9% shorter and the cells 2.2% smaller, but the power in the
-traffic window is 0.12 mW higher, and over the whole run 0.14 mW lower. The SRAMs (14.26 mW) and the clock network
-(10.03 mW) dominate it, and neither shrinks with the outline. No pin is over
-its transition limit. The worst transition at the slow corner is 0.730 ns, at
-``rebuffer9034/A`` on the ``scan_mode`` tree in both modes, within the aim of
-0.9 ns (``make worst-transition``, on run r36's layout and extraction).
+The wires are 1.7% shorter and the cells 1.7% smaller, but the power in the
+traffic window is 0.63 mW higher, and over the whole run 0.02 mW higher
+(run r39). The SRAMs
+(14.27 mW) and the clock network (9.94 mW) dominate the power in the traffic
+window, and neither shrinks with the outline. The low-power revision's reach
+leaves one cell without a whole group within 200 um (section 16.5). No pin is
+over its transition limit in sign-off's check. The worst transition at the slow
+corner is 0.751 ns, at ``clockgate$_48/GATE`` in both modes, within the aim of
+0.9 ns (``make worst-transition``, on the layout of run r39 and sign-off's
+extraction).
 
 18.7 Checks of the level
 ------------------------
@@ -1894,28 +1948,26 @@ derivative and on this level, and fails on a copy in which the clear wins.
 ----------
 
 The netlist-driven patch stage of section 15.2 runs on the compact derivative's
-final layout (``make compact-m1``), with the steps of section 16.5. Its
-options for this level put both new registers on the two flops of one spare
-group, the group nearest the sources of the clip register, open that group's
-gate, take the reset and scan enable of each new flop from the nearest copy in
-their trees of buffers and inverters, and drive the new flag's output through
-a spare ``sg13g2_buf_4``. The stage finds a taken flop's gate as the driver of
-its clock net, and the patched netlist's inferred gates take the frozen
-netlist's names by the registers that they clock, since a new synthesis can
-number its gates differently. One pattern set first gave the flag's ``D`` a
-cut on two nets that matched by simulation only, and the proof's
-counterexample showed a STATUS write with bit 7 at 0. That counterexample
-joined the patterns as a witness and the points were cut again. The patch is
-given below.
+final layout (``make compact-m1``), with the steps of section 16.5. Its options
+for this level put both new registers on the two flops of one spare group, the
+group nearest the sources of the clip register, open that group's gate, take
+the reset and scan enable of each new flop from the nearest copy in their trees
+of buffers and inverters, and drive a new register's output to a far load
+through a spare ``sg13g2_buf_4``. The stage finds a taken flop's gate as the
+driver of its clock net, and the patched netlist's inferred gates take the
+frozen netlist's names by the registers that they clock, since a new synthesis
+can number its gates differently. In run r39 the first pattern set gave the
+flag's ``D`` a cut on one existing net besides the two registers, and the stage
+found that these inputs do not determine the flag. That row joined the patterns
+as a witness and the points were cut again. The patch is given below.
 
 .. table:: Patch of the compact derivative's metal revision
 
    ==========================================  ====================================================
    Point                                       Patch
    ==========================================  ====================================================
-   ``u_clean.update_clip_s6`` (new), ``D``     2 gates on the two clip selects, the I select's root
-                                               tapped next to its driver and the Q select's buffered
-                                               copy
+   ``u_clean.update_clip_s6`` (new), ``D``     2 gates on the two clip selects, the I select
+                                               tapped next to its driver and the Q select's root
    ``u_ctrl_regs.flags[7]`` (new), ``D``       4 gates on the STATUS write decode, write data bit 7,
                                                the ``dest_write`` decode, the clip register and the
                                                flag itself, each far net tapped next to its driver
@@ -1923,41 +1975,49 @@ given below.
                                                tapped next to its driver
    ``u_ctrl_regs.read_value[7]``, ``D``        2 gates on its old ``D`` net, the STATUS read decode
                                                and the flag, through the drive buffer
-   Spare clock gate                            ``spare_28_slgcp_1_0``, ``GATE`` from the low tie to
+   Spare clock gate                            ``spare_29_slgcp_1_0``, ``GATE`` from the low tie to
                                                the group's high tie
-   Spares in use                               2 flops, 1 clock gate, 8 gates, 7 ``sg13g2_buf_4``
-                                               (6 taps, 1 drive), in 9 groups
-   Nets routed again                           46, of which 17 are new
+   Spares in use                               2 flops, 1 clock gate, 8 gates, 8 ``sg13g2_buf_4``
+                                               (6 taps, 2 drives), in 8 groups
+   Nets routed again                           49, of which 18 are new
    Scan                                        chain 3 and chain 1, 720 to 721 flops each
    ==========================================  ====================================================
 
-The two registers stand in group 28, 71.8 um from the clip selects. The I
-select's root drives only the three inverters that make its copies for the
-residual muxes, so it has no copy of its own polarity, and the stage taps it
-through a buffer placed next to its driver. The root sees one more input pin
-and no long wire. The clip register goes into chain 3 with a detour of
-8.6 um. The flag takes the least detour among the chains still at 720 flops,
-518 um in chain 1, so the chains are 720, 721, 721, 721, 721, 720 and 721 flops
-on ``clk`` and 133 on ``c_clk``. Wired straight, that detour left 0.964 ns of
-transition on the flops' own outputs, so the link into the flag is tapped next
-to its driver and the link out of it goes through the flag's drive buffer. The
-worst transition of the layout is then 0.752 ns.
+The two registers stand in group 29, 91.0 um from the sources of the clip
+register (run r39). The stage taps the I select through a buffer placed next to
+its driver, and the new gate takes the Q select's root, which drives only three
+inverters, directly. The tap buffer is a ninth load on the I select's driver,
+one over the library's fanout limit (section 19.5). The clip register's output
+reaches the flag's gates in group 36 through the second drive buffer. The clip
+register goes into chain 3 with a detour of 25.9 um. The flag takes the least
+detour among the chains still at 720 flops, 468.7 um in chain 1, so the chains
+are 720, 721, 721, 721, 721, 720 and 721 flops on ``clk`` and 133 on ``c_clk``.
+Wired straight, a detour of 518 um left 0.964 ns of transition on the flops'
+own outputs in run r37, so the link into the flag is tapped next to its driver
+and the link out of it goes through the flag's drive buffer. The worst
+transition of the layout is then 0.937 ns, at ``spare_08_a21oi_1_0/A2``, the
+read data's gate on the 2,140 um net from the flag's drive buffer.
 
 19.4 Timing of the clip register
 --------------------------------
 
-The clip register's input path is no longer than the residual's. Its setup at
-the slow corner and hold at the fast corner, with the patch stage's
-extraction (``make compact-m1-paths``), are given below beside the worst
-``residual_s6`` input. Its clock arrives through the opened gate.
+The clip register's setup at the slow corner and hold at the fast corner,
+with the patch stage's extraction (``make compact-m1-paths``), are given below
+beside the worst ``residual_s6`` input (run r39). Its clock arrives through the
+opened gate.
 
 =====================================  ==========  ==========  ==========================================
 Endpoint                               Setup (ns)  Hold (ns)   Start of the setup path
 =====================================  ==========  ==========  ==========================================
-``update_clip_s6`` (spare flop ``D``)  +1.263      +0.592      ``u_clean.u_datapath.offset_im_s5[7]``
-``flags[7]`` (spare flop ``D``)        +1.588      +0.354      ``u_ctrl_regs.access_addr[6]``
-``residual_s6``, worst of 48           +1.224      +0.313      ``u_clean.u_datapath.offset_im_s5[7]``
+``update_clip_s6`` (spare flop ``D``)  +0.897      +0.519      ``u_clean.u_datapath.spectrum_s5[31]``
+``flags[7]`` (spare flop ``D``)        +1.908      +0.376      ``u_ctrl_regs.access_addr[6]``
+``residual_s6``, worst of 48           +1.181      +0.338      ``u_clean.u_datapath.offset_im_s5[1]``
 =====================================  ==========  ==========  ==========================================
+
+The clip register's input path is 0.28 ns tighter than the worst residual
+input, because it runs on from the I select through the tap buffer, an
+inverter and a NAND gate. On sign-off's extraction it is the worst setup path
+of the level (+0.758 ns).
 
 RES_SAT's set, clear and read then run register to register over a whole
 cycle.
@@ -1966,39 +2026,41 @@ cycle.
 ------------
 
 The level's sign-off figures are given below beside the compact derivative's
-(record run r37 and release run r36).
+(run r39), with the power over the whole run from the level's whole-run
+configuration of the same run.
 
 =========================================  ===================  ======================
 Figure                                     Compact derivative   Metal revision 1
 =========================================  ===================  ======================
-Setup, worst over modes and corners        +0.370 ns            +0.367 ns
-Hold, worst over modes and corners         +0.097 ns            +0.097 ns
-Power in the traffic window                59.16 mW             59.19 mW
-Power over the whole run                   23.52 mW             23.54 mW
-Mean ``clk`` arrival, slow/typical/fast    1.956/1.247/0.849    1.957/1.248/0.849 ns
-Mean ``c_clk`` arrival, slow/typical/fast  0.377/0.243/0.163    0.377/0.243/0.163 ns
-Clock check, insertion delay and skew      2.140 / 0.275 ns     2.141 / 0.275 ns
-Static IR drop, worse rail                 0.097%               0.097%
-Worst transition, slow corner              0.730 ns             0.752 ns
-Base-layer cells changed                   n/a                  0, 51 nets rerouted
-Spares in use, share of instances          n/a                  18 of 48,047 (0.037%)
-Farthest spare reach                       169.7 um             257.3 um
+Sign-off verdict                           SIGNOFF PASS         SIGNOFF FAIL (fanout)
+Setup, worst over modes and corners        +0.839 ns            +0.758 ns
+Hold, worst over modes and corners         +0.095 ns            +0.094 ns
+Power in the traffic window                59.80 mW             59.84 mW
+Power over the whole run                   24.06 mW             24.08 mW
+Mean ``clk`` arrival, slow/typical/fast    1.912/1.222/0.833    1.913/1.222/0.834 ns
+Mean ``c_clk`` arrival, slow/typical/fast  0.377/0.242/0.162    0.378/0.242/0.162 ns
+Clock check, insertion delay and skew      2.185 / 0.424 ns     2.184 / 0.423 ns
+Static IR drop, worse rail                 0.108%               0.108%
+Worst transition, slow corner              0.751 ns             0.937 ns
+Base-layer cells changed                   n/a                  0, 58 nets rerouted
+Spares in use, share of instances          n/a                  19 of 47,699 (0.040%)
+Farthest spare reach                       164.0 um             278.2 um
 =========================================  ===================  ======================
 
-The change costs 0.03 mW in the traffic window, within the goal of 62.0 mW.
-The clock arrivals move by 1 ps at most, so the SoC's balance of the compact
-derivative holds. The worst transition is at the tap buffer of the
-``dest_write`` decode, whose net the tap lengthens. Sign-off counts 51 nets
-rerouted where the patch stage counts 46, because it also counts the nets whose
-wires the router moved beside the patch (the same difference as on the
-release 1.2 metal revisions). ``make net-diff``, which compares the two
-final DEFs' nets (run r38), finds the 17 new nets, 29 nets with changed connections, and five
-nets with the same connections and moved wires: ``net6310``, ``net9223``,
-``net9226`` and ``net10045``, and the clock leaf net
-``clknet_leaf_1_clk_trunk_4_out``, which gained a jog on Metal5 near
-(1,672, 457) um. The farthest reach grows because eight groups
-are now partly in use and only whole groups count, so a later change on this
-level has fewer whole groups near the CLEAN engine.
+The change costs 0.04 mW in the traffic window, within the goal of 62.0 mW.
+The clock arrivals move by about 1 ps at most, so the SoC's balance of the
+compact derivative holds. The worst transition is at the read data's gate in
+group 8, on the long net from the flag's drive buffer (section 19.3).
+Sign-off fails the level on one pin: the driver of the I clip select
+(``_37138_/X``) has a fanout of 9 against the library's limit of 8, because
+the tap buffer of the clip register joins its eight loads. Every other check
+of sign-off passes. Sign-off counts 58 nets rerouted where the patch stage
+counts 49, because it also counts the nets whose wires the router moved beside
+the patch (43 against 42 on metal revision 1 of the base and the B stepping).
+``make net-diff``, which named the nets beside the patch on release 1.7's
+layouts (run r38), was not run on those of run r39. The farthest reach grows
+because eight groups are now partly in use and only whole groups count, so a
+later change on this level has fewer whole groups near the CLEAN engine.
 
 19.6 Checks of the level
 ------------------------
@@ -2013,7 +2075,7 @@ RTL, and the checks below. Each check that takes a faulty copy fails on it.
    Check                        Rule                                                        Faulty copies
    ===========================  ==========================================================  ===================================
    Clock tree                   As in section 16.6, with the flops behind an opened gate    An SRAM clock pin open
-                                counted as sinks (2, at 2.051 ns)
+                                counted as sinks (2, at 1.980 ns in run r39)
    Floorplan and scan           Section 18.7, chains 720/721/721/721/721/720/721/133        A narrowed channel, a sample pin
                                                                                             on the north edge
    Scan shift and reset         All eight chains on the final netlist, and the control      None
