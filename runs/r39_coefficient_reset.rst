@@ -249,7 +249,9 @@ slack than under the block's own. ``make summary`` wrote
 ``doc/timing_summary.rst`` from these runs, and ``make pictures`` and its
 siblings drew every layout picture again. ``.ci/run`` passed in a clean clone
 of commit 2865fa8 with an empty HOME in 18 minutes 7 seconds, at low priority
-beside the sign-off runs, and in 17 minutes 6 seconds on commit 42b7d62.
+beside the sign-off runs, in 17 minutes 6 seconds on commit 42b7d62, and
+alone on the machine in 14 minutes 27 seconds on commit 8b620a1, which holds
+these records.
 
 9. Not run
 ==========
