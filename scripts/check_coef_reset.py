@@ -296,7 +296,7 @@ def check(netlist, cells, macro_patterns, pin_names):
             cell = cells[cell_master]
             if cell["const"]:
                 continue
-            if cell["seq"] or cell_master not in cells or cell_master.startswith("RM_"):
+            if cell["seq"] or cell_master.startswith("RM_"):
                 registers.add(instance)
                 for async_pin in cell["async"]:
                     for async_bit in cell_connections.get(async_pin, []):
