@@ -22,9 +22,13 @@ set_dont_use $repair_dont_use
 # Synthesis ties the reset pin of every flop without a reset to one tie cell,
 # and the placement stage's fanout repair buffered that constant net into a
 # tree across the die. The timer takes the whole tree for a constant, so no
-# repair ever sees its slew. The tree is taken out, and its loads are tied
-# again in small groups, each to a tie cell of the level it had, placed
-# among them. The other tie cells, the spare groups' among them, stay as they are.
+# repair ever sees its slew. The same repair gives every tied SRAM input (the
+# BIST ports and A_DLY) a tie cell of its own. Every tie net but the spare
+# groups' is therefore taken out with the buffers and inverters of its tree,
+# and its loads are tied again in small groups, each to a tie cell of the
+# level it had, placed among them and held (dont_touch), since the later
+# repairs would otherwise give each SRAM pin its tie cell back. The spare
+# groups' tie cells stay as they are.
 proc constant_loads {net level} {
     global constant_cells
     set loads {}
@@ -53,66 +57,78 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set constant_cells {}
 set tied_loads {}
+set old_ties {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni [list $tie_high $tie_low] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
+    if {[$inst isDoNotTouch]} {
+        error "tie cell [$inst getName] outside the spare groups is held (dont_touch)"
+    }
+    lappend old_ties $inst
     foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set before [llength $constant_cells]
-            set loads [constant_loads [$output getNet] [expr {$master eq $tie_high}]]
-            if {[llength $constant_cells] > $before} {
-                lappend tied_loads {*}$loads
+            if {[llength [[$output getNet] getBTerms]]} {
+                error "tie net [[$output getNet] getName] reaches a port"
             }
+            lappend tied_loads {*}[constant_loads [$output getNet] [expr {$master eq $tie_high}]]
         }
     }
 }
 
-foreach inst $constant_cells {
+foreach inst [concat $old_ties $constant_cells] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             odb::dbNet_destroy [$iterm getNet]
         }
     }
 }
-foreach inst $constant_cells {
+foreach inst [concat $old_ties $constant_cells] {
     odb::dbInst_destroy $inst
 }
 
-# Loads are grouped by level and by square of the grid, a group at most the
-# fanout of a tie cell.
+# Loads are grouped by level and by the square of the grid that holds the
+# pin (an SRAM's tied pins lie along one edge, far from its origin), a group
+# at most the fanout of a tie cell, in order along the square's pins.
 set groups [dict create]
 foreach load $tied_loads {
     lassign $load iterm level
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "tied pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
     $iterm disconnect
-    lassign [[$iterm getInst] getLocation] x y
     set square [list $level [expr {$x / int($tie_square * $dbu)}] [expr {$y / int($tie_square * $dbu)}]]
-    dict lappend groups $square $iterm
+    dict lappend groups $square [list $iterm $x $y]
 }
 set tie_count 0
-dict for {square iterms} $groups {
+dict for {square members_of_square} $groups {
     set level [lindex $square 0]
     set master [[ord::get_db] findMaster [expr {$level ? $tie_high : $tie_low}]]
-    for {set first 0} {$first < [llength $iterms]} {incr first $tie_fanout} {
-        set members [lrange $iterms $first [expr {$first + $tie_fanout - 1}]]
+    set members_of_square [lsort -integer -index 2 [lsort -integer -index 1 $members_of_square]]
+    for {set first 0} {$first < [llength $members_of_square]} {incr first $tie_fanout} {
+        set members [lrange $members_of_square $first [expr {$first + $tie_fanout - 1}]]
         set tie [odb::dbInst_create $block $master tie_group_$tie_count]
         set net [odb::dbNet_create $block tie_net_$tie_count]
         [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
         set sum_x 0
         set sum_y 0
-        foreach iterm $members {
+        foreach member $members {
+            lassign $member iterm x y
             $iterm connect $net
-            lassign [[$iterm getInst] getLocation] x y
             incr sum_x $x
             incr sum_y $y
         }
         $tie setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
         $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        $net setDoNotTouch 1
         incr tie_count
     }
 }
-puts "tie trees: [llength $constant_cells] buffers and inverters taken out, [llength $tied_loads] loads on $tie_count tie cells"
+puts "tie nets: [llength $old_ties] tie cells and [llength $constant_cells] buffers and inverters taken out,\
+    [llength $tied_loads] loads on $tie_count tie cells"
 detailed_placement
 global_connect
 
