@@ -194,26 +194,65 @@ proc free_site {x y} {
     return $best
 }
 
-# Every bin within the site reach of a group, less half the bin's diagonal.
-# Where one is not, a group goes to the heaviest bin left out, until none is.
+# Bins that hold row sites but no placed cell. The later stages add cells
+# wherever the rows have room, the routing stage's repairs among them, so
+# these bins need a group within reach as much as the bins of the cells do.
+set row_bins [dict create]
+set row_step [expr {$spare_bin / 4.0}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    for {set x [expr {[$box xMin] / double($dbu) + $row_step / 2.0}]} {$x < [$box xMax] / double($dbu)} \
+        {set x [expr {$x + $row_step}]} {
+        set key [list [expr {int($x / $spare_bin)}] [expr {int($y / $spare_bin)}]]
+        if {[dict exists $bins $key]} {
+            continue
+        }
+        if {[dict exists $row_bins $key]} {
+            lassign [dict get $row_bins $key] count sum_x sum_y
+        } else {
+            lassign {0 0.0 0.0} count sum_x sum_y
+        }
+        dict set row_bins $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+}
+set row_points {}
+dict for {key value} $row_bins {
+    lassign $value count sum_x sum_y
+    lappend row_points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] 0]
+}
+
+# Every bin, of cells or of empty rows, within the site reach of a group,
+# less half the bin's diagonal. Where one is not, a group goes to the
+# heaviest bin left out, and among bins of equal weight (the empty ones) to
+# the one farthest from the groups, until none is.
 set bin_reach [expr {$spare_site_reach - $spare_bin / sqrt(2.0)}]
 set centers [lmap center $centers {free_site {*}$center}]
+set reach_groups 0
+set row_groups 0
 while {1} {
     set uncovered {}
-    foreach point $points {
+    foreach point [concat $points $row_points] {
         lassign $point x y weight
-        if {[lindex [nearest $x $y $centers] 1] > $bin_reach} {
-            lappend uncovered $point
+        set distance [lindex [nearest $x $y $centers] 1]
+        if {$distance > $bin_reach} {
+            lappend uncovered [list $x $y $weight $distance]
         }
     }
     if {![llength $uncovered]} {
         break
     }
-    set site [free_site {*}[lrange [lindex [lsort -real -decreasing -index 2 $uncovered] 0] 0 1]]
+    set chosen [lindex [lsort -integer -decreasing -index 2 [lsort -real -decreasing -index 3 $uncovered]] 0]
+    set site [free_site {*}[lrange $chosen 0 1]]
     if {[lindex [nearest {*}$site $centers] 1] < 1.0} {
-        error "a spare group cannot reach the cells near [format {%.1f %.1f} {*}$site]"
+        error "a spare group cannot reach the rows near [format {%.1f %.1f} {*}$site]"
     }
     lappend centers $site
+    if {[lindex $chosen 2] > 0} {
+        incr reach_groups
+    } else {
+        incr row_groups
+    }
 }
 
 # Groups are numbered in bands of rows from the south, west to east in each.
@@ -328,5 +367,6 @@ foreach inst $spare_insts {
         $inst setDoNotTouch 1
     }
 }
-puts "spare cells: $group groups for $logic_count cells ($group_count by density, [expr {$group - $group_count}] for reach),\
+puts "spare cells: $group groups for $logic_count cells ($group_count by density, $reach_groups for the cells' reach,\
+    $row_groups for the reach of empty rows),\
     [llength $spare_insts] cells and [expr {$group * $tie_count}] ties"
