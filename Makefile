@@ -1182,15 +1182,14 @@ gated_checks     = $(patsubst check-clock,check-clock-faults,$(patsubst check-fl
 
 # Metal revision 1's function at 7.5 ns in the B stepping's frame. Power
 # patches in eco/ (power_*.patch) are applied after the metal revision's
-# patch. The trunk takes the released levels' step of 350 um and six buffers.
-# On the mended RTL's layout a step of 520 um, with four, put the mean clk
-# arrival 127 ps before the B stepping's at the slow corner, and six put it
-# 57 ps after (run r39).
+# patch. Its clock gates add a level to the tree below the trunk, so the
+# trunk takes a step of 440 um, five buffers to the released levels' six, to
+# bring the mean clk arrival to the B stepping's.
 LP_DESIGN         = $(DESIGN)_lp
 LP_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/power_*.patch))
 LP_PERIOD         = 7.5
 LP_FRAME          = $(B_FRAME)
-LP_LEVEL_SETTINGS =
+LP_LEVEL_SETTINGS = TRUNK_STEP=440
 LP_CHECKS         = $(call gated_checks,check-dropin-faults)
 
 $(eval $(call gated_level,LP,lp))
@@ -1204,13 +1203,14 @@ $(eval $(call gated_level,LP,lp))
 # (speed_*.patch) are applied after the metal revision's patch. Synthesis
 # maps for 1.0 ns below the layout period, as the released levels do. The
 # placement's repair aims at the path analysis's screen of +0.8 ns and the
-# later repairs at +0.45 ns. FAST_EXTRA takes a trial's settings on top.
+# later repairs at +0.45 ns. The trunk has the low-power revision's five
+# buffers. FAST_EXTRA takes a trial's settings on top.
 FAST_DESIGN         = $(DESIGN)_fast
 FAST_PATCHES        = $(M1_PATCH) $(sort $(wildcard eco/speed_*.patch))
 FAST_PERIOD         = 6.667
 FAST_SYNTH_PERIOD  ?= 5.667
 FAST_FRAME          = $(B_FRAME)
-FAST_LEVEL_SETTINGS = SYNTH_PERIOD=$(FAST_SYNTH_PERIOD) PLACE_SETUP_MARGIN=0.8 SETUP_MARGIN=0.45 $(FAST_EXTRA)
+FAST_LEVEL_SETTINGS = SYNTH_PERIOD=$(FAST_SYNTH_PERIOD) PLACE_SETUP_MARGIN=0.8 SETUP_MARGIN=0.45 TRUNK_STEP=440 $(FAST_EXTRA)
 FAST_CHECKS         = $(LP_CHECKS)
 
 $(eval $(call gated_level,FAST,fast))
