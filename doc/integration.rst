@@ -32,18 +32,18 @@ given below.
    Item                            Base (``digenite_dop``)      ECO (``digenite_dop_eco``)
    ==============================  ===========================  ===========================
    ``clk`` period                  7.8 ns                       7.5 ns
-   Changed instances               none (the start)             4 added hold cells (1
-                                                                delay cell, 3 buffers),
+   Changed instances               none (the start)             8 added hold cells (2
+                                                                delay cells, 6 buffers),
                                                                 none resized or moved
-                                                                (0.007%)
-   Hold slack, fast corner         +0.081 ns                    +0.110 ns
-   Setup slack, slow corner        +1.003 ns at 7.8 ns          +0.703 ns at 7.5 ns
-   Worst transition, slow corner   0.938 ns (limit 1.0 ns)      0.938 ns (limit 1.0 ns)
-   Power on the workload           32.8 mW at 7.8 ns            33.7 mW at 7.5 ns
+                                                                (0.015%)
+   Hold slack, fast corner         +0.073 ns                    +0.102 ns
+   Setup slack, slow corner        +0.924 ns at 7.8 ns          +0.624 ns at 7.5 ns
+   Worst transition, slow corner   0.907 ns (limit 1.0 ns)      0.907 ns (limit 1.0 ns)
+   Power on the workload           32.9 mW at 7.8 ns            33.8 mW at 7.5 ns
    Views                           ``make views``               ``make views-eco``
    ==============================  ===========================  ===========================
 
-The figures come from the sign-off of run r39 on the layouts of release 1.8.
+The figures come from the sign-off of run r40 on the layouts of release 1.8.
 The views of both revisions were written from those layouts by ``make views``
 and ``make views-eco`` of section 5 and passed every view check.
 
@@ -97,22 +97,22 @@ measured mean arrival of each revision is given below for the SoC's tree.
    =============  =========  ===============  ===============  ===============
    Revision       Clock      Slow (ns)        Typical (ns)     Fast (ns)
    =============  =========  ===============  ===============  ===============
-   Base (7.8 ns)  ``clk``    1.971            1.263            0.864
-   Base (7.8 ns)  ``c_clk``  0.377            0.242            0.162
-   ECO (7.5 ns)   ``clk``    1.971            1.263            0.864
-   ECO (7.5 ns)   ``c_clk``  0.377            0.242            0.162
+   Base (7.8 ns)  ``clk``    1.928            1.234            0.845
+   Base (7.8 ns)  ``c_clk``  0.405            0.258            0.172
+   ECO (7.5 ns)   ``clk``    1.928            1.234            0.845
+   ECO (7.5 ns)   ``c_clk``  0.405            0.258            0.172
    =============  =========  ===============  ===============  ===============
 
-The arrivals were measured by sign-off in run r39 on extracted wires, with
+The arrivals were measured by sign-off in run r40 on extracted wires, with
 maximum RC at the slow corner and minimum RC at the fast one. The ECO round
 held the clock tree, so both revisions give the same arrivals to within 1 ps.
-The ``clk`` arrivals are 14 to 30 ps later than release 1.7's and the
-``c_clk`` arrivals 3 to 9 ps later, so a tree balanced to release 1.7 must be
-balanced again to the figures above. The block's own clock check reads an
-insertion delay of 2.244 ns and a skew of 0.394 ns at the slow corner over
-every ``clk`` sink of the base revision, the ten SRAM clock pins and 150 spare
-flops included, and 2.245 ns and 0.394 ns on the ECO revision (run r39). The
-hand-off SDC of section 5 carries the early and late arrival at each corner.
+At the slow corner the ``clk`` arrival is 13 ps earlier than release 1.7's
+(1.928 against 1.941 ns), and the SoC's tree is balanced to the figures above.
+The block's own clock check reads an insertion delay of 2.108 ns and a skew of
+0.217 ns at the slow corner over all 5,214 ``clk`` sinks of the base revision,
+the ten SRAM clock pins and 162 spare flops included, and the same figures on
+the ECO revision (run r40). The hand-off SDC of section 5 carries the early
+and late arrival at each corner.
 
 3. Port budgets
 ===============
@@ -230,9 +230,11 @@ Liberty and extraction, and times the block's own constraints in a separate
 session in the same way. It compares the worst setup and hold slack of every
 port, and fails where the hand-off reads more than 10 ps more slack than the
 block's own constraints, or where only one of the two sessions times a path.
-Input paths read the same slack under both. Output paths read up to 0.20 ns
-less slack at the slow corner and 0.09 ns less at the fast corner (run r39),
-which is the spread between the reference register's early and late arrival,
+Input paths read the same slack under both. In the base and ECO revisions,
+output paths read up to 0.193 ns less slack at the slow corner and 0.085 ns
+less at the fast corner (run r40). On the other levels they read at most
+0.201 ns and 0.088 ns less, both on the compact derivative's metal revision.
+This is the spread between the reference register's early and late arrival,
 because the block's own timing takes the late arrival for an output's setup
 check and the early one for its hold check.
 
@@ -247,11 +249,11 @@ of Metal1 to TopMetal2.
 
 The static IR drop is computed at the workload's power with each rail fed over
 all 51 of its TopMetal2 pin shapes, which assumes the SoC's straps join them
-along their length. On the worse rail (``VDD``) it is 0.59 mV (0.049%) in the
-base revision and 0.62 mV (0.051%) in the ECO revision (run r39), against the
+along their length. On the worse rail (``VDD``) it is 0.54 mV (0.045%) in the
+base revision and 0.56 mV (0.046%) in the ECO revision (run r40), against the
 limit of 3% per rail. The SoC's own drop to the pins adds to it and must be
 budgeted by the SoC. Power on the sustained workload at the typical corner is
-32.8 mW at 7.8 ns and 33.7 mW at 7.5 ns (run r39), 2.1 mW of it in the SRAMs,
+32.9 mW at 7.8 ns and 33.8 mW at 7.5 ns (run r40), 2.1 mW of it in the SRAMs,
 whose power comes from their Liberty tables.
 
 7. Scan
@@ -268,15 +270,16 @@ Specification, section 13, and the chain order is that of the hand-off netlist.
 8. Spare cells
 ==============
 
-Both revisions carry the same 75 spare groups in the same places (run r39),
+Both revisions carry the same 81 spare groups in the same places (run r40),
 for a functional change that is to be made in the metal layers alone. Each
 group holds two scan flops with reset, two NAND2, two NOR2, an AOI21, an
 OAI21, an XOR2, an XNOR2, a 2:1 mux, two INV1, an INV4, a BUF1, a BUF4 and
 five tie cells. Every standard cell of the logic has a whole group within
-200 um. The mix, the siting and the rules for using a spare are given in the
-Digenite-DOP Specification, section 14, and the places of every spare cell in
-the spare check's report (``spares.rpt`` of ``make check-spares``). The spare
-cells appear in the views as follows.
+200 um, and the farthest lies 157.1 um from one. The groups cover the empty
+rows as well as the placed logic. The mix, the siting and the rules for using
+a spare are given in the Digenite-DOP Specification, section 14, and the
+places of every spare cell in the spare check's report (``spares.rpt`` of
+``make check-spares``). The spare cells appear in the views as follows.
 
 ===========  ===================================================================
 View         Spare cells
@@ -287,7 +290,7 @@ Netlist      Instances ``spare_<group>_<cell>_<n>`` with every input on a tie
 GDS, SPEF    Drawn and extracted like any other cell
 LEF          Not visible; they lie under the block's obstructions
 Liberty      No arc: no spare output reaches a port, and the spare flops are
-             150 of the ``clk`` sinks behind the tree
+             162 of the ``clk`` sinks behind the tree
 SDC          No constraint names them
 ===========  ===================================================================
 
@@ -337,11 +340,11 @@ both, and only the metal masks differ. The levels are given below.
    ``digenite_dop_eco_m1``  Metal revision 1 of the B stepping          7.5 ns   ``make views-eco-m1``
    =======================  ==========================================  =======  ========================
 
-Each metal revision signs off with the setup slack and worst transition of
-its revision (+1.003 ns and 0.938 ns for the base revision, +0.703 ns and
-0.938 ns for the B stepping). Its hold slack is +0.082 ns on the base revision
-and +0.110 ns on the B stepping, and its power on the workload is 1.3 to
-1.4 uW above its revision's (run r39).
+Each metal revision has the setup slack of its revision (+0.924 ns on the
+base revision, +0.624 ns on the B stepping) and a worst transition of
+0.908 ns at the slow corner. Its hold slack is +0.073 ns on the base revision
+and +0.100 ns on the B stepping, and its power on the workload is 1.3 uW
+above its revision's (run r40).
 
 11.1 Register change
 --------------------
@@ -365,9 +368,11 @@ revisions under ``build/digenite_dop_m1/views/`` and
 section 5. The cell and module names stay ``digenite_dop``, and the pins, the
 outline and the abstract are those of its revision, so a metal revision drops
 into the same place in the SoC. The Liberty models and parasitics are the
-metal revision's own. The netlist holds the spare cells in use under their
-spare names (for example ``spare_19_sdfrbpq_1_0``, the register of DET_STALL),
-and scan chain 0 holds 721 flops.
+metal revision's own. The netlist holds the 16 spare cells in use (one flop,
+nine gates and six tap buffers, in groups 6, 17, 18, 19, 33, 34 and 35) under
+their spare names, for example ``spare_18_sdfrbpq_1_0``, the register of
+DET_STALL. Scan chain 0 holds 721 flops. After the change 74 groups stay
+whole, and 2,914 cells lie more than 200 um from one (the farthest 292.2 um).
 
 11.3 Telling the revisions apart
 --------------------------------
@@ -388,41 +393,41 @@ its layout checksums (section 11.4).
 The merged GDS is written without the build time in its headers, so a rebuild
 from the committed files gives the same SHA-256 sum. Every level of release
 1.8 is laid out anew, so no sum of an earlier release applies. The SHA-256
-sums of the final DEF of each level, measured in run r39, are given below.
+sums of the final DEF of each level, measured in run r40, are given below.
 ``signoff/released_defs.sha256`` holds them, and ``make check-released-defs``
 compares a rebuild with them.
 
-.. table:: SHA-256 of the final DEF of each level (run r39)
+.. table:: SHA-256 of the final DEF of each level (run r40)
 
    ===========================  ================================================================
    Level                        Final DEF
    ===========================  ================================================================
-   ``digenite_dop``             971bcdc1b1d8f5408aca1825b0ced57ea62da427723568e72e5268c459925fe1
-   ``digenite_dop_eco``         e10bc9bd1b38770d3865c5d891bf7ed40158272b8205509ae85a4aa1e82bb4b3
-   ``digenite_dop_m1``          7f345788a39d330778f1ecec92b5f96202a7e546e707f12669162087e3d6e80d
-   ``digenite_dop_eco_m1``      fd5d92095a444432a20cfb9c61b1326c18f1e3ebf9bc865aaafdd05e4715f642
-   ``digenite_dop_lp``          7c4178f69d8021dc710ded8d8fb3a4294db219ea8299353eabd7600bbfda0f45
-   ``digenite_dop_fast``        069ad021ba90d7e37957de558d2fd723e925d50ec35996f2df2fd4926b93e493
-   ``digenite_dop_compact``     d496278afe3ed4f80697f3dc3364efad8281a02cadd2051498ddc5c8e1427441
-   ``digenite_dop_compact_m1``  ee7b55afd8bd864a3e8c3f8273b812c783936f30bf038f0ff6d9f331a8c98e9f
+   ``digenite_dop``             b3af5dd0262749ddeca5981dcb9898155d18faaf111d3c5908c73e20f3f71b26
+   ``digenite_dop_eco``         6908241d5754a04294dbae96b7610c576f2bab98c0cc66bfa316a5e13dbe45ed
+   ``digenite_dop_m1``          07f5fa51cb8a84de65b3b5546d9de61c1832713d62ffd8ef54c26d62f99baa69
+   ``digenite_dop_eco_m1``      4d43c174ca4a9ebbb983afc770becf27265cabcd03d1b16b1ede78d88929aa88
+   ``digenite_dop_lp``          a35dabde5b7b43ff09ae376192fcfd19227292efe266d4f19a6b4b94f03097e3
+   ``digenite_dop_fast``        cb6187a27e7eb56037beccdc2eed10181e3eb12fc3464055cb5ebb9e8fae23d5
+   ``digenite_dop_compact``     afe202cbe2596cf2a6bbe41202b577b6bf200b74802f4cf2da51a9afdf26e542
+   ``digenite_dop_compact_m1``  533e239ad28fca79264c353048a0f286bc5e3c0197f2d3c42fc9335956d7a5a9
    ===========================  ================================================================
 
-The SHA-256 sums of the merged GDS of each level, measured in run r39, are
+The SHA-256 sums of the merged GDS of each level, measured in run r40, are
 given below.
 
-.. table:: SHA-256 of the merged GDS of each level (run r39)
+.. table:: SHA-256 of the merged GDS of each level (run r40)
 
    ===========================  ================================================================
    Level                        Merged GDS
    ===========================  ================================================================
-   ``digenite_dop``             c571e49a001fb4880d3f41c7d89e0c3cc89b6f71c543b7ebd78adf508017ccb8
-   ``digenite_dop_eco``         eb19c1618b90ddf0c19b698a7af1c136b3c1f1c38c3479fbfd6295a1d3de1fc5
-   ``digenite_dop_m1``          69c975f93ceb7210b48d8069661c8d47832567b657afa3fb0e353a54427059ef
-   ``digenite_dop_eco_m1``      f8270205ed4e834d1c3595718f9436e2014979c1998cbb8e4e060e53fb1b39ab
-   ``digenite_dop_lp``          93e07aaad41b5bb0d25bcf71cd13c0ba70f9058fa87eb34b1a75f6ebb7e2fb76
-   ``digenite_dop_fast``        dc7edd44cca1a9a6f54f5556044ee2ba11200215c99b86d130900b2eb24419dc
-   ``digenite_dop_compact``     fdd7bdafd6c877972a88a014b52a8e9057292b514b2e6d79dbd5cfab6362de45
-   ``digenite_dop_compact_m1``  a777e6fe7f3ba8906b0fb8ee35c46231f8a8ce2a5a04c34647934ab963447be5
+   ``digenite_dop``             368d51309b0280c21ef610b653767c0b6838b421b5f84ea031d5b5ecb96fc021
+   ``digenite_dop_eco``         18d4694060b0cce53a3318f5ce29aa09cae07c3163abcb81a4deb4cb55e2353d
+   ``digenite_dop_m1``          8729b119b6db9b3f69dc4d46b56c74dc3b532821afe42f4ddf6d0d3a6f98561c
+   ``digenite_dop_eco_m1``      bdd7f7e4ca3702709accfa6aba602f28f780b606fe5a8a7e6455df9e2f8842ea
+   ``digenite_dop_lp``          1fbd46b3d8aeda4aaaa9d0f2838dbf684b902d3800a528d021ea72e95b52ae38
+   ``digenite_dop_fast``        f7c820ce318f5658636d59c74d54479efceedee4a5c6373e0a7e5c533c1f12b7
+   ``digenite_dop_compact``     c21b30900b8ad23d17b82f6573d0f3801f010045890c776cdc592f5a2d19b259
+   ``digenite_dop_compact_m1``  be81912d282b1e1d5d1513cdb0b71a32a56dc9aa2427ee8907f2860a938cd884
    ===========================  ================================================================
 
 12. Low-power revision
@@ -433,8 +438,7 @@ at 7.5 ns (133.3 MHz). It carries the function of metal revision 1,
 STATUS.DET_STALL included, and it is laid out anew, with register clock gates
 that synthesis infers from the register enables and a clock tree built for
 them. All its masks are new. It drops into the place of the B stepping in the
-SoC, with the items below unchanged, and the SoC balances its clock tree to
-the level's own arrivals (section 12.2).
+SoC, with the items below unchanged.
 
 * The outline, the pins, their order and shapes, and the ports.
 * The macro places and orientations, and the ``VDD`` and ``VSS`` pins.
@@ -443,6 +447,8 @@ the level's own arrivals (section 12.2).
 * The scan ports and the eight chains, with 720 or 721 flops in each of chains
   0 to 6 and 133 in chain 7 (720/720/721/720/721/720/721/133). The chain
   order is the level's own.
+* The balance of the SoC's clock tree, which is built to the B stepping's
+  arrivals (section 12.2).
 
 12.1 Power
 ----------
@@ -458,17 +464,17 @@ product that loads its coefficients once and then runs frame after frame.
 Figure                              B stepping, metal revision   Low-power revision
                                     1 (``digenite_dop_eco_m1``)  (``digenite_dop_lp``)
 ==================================  ===========================  ===========================
-Power in the traffic window         69.25 mW                     59.17 mW
-Power over the whole run            33.65 mW                     24.04 mW
-Static IR drop, worst rail          0.051%                       0.149%
+Power in the traffic window         69.25 mW                     59.84 mW
+Power over the whole run            33.79 mW                     24.70 mW
+Static IR drop, worst rail          0.046%                       0.142%
 ==================================  ===========================  ===========================
 
-The figures come from run r39, except the B stepping's traffic-window figure,
+The figures come from run r40, except the B stepping's traffic-window figure,
 which comes from run r30 on the layout of release 1.3 and was not measured
 again.
 
 The goal in the traffic window is at most 62.0 mW. The whole-run figure falls
-further than the window's (by 29% against 15%), since the gates also stop the
+further than the window's (by 27% against 14%), since the gates also stop the
 units that idle while the coefficients load. It comes from the power check
 alone, run with ``signoff/analysis/lp_whole_run.toml``, which takes the B
 stepping's limits without a window on the level's layout. The SoC's own drop
@@ -477,41 +483,40 @@ to the supply pins adds to the block's drop, as in section 6.
 12.2 Clock arrivals
 -------------------
 
-The clock tree is new, so the mean arrival at the block's registers is the
-level's own. The arrivals measured by sign-off in run r39 are given below, for
-the SoC's tree (ns).
+The clock tree is the level's own, and its mean arrival at the registers lies
+within 50 ps of the B stepping's at every corner. The SoC's tree is therefore
+built to the B stepping's arrivals of section 2. The measured arrivals of
+both, from sign-off in run r40, are given below (ns).
 
 .. table:: Mean clock arrival at the low-power revision's registers
 
    =========  =====================  ======  =======  ======
    Clock      Revision               Slow    Typical  Fast
    =========  =====================  ======  =======  ======
-   ``clk``    B stepping             1.971   1.263    0.864
-   ``clk``    Low-power revision     2.028   1.299    0.893
-   ``c_clk``  B stepping             0.377   0.242    0.162
-   ``c_clk``  Low-power revision     0.378   0.242    0.162
+   ``clk``    B stepping             1.928   1.234    0.845
+   ``clk``    Low-power revision     1.935   1.237    0.846
+   ``c_clk``  B stepping             0.405   0.258    0.172
+   ``c_clk``  Low-power revision     0.375   0.240    0.161
    =========  =====================  ======  =======  ======
 
-Where a figure of the low-power revision lies more than 50 ps from the B
-stepping's, the SoC rebalances its tree to the low-power revision's figures.
-The ``c_clk`` arrivals lie within 1 ps of the B stepping's. The ``clk``
-arrivals lie 57, 36 and 29 ps after the B stepping's at the slow, typical and
-fast corners. The slow corner's figure lies more than 50 ps away, so the SoC
-rebalances its ``clk`` tree for this level. The block's own clock check reads
-an insertion delay of 2.338 ns and a skew of 0.365 ns at the slow corner,
-against the caps of 3.0 ns and 0.6 ns (run r39). The detection output
-registers stand behind clock gates and come latest among the port registers,
-0.140 ns after the mean at the slow corner. The hand-off SDC carries the early
-and late arrival at each corner, as for the other levels.
+The ``clk`` arrivals lie 7, 4 and 1 ps after the B stepping's at the slow,
+typical and fast corners, and the ``c_clk`` arrivals 29, 17 and 11 ps before
+them. The block's own clock check reads an insertion delay of 2.216 ns and a
+skew of 0.316 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns
+(run r40), with the 176 spare flops behind their closed spare gates not
+counted. The detection output registers stand behind clock gates and come
+latest among the port registers at the slow corner. The hand-off SDC carries
+the early and late arrival at each corner, as for the other levels.
 
 12.3 Spare cells
 ----------------
 
-The low-power revision has 79 spare groups of its own, placed apart from the B
-stepping's (run r39). Each group holds the cells of section 8 and a clock gate
-(``sg13g2_slgcp_1``) ahead of its two flops, with a fifth low tie. The gate's
-enable is tied low, so the spare flops are not clocked in functional mode. In
-shift the test enable opens the gate. A metal change that takes a spare flop
+The low-power revision has 88 spare groups of its own, placed apart from the B
+stepping's (run r40). Every standard cell has a whole group within 200 um,
+the farthest at 160.5 um. Each group holds the cells of section 8 and a clock
+gate (``sg13g2_slgcp_1``) ahead of its two flops, with a fifth low tie. The
+gate's enable is tied low, so the spare flops are not clocked in functional
+mode. In shift the test enable opens the gate. A metal change that takes a spare flop
 into use moves the gate's enable to the group's high tie, or to a functional
 enable, and wires the flop as before. The Digenite-DOP Specification, section
 16.5, gives the steps. In the netlist the gates are named
@@ -524,7 +529,7 @@ The low-power revision has the same function and registers as metal revision
 1 of the B stepping. No register differs, and software cannot tell the two
 apart. The SoC records the revision in its own revision or chip
 identification register, as in section 11.3. On the views, the level is told
-by its name in the hand-off folder and by its GDS and DEF checksums of run r39
+by its name in the hand-off folder and by its GDS and DEF checksums of run r40
 (section 11.4). On silicon it differs by its power in operation.
 
 12.5 Views
@@ -554,11 +559,11 @@ pins, register map, scan ports and the eight chains (720/720/721/720/721/720/
 -----------------------------------
 
 The SoC's clock controller gives the block's ``clk`` at 150 MHz instead of
-133.3 MHz. ``c_clk`` stays at 50 MHz and scan shift at 25 MHz. The block's
-``clk`` arrival lies up to 59 ps after the B stepping's (section 13.3), so the
-SoC rebalances its ``clk`` tree to the grade's arrivals. The radar cube memory
-and the detection-list block must meet the port budgets below at the new
-period.
+133.3 MHz. ``c_clk`` stays at 50 MHz and scan shift at 25 MHz. The grade's
+arrivals lie within 50 ps of the B stepping's at every corner (section 13.3),
+so the SoC's tree stays built to the B stepping's arrivals. The radar cube
+memory and the detection-list block must meet the port budgets below at the
+new period.
 
 13.2 Port budgets
 -----------------
@@ -578,24 +583,27 @@ Ports          Clock    External delay                    Inside the block    At
 13.3 Clock arrivals
 -------------------
 
-The mean arrivals at the grade's registers, measured by sign-off in run r39,
-are given below for the SoC's tree (ns). The ``c_clk`` arrivals lie within
-1 ps of the B stepping's. The ``clk`` arrivals lie 59, 44 and 36 ps after the
-B stepping's at the slow, typical and fast corners. The slow corner's figure
-lies more than 50 ps from the B stepping's, so the SoC rebalances its ``clk``
-tree to the grade's figures, as section 12.2 describes for the low-power
-revision.
+The mean arrivals at the grade's registers, measured by sign-off in run r40,
+are given below beside the B stepping's (ns). The ``clk`` arrivals lie 39, 29
+and 23 ps after the B stepping's at the slow, typical and fast corners, and
+the ``c_clk`` arrivals 23, 12 and 7 ps before them. Every figure lies within
+50 ps of the B stepping's, so the SoC's tree is built to the B stepping's
+arrivals, as for the low-power revision (section 12.2).
 
 .. table:: Mean clock arrival at the 150 MHz grade's registers
 
    =========  =====================  ======  =======  ======
    Clock      Revision               Slow    Typical  Fast
    =========  =====================  ======  =======  ======
-   ``clk``    B stepping             1.971   1.263    0.864
-   ``clk``    150 MHz grade          2.030   1.307    0.900
-   ``c_clk``  B stepping             0.377   0.242    0.162
-   ``c_clk``  150 MHz grade          0.377   0.242    0.163
+   ``clk``    B stepping             1.928   1.234    0.845
+   ``clk``    150 MHz grade          1.968   1.262    0.867
+   ``c_clk``  B stepping             0.405   0.258    0.172
+   ``c_clk``  150 MHz grade          0.382   0.245    0.165
    =========  =====================  ======  =======  ======
+
+The block's own clock check reads an insertion delay of 2.182 ns and a skew of
+0.271 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns (run r40),
+with the 168 spare flops behind their closed spare gates not counted.
 
 13.4 Power
 ----------
@@ -610,11 +618,11 @@ Figure                              B stepping, metal revision   150 MHz grade
                                     1, 7.5 ns                    (``digenite_dop_fast``),
                                                                  6.667 ns
 ==================================  ===========================  ===========================
-Power in the traffic window         69.25 mW                     67.37 mW
-Power over the whole run            33.65 mW                     27.33 mW
+Power in the traffic window         69.25 mW                     67.38 mW
+Power over the whole run            33.79 mW                     27.17 mW
 ==================================  ===========================  ===========================
 
-The grade's figures and the B stepping's whole-run figure come from run r39.
+The grade's figures and the B stepping's whole-run figure come from run r40.
 The B stepping's traffic-window figure comes from run r30, on the layout of
 release 1.3, and was not measured again. The grade's whole-run figure comes
 from the power check alone, run with ``signoff/analysis/fast_whole_run.toml``.
@@ -628,7 +636,7 @@ The SoC records the grade in its own revision or chip identification
 register, as in section 11.3, and sets its clock controller to 150 MHz only
 for this grade. On the views, the grade is told by its name in the hand-off
 folder, by the clock of 6.667 ns in its Liberty models and hand-off SDC, and
-by its GDS and DEF checksums of run r39 (section 11.4). The views are written
+by its GDS and DEF checksums of run r40 (section 11.4). The views are written
 as for the other levels (``make views-fast``).
 
 14. Compact derivative
@@ -665,7 +673,7 @@ the port budgets are those of section 6.
 ---------
 
 The pins are given below by interface, as the centre of each pin in um from
-the die's lower-left corner, as placed in the final layout of run r39.
+the die's lower-left corner, as placed in the final layout of run r40.
 
 ==============================  ========  ==========  =================================
 Ports                           Edge      Layer       Place along the edge (um)
@@ -691,7 +699,7 @@ abstract (``make views-compact``).
 -------------------
 
 The mean arrivals at the compact derivative's registers are given below, for
-the SoC's tree to balance to (ns, sign-off's clocks check of run r39,
+the SoC's tree to balance to (ns, sign-off's clocks check of run r40,
 functional mode). No B stepping arrival is matched.
 
 .. table:: Mean clock arrival at the compact derivative's registers
@@ -699,12 +707,13 @@ functional mode). No B stepping arrival is matched.
    =========  ======  =======  ======
    Clock      Slow    Typical  Fast
    =========  ======  =======  ======
-   ``clk``    1.912   1.222    0.833
-   ``c_clk``  0.377   0.242    0.162
+   ``clk``    2.005   1.280    0.874
+   ``c_clk``  0.383   0.245    0.164
    =========  ======  =======  ======
 
-The block's own clock check reads an insertion delay of 2.185 ns and a skew of
-0.424 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns (run r39).
+The block's own clock check reads an insertion delay of 2.311 ns and a skew of
+0.412 ns at the slow corner, against the caps of 3.0 ns and 0.6 ns (run r40),
+with the 120 spare flops behind their closed spare gates not counted.
 
 14.4 Power
 ----------
@@ -715,13 +724,13 @@ at 7.5 ns and the typical corner.
 ==================================  ===========================  ===========================
 Figure                              Low-power revision           Compact derivative
 ==================================  ===========================  ===========================
-Power in the traffic window         59.17 mW                     59.80 mW
-Power over the whole run            24.04 mW                     24.06 mW
-Static IR drop, worse rail          0.149%                       0.108%
+Power in the traffic window         59.84 mW                     59.80 mW
+Power over the whole run            24.70 mW                     23.99 mW
+Static IR drop, worse rail          0.142%                       0.100%
 ==================================  ===========================  ===========================
 
 The goal in the traffic window is 62.0 mW for both. The figures come from run
-r39. The compact derivative's whole-run figure comes from the power check
+r40. The compact derivative's whole-run figure comes from the power check
 alone, run with ``signoff/analysis/compact_whole_run.toml``.
 
 14.5 Telling the derivative apart
@@ -731,7 +740,7 @@ The derivative has the same function and registers as the low-power revision,
 and software cannot tell them apart. The SoC records it in its own revision or
 chip identification register, as in section 11.3. On the views it is told by
 its name in the hand-off folder, by its abstract's size of 1,785.12 by
-1,118.88 um, and by its GDS and DEF checksums of run r39 (section 11.4). The
+1,118.88 um, and by its GDS and DEF checksums of run r40 (section 11.4). The
 views are written as for the other levels (``make views-compact``).
 
 15. Metal revision 1 of the compact derivative
@@ -768,7 +777,7 @@ are suspect. The flag does not say which bin clipped.
 
 The pins and their places are those of section 14.2, and the supply pins
 those of section 14.1. The mean arrivals at the registers are given below
-(ns, sign-off's clocks check of run r39, functional mode). They are within
+(ns, sign-off's clocks check of run r40, functional mode). They are within
 2 ps of the compact derivative's, so the SoC's balance holds.
 
 .. table:: Mean clock arrival at the registers of the compact derivative's metal revision
@@ -776,13 +785,13 @@ those of section 14.1. The mean arrivals at the registers are given below
    =========  ======  =======  ======
    Clock      Slow    Typical  Fast
    =========  ======  =======  ======
-   ``clk``    1.913   1.222    0.834
-   ``c_clk``  0.378   0.242    0.162
+   ``clk``    2.007   1.281    0.875
+   ``c_clk``  0.383   0.245    0.164
    =========  ======  =======  ======
 
 The block's own clock check, with the two flops behind the opened spare gate
-counted, reads an insertion delay of 2.184 ns and a skew of 0.423 ns at the
-slow corner, against the caps of 3.0 ns and 0.6 ns (run r39).
+counted, reads an insertion delay of 2.316 ns and a skew of 0.416 ns at the
+slow corner, against the caps of 3.0 ns and 0.6 ns (run r40).
 
 15.3 Power
 ----------
@@ -794,11 +803,11 @@ at 7.5 ns and the typical corner.
 Figure                              Compact derivative           Metal revision 1
 ==================================  ===========================  ===========================
 Power in the traffic window         59.80 mW                     59.84 mW
-Power over the whole run            24.06 mW                     24.08 mW
-Static IR drop, worse rail          0.108%                       0.108%
+Power over the whole run            23.99 mW                     24.02 mW
+Static IR drop, worse rail          0.100%                       0.100%
 ==================================  ===========================  ===========================
 
-The goal in the traffic window is 62.0 mW. The figures come from run r39. The
+The goal in the traffic window is 62.0 mW. The figures come from run r40. The
 metal revision's whole-run figure comes from the power check alone, run with
 ``signoff/analysis/compact_m1_whole_run.toml``.
 
@@ -806,10 +815,19 @@ metal revision's whole-run figure comes from the power check alone, run with
 ---------------------------------------
 
 ``make views-compact-m1`` writes the level's views, with the same files and
-checks as section 5. The netlist holds the spare cells in use under their
-spare names (``spare_29_sdfrbpq_1_1`` holds the clip register and
-``spare_29_sdfrbpq_1_0`` RES_SAT), and scan chains 1 and 3 hold 721 flops
-each. Software cannot tell this level from the compact derivative until a
-clip sets bit 7, so the SoC records the level in its own revision register,
-as in section 11.3. The GDS and DEF checksums of run r39 (section 11.4) tell
-the views apart.
+checks as section 5. The netlist holds the 19 spare cells in use under their
+spare names, in groups 2, 6, 10, 16, 19, 32, 33 and 40. Both flops of
+group 32 are in use (``spare_32_sdfrbpq_1_1`` holds the clip register and
+``spare_32_sdfrbpq_1_0`` RES_SAT), and the group's spare clock gate
+``spare_32_slgcp_1_0`` has its enable on the high tie. The clip register is
+stitched into scan chain 3 and RES_SAT into chain 1, so chains 1 and 3 hold
+721 flops each. The I clip select ``_05718_`` reaches the new logic through
+the tap buffer ``spare_33_buf_4_0``, which also drives the load
+``_37146_/A2``, so the select's driver keeps 8 loads, within the fanout limit
+of 8. After the change 52 groups stay whole, and 360 cells lie more than
+200 um from one (the farthest 236.7 um).
+
+Software cannot tell this level from the compact derivative until a clip sets
+bit 7, so the SoC records the level in its own revision register, as in
+section 11.3. The GDS and DEF checksums of run r40 (section 11.4) tell the
+views apart.

@@ -418,8 +418,8 @@ E2 next to the detection pins.
 ----------------------------------
 
 After RTL freeze the ECO may only resize, buffer or move standard cells, at most
-3% of instances, which is about 1,600 instances at the 53,600 of the routed
-layout of run r39 (fill cells aside). The frozen design must
+3% of instances, which is about 1,550 instances at the 51,758 of the routed
+base layout of run r40 (fill cells aside). The frozen design must
 therefore already be within reach of 7.5 ns. The RTL is frozen only when placed
 timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in,
 meets 7.5 ns with a WNS of zero or better.
@@ -440,18 +440,17 @@ last hold pass. The failing
 endpoint count at 7.5 ns on the routed base layout and the ECO's changed-instance
 count are recorded with the runs.
 
-On the routed base layout no endpoint fails at 7.5 ns (+0.702 ns at the slow
-corner by the ECO round's timing on the sign-off parasitics, run r39). The base
-keeps 82 ps of hold at the fast corner on those parasitics, less than the 0.1
-ns that the ECO round aims for. The sign-off extraction makes the clock tree
+On the routed base layout no endpoint fails at 7.5 ns, and the ECO revision
+signs off with +0.624 ns of setup at the slow corner (run r40). The base keeps
+73 ps of hold at the fast corner on the sign-off parasitics, less than the
+0.1 ns that the ECO round aims for. The sign-off extraction makes the clock tree
 0.04 to 0.08 ns later at the fast corner, and the SRAM inputs need 0.28 to 0.42
 ns of hold there. The ECO round therefore repairs hold to 0.1 ns at every
 corner on the sign-off parasitics, with the clock tree held, and repairs setup
 under a guard band of 0.1 ns, which nothing reaches. Each short endpoint gets
 one buffer or delay cell right in front of its own pin, so that no path to
-another endpoint is slowed. In run r39 the round adds 4 cells (1 delay cell and
-3 buffers), 0.007% of the base's instances, and moves none (101 in release
-1.1).
+another endpoint is slowed. In run r40 the round adds 8 cells (6 buffers and
+2 delay cells), 0.015% of the base's instances, and moves none.
 
 Synthesis maps the RTL for 6.5 ns while every later stage uses the real period.
 Mapped at 7.5 ns, the peak search's 48-bit compare came out as a ripple chain
@@ -487,6 +486,15 @@ constants, and both are mended in the routing stage.
   a tree of 731 buffers and inverters across the die, with reset pins at up to
   1.9 ns. The tree is taken out, and its loads are tied again in groups of at
   most eight within a 40 um square, each group to a tie cell of its own.
+
+The placement stage's repair also gives every tied SRAM input (the BIST ports
+and ``A_DLY``) a tie cell of its own, about 1,600 cells of 7.3 um2 each on
+the base layout, 0.44% of the core, which the frozen outline has no room
+for. The routing stage therefore packs every tie net outside the spare
+groups in the same way, grouping the loads by the square that holds each pin,
+and holds the new tie cells and nets (dont_touch), since a later repair would
+split them again. On the base layout 1,115 tie cells outside the spare groups
+remain (run r40). The spare groups' ties stay as they are.
 
 9.5 Timing libraries
 --------------------
@@ -541,15 +549,11 @@ The final layout of the freeze fills 53.9% of the core (754,241 um2 of standard
 cells without fill and 671,717 um2 of macros). From the freeze on, the
 floorplan builds this core and die directly. It computes the fill that the
 netlist will reach by the relation above, and stops when that lies outside 52
-to 56%, because such a netlist needs another outline. After the skid buffer was
-removed from the segment writer the netlist projects to 53.4%, as does the
-netlist of release 1.8. The final layouts of run r39 fill 55.2% of the core,
-both the base (786,971 um2 of standard cells) and the ECO revision (787,007
-um2). This is above the 52 to 55% that the floorplan check accepts on a final
-layout, and the check fails on both levels and on their metal revisions.
-Release 1.7's base, rebuilt to its recorded layout, fills 54.9%. Of the growth,
-synthesis accounts for 1,586 um2 and the layout's repairs for the rest (run
-r39).
+to 56%, because such a netlist needs another outline. The netlist of the
+current RTL projects to 53.4%. The final layouts of run r40 fill 54.8% of the
+core, both the base (775,799 um2 of standard cells) and the ECO revision
+(775,872 um2), within the 52 to 55% that the floorplan check accepts on a
+final layout.
 
 10.2 Macro columns
 ------------------
@@ -719,23 +723,26 @@ over its share. The SoC's own grid drop to the block's pins adds to this, so it 
 budgeted by the SoC.
 
 The drop is solved with each instance's power on the workload at the typical
-corner, fed at the 51 TopMetal2 pin shapes of each net. The base revision's
-drops in releases 1.1, 1.2 and 1.8 are given below.
+corner, fed at the 51 TopMetal2 pin shapes of each net. On the layouts of
+run r40 the base revision draws 32.90 mW on the workload, and the worst drop
+on the worse rail is 0.537 mV (0.045%). The ECO revision draws 33.79 mW, and
+its worse rail drops 0.557 mV (0.046%). The base revision's drops in releases
+1.1 and 1.2 are given below.
 
-==========================  =====================  =====================  =====================
-Figure                      Release 1.1 (run r23)  Release 1.2 (run r25)  Release 1.8 (run r39)
-==========================  =====================  =====================  =====================
-Power on the workload       30.82 mW               32.66 mW               32.77 mW
-Worst drop, ``VDD``         0.998 mV (0.083%)      0.635 mV (0.053%)      0.591 mV (0.049%)
-Worst drop, ``VSS``         0.527 mV (0.044%)      0.562 mV (0.047%)      0.474 mV (0.040%)
-Average drop, ``VDD``       0.125 mV               0.131 mV               0.131 mV
-Average drop, ``VSS``       0.121 mV               0.128 mV               0.128 mV
-==========================  =====================  =====================  =====================
+==========================  =====================  =====================
+Figure                      Release 1.1 (run r23)  Release 1.2 (run r25)
+==========================  =====================  =====================
+Power on the workload       30.82 mW               32.66 mW
+Worst drop, ``VDD``         0.998 mV (0.083%)      0.635 mV (0.053%)
+Worst drop, ``VSS``         0.527 mV (0.044%)      0.562 mV (0.047%)
+Average drop, ``VDD``       0.125 mV               0.131 mV
+Average drop, ``VSS``       0.121 mV               0.128 mV
+==========================  =====================  =====================
 
 The grid, the feed points, the layer resistances and the corner and Liberty of
-the power figures are the same in all three releases. From release 1.1 to
-release 1.2 the average drops and the ``VSS`` worst drop rose by 5 to 7%, as
-the power did. The worst drop is one point of one rail, so it follows the
+the power figures are the same in both releases and in run r40. From release
+1.1 to release 1.2 the average drops and the ``VSS`` worst drop rose by 5 to
+7%, as the power did. The worst drop is one point of one rail, so it follows the
 placement. In release 1.1 the worst point was the west end of the Metal1 rail
 at y = 1,062.18 um, where sample input buffers sit between the core edge and
 the rail's first via stack, 56 um east. The solver takes the current of that
@@ -743,11 +750,8 @@ rail end through the power pin of a 16.8 um scan flop placed on the rail
 instead of along the rail, and with that flop left out of the solver's model
 the point reads 0.561 mV. Release 1.2 places other cells there, the same point
 reads 0.579 mV, and the worst point is the clock trunk buffer
-``clkbuf_5_0_0_clk_trunk_5_out`` (run r27). In release 1.8 the worst ``VDD``
-point is the input cell of ``s_data[21]`` (``input7501``) at the west edge, at
-(11.7, 1,085.2) um, and the worst ``VSS`` point is the gate ``_64452_`` at
-(535.3, 658.1) um (run r39). Every worst drop is below 1 mV, against the limit
-of 36 mV.
+``clkbuf_5_0_0_clk_trunk_5_out`` (run r27). Every worst drop is below 1 mV,
+against the limit of 36 mV.
 
 13. Scan
 ========
@@ -775,25 +779,23 @@ stitched netlist and entered below.
 The spare flops of section 14 are scan flops but stay out of the chains while
 they are idle.
 
-Metal revision 1 takes one spare flop (``spare_19_sdfrbpq_1_0``) into use as
-the register of STATUS.DET_STALL. Its ``SCE`` is connected to ``scan_en``, and
-it is linked into chain 0 between ``u_ctrl_regs.g_zone[5].value[15]`` and
-``u_ctrl_regs.g_zone[4].value[15]``, which lengthens the chain by 7.6 um of
-wire (run r39). Chain 0 was one of the shorter chains, so chains 0 to 6 stay
-within one flop. The patch writes the level's own chain list, and the floorplan
-check and the scan shift simulation of each metal-revision level read that
-list. A spare flop whose ``Q`` drives a net is checked as every other scan
+Metal revision 1 takes one spare flop (``spare_18_sdfrbpq_1_0``) into use as
+the register of STATUS.DET_STALL (run r40). Its ``SCE`` is connected to
+``scan_en``, and it is linked into the ``clk`` chain of 720 flops whose link it
+lengthens least (section 15.2), so chains 0 to 6 stay within one flop. The
+patch writes the level's own chain list, and the floorplan check and the scan
+shift simulation of each metal-revision level read that list. A spare flop whose ``Q`` drives a net is checked as every other scan
 flop: ``scan_en`` on ``SCE``, exactly one chain, and a clock from ``clk``. The
 chain lengths of both metal-revision levels (``digenite_dop_m1`` and
-``digenite_dop_eco_m1``) in run r39 are given below.
+``digenite_dop_eco_m1``) follow from the base's chains and are given below.
 
 .. table:: Scan chains of metal revision 1
 
    ============  ==========  ======================================
-   Chain         Clock       Flops (measured on the patched layout)
+   Chain         Clock       Flops
    ============  ==========  ======================================
-   0             ``clk``     721, the spare flop included
-   1 to 6        ``clk``     720 or 721 each, 4,322 in all
+   0 to 6        ``clk``     720 or 721 each, 5,043 in all, the
+                             spare flop included
    7             ``c_clk``   133
    ============  ==========  ======================================
 
@@ -832,12 +834,15 @@ placement the placed cells are counted in bins of 20 um, and one group per
 the logic must have a whole group within 200 um of its centre, measured to the
 centre of each cell of the group. The sites are therefore planned within 165 um
 of every bin, which leaves 35 um for the group's own extent and for
-legalization. Where a bin is out of that reach, a group is added at the
-heaviest such bin until none is. The sites keep clear of the macros with their
-5 um halo, of the blockages between macro backs and of the clock trunk (by
-20 um plus half a group), and each group is set in three rows around its site
-before legalization. On the base revision's final layout this gives the
-groups below (run r39).
+legalization. The later stages add cells wherever the rows have room (the
+routing stage's slew and hold buffers among them), so the bins of row sites
+that hold no placed cell must be within that reach too. Where a bin is out of
+it, a group is added at the heaviest such bin, and among the empty bins at the
+one farthest from the groups, until none is. The sites keep clear of the
+macros with their 5 um halo, of the blockages between macro backs and of the
+clock trunk (by 20 um plus half a group), and each group is set in three rows
+around its site before legalization. On the base revision's final layout this
+gives the groups below (run r40).
 
 .. table:: Spare groups on the full-size layout
 
@@ -845,11 +850,12 @@ groups below (run r39).
    Item                                Value
    ==================================  ================
    Groups by density                   47
-   Groups added for reach              28
-   Groups in all                       75
-   Spare cells, ties included          1,575
-   Spare area                          22,590 um2, 0.85% of the core
-   Farthest cell from a whole group    178.1 um
+   Groups added for the cells' reach   28
+   Groups added for empty rows         6
+   Groups in all                       81
+   Spare cells, ties included          1,701
+   Spare area                          24,397 um2, 0.92% of the core
+   Farthest cell from a whole group    157.1 um
    ==================================  ================
 
 Four points of the spare cells are set as follows.
@@ -885,9 +891,9 @@ no output drives a net, that every standard cell of the logic has a whole
 group within 200 um, and, for the ECO revision, that the spares are the base's
 cells in the base's places. Fill, decap and antenna cells are not counted as
 logic. The check is shown failing on a copy of the layout with one spare input
-left open, and on one with every group near the farthest cell removed. On the
-routed base layout the nearest group alone is not enough, because a second
-group lies within 197 um of that cell.
+left open, and on one with every group near the farthest cell removed.
+Removing the nearest group alone is not enough where a second group also lies
+within 200 um of that cell.
 
 On a metal revision the spare cells stay in the places of the layout that it
 patches, and the patch wires some of them into use. The check then reads the
@@ -910,25 +916,22 @@ group with a cell of that kind left, measured to the group's centre plus its
 radius. A spare flop in use adds no clock sink, and the clock tree check times
 it as every other sink of ``clk``.
 
-Metal revision 1 takes the spare cells below into use (run r39). The two
-metal-revision levels use the same cells.
+Metal revision 1 takes the spare cells below into use, in groups 6, 17, 18,
+19, 33, 34 and 35 (run r40). The two metal-revision levels use the same cells.
 
 .. table:: Spare cells in use in metal revision 1
 
-   ======================  =====  ======================  ==================================================
-   Cell                    Count  Groups                  Role
-   ======================  =====  ======================  ==================================================
-   ``sg13g2_sdfrbpq_1``    1      19                      Register of STATUS.DET_STALL
-   ``sg13g2_o21ai_1``      3      18, 19, 20              Gates of the register's and the read data's cones
-   ``sg13g2_nand2_1``      2      18, 19                  Gates of the register's and the read data's cones
-   ``sg13g2_nor2_1``       1      19                      Gate of the register's cone
-   ``sg13g2_inv_1``        3      18, 19 (2)              Gates of the register's and the read data's cones
-   ``sg13g2_buf_4``        6      7, 18, 20, 30, 31, 32   Taps of existing nets for the cones
-   In all                  16     7 groups
-   ======================  =====  ======================  ==================================================
+   ========================  =====  ==================================================
+   Cell                      Count  Role
+   ========================  =====  ==================================================
+   ``spare_18_sdfrbpq_1_0``  1      Register of STATUS.DET_STALL
+   Spare gates               9      Gates of the register's and the read data's cones
+   Spare buffers             6      Taps of existing nets for the cones
+   In all                    16     7 groups
+   ========================  =====  ==================================================
 
 The reach of the spare cells on metal revision 1 is compared with that of the
-base revision's final layout in the table below (run r39). The figures are the
+base revision's final layout in the table below (run r40). The figures are the
 same on both metal-revision levels.
 
 .. table:: Reach of the spare groups
@@ -936,13 +939,9 @@ same on both metal-revision levels.
    ============================================  ============  ==================
    Item                                          Base layout   Metal revision 1
    ============================================  ============  ==================
-   Whole groups                                  75            68
-   Farthest logic cell from a whole group        178.1 um      292.5 um
-   Logic cells beyond 200 um of a whole group    0             2,967
-   Farthest cell by kind, ``sg13g2_buf_4``       178.1 um      283.5 um
-   Farthest cell by kind, ``sg13g2_o21ai_1``     178.1 um      236.6 um
-   Farthest cell by kind, ``sg13g2_inv_1``       178.1 um      195.7 um
-   Farthest cell by kind, every other kind       178.1 um      178.1 um
+   Whole groups                                  81            74
+   Farthest logic cell from a whole group        157.1 um      292.2 um
+   Logic cells beyond 200 um of a whole group    0             2,914
    ============================================  ============  ==================
 
 
@@ -1053,7 +1052,7 @@ scan bypass, and ``SCE`` from the nearest buffer of ``scan_en`` with room for a
 load. It is stitched into the ``clk`` chain of 720 flops whose link it
 lengthens least, so chains 0 to 6 still differ by one flop at most, and the
 stage writes the metal revision's chain list. The patch found for both
-revisions in run r39 is given below.
+revisions in run r40 is given below.
 
 .. table:: Patch of metal revision 1, both revisions
 
@@ -1067,7 +1066,7 @@ revisions in run r39 is given below.
                                              the new flop
    Spares in use                             1 flop, 9 gates, 6 buffers for far taps
    Nets routed again                         42, of which 16 are new
-   Scan                                      chain 0, 720 to 721 flops
+   Scan                                      one ``clk`` chain, 720 to 721 flops
    ========================================  ===================================================
 
 The existing nets are the STATUS write decode, the inverted write data bit 6,
@@ -1138,14 +1137,14 @@ the base layers and the clock tree are the level's own.
 The netlist with clock gates has 14% fewer cells than metal revision 1's, and
 it is placed in the B stepping's outline, so its projected fill lies below the
 54% of section 10.1 (51.5% at the first synthesis). The floorplan accepts a
-projected fill of 48 to 56% for this level, and the final fill is 54.1%
-(run r39).
+projected fill of 48 to 56% for this level, and the final fill is 53.8%
+(run r40).
 
 The level runs the base's stages in its own build folder with the make
 variables below. The released levels leave every one of them empty, and the
-stages then behave as before. The four released final DEFs were rebuilt with
-these stages and equal the hashes recorded in run r29
-(``make check-released-defs``).
+stages then behave as before. ``make check-released-defs`` holds the final
+DEFs of all eight levels, built with these stages, to the hashes recorded in
+run r40.
 
 ===========================  ===========================================  ===============================================
 Variable                     Low-power value                              Use
@@ -1161,7 +1160,7 @@ Variable                     Low-power value                              Use
 ``ROUTE_SLEW_LIMIT``         ``0.65``                                     Slew aim of the repair on detailed routes (ns)
 ``CLOCK_ROUTING_LAYERS``     ``Metal3-Metal5``                            Layers of the clock nets (Metal4 and Metal5 in
                                                                           the released levels)
-``TRUNK_STEP``               ``520``                                      Step between trunk buffers in um (350 in the
+``TRUNK_STEP``               ``440``                                      Step between trunk buffers in um (350 in the
                                                                           released levels)
 ``PIN_REFERENCE_DEF``        the B stepping's final DEF                   Layout whose pin shapes and places are copied
 ``SPARE_SITE_REACH``         ``155``                                      Reach that spare sites are planned with in um
@@ -1179,23 +1178,20 @@ only the nets on their pins are routed again. The aim is no net above 0.9 ns
 at the slow corner on sign-off's extraction. Run r31 records the layouts
 that led to these settings.
 
-The level's timing is given below. The placed and tree figures are the flow's
-estimates at the slow corner, and the others are sign-off's. The first layout
-is that of run r31, and the final layout that of run r39.
+The level's sign-off timing is given below. The first layout is that of run
+r31, and the final layout that of run r40.
 
 =========================================  ==============  ==============
 Figure                                     First layout    Final layout
 =========================================  ==============  ==============
-Setup after placement, 7.5 ns              +1.14 ns        +1.18 ns
-Setup after the clock tree, 7.5 ns         +0.85 ns        +0.18 ns
-Setup, slow corner (sign-off)              +0.247 ns       +0.818 ns
-Hold, fast corner (sign-off)               +0.065 ns       +0.135 ns
-Worst transition, slow corner (sign-off)   1.019 ns        0.934 ns
+Setup, slow corner (sign-off)              +0.247 ns       +0.574 ns
+Hold, fast corner (sign-off)               +0.065 ns       +0.117 ns
+Worst transition, slow corner (sign-off)   1.019 ns        0.826 ns
 =========================================  ==============  ==============
 
-The worst transition of the final layout, 0.934 ns at ``output6486/A`` in
-both modes (``make worst-transition`` on sign-off's extraction), lies 34 ps
-over the aim of 0.9 ns and within the limit of 1.0 ns.
+The worst transition of the final layout, 0.826 ns at ``_37012_/A`` in both
+modes (``make worst-transition`` on sign-off's extraction), holds the aim of
+0.9 ns.
 
 16.2 Power window and goal
 --------------------------
@@ -1219,13 +1215,13 @@ below.
 Figure                                B stepping, metal         Low-power revision
                                       revision 1
 ====================================  ========================  ==================
-Power in the traffic window           69.25 mW                  59.17 mW
-Power over the whole run              33.65 mW                  24.04 mW
+Power in the traffic window           69.25 mW                  59.84 mW
+Power over the whole run              33.79 mW                  24.70 mW
 Goal in the traffic window            none                      at most 62.0 mW
 ====================================  ========================  ==================
 
 The low-power revision's figures and the B stepping's over the whole run come
-from run r39. The B stepping's figure in the traffic window comes from run
+from run r40. The B stepping's figure in the traffic window comes from run
 r30, on release 1.3's layout.
 
 The goal of 62.0 mW is 10% below the B stepping's 69.25 mW and stands as a
@@ -1327,13 +1323,10 @@ stops its flops' clock pins, that buffer and its leaf net, and an idle unit
 stops its whole subtree. The gated tree has 1,491 clock nets against the B
 stepping's 989, and on Metal4 and Metal5 alone some of them detoured by up to
 2 mm, so this level's clock nets route on Metal3 to Metal5. The buffer behind
-each gate makes a gated branch deeper. Release 1.4 took the trunk's step to
-520 um, four buffers instead of six, to make up for it. On the layout of the
-mended RTL (run r39) four buffers put the arrivals 127, 82 and 54 ps before
-the B stepping's, so the level is back at the step of 350 um and six buffers.
-The
-insertion delay and skew caps of section 11 (3.0 ns and 0.6 ns at the slow
-corner) hold for this level too.
+each gate makes a gated branch deeper, so this level's trunk takes a step of
+440 um, five buffers instead of the released levels' six. The insertion delay
+and skew caps of section 11 (3.0 ns and 0.6 ns at the slow corner) hold for
+this level too.
 
 The SoC balances ``clk`` to the block's mean register arrival, so the new tree
 is built to the B stepping's mean arrival of both clocks within 50 ps at each
@@ -1342,45 +1335,46 @@ slow corner, so the ``c_clk`` tree is built a second time from
 ``sg13g2_buf_8`` and ``sg13g2_buf_16`` buffers. Where a target cannot be met,
 the integration notes give the new arrivals and state that the SoC rebalances.
 The mean arrivals at the registers are taken from sign-off's clocks check and
-given below (ns). The first layout is that of run r31, and the final layout
-that of run r39.
+given below (ns), for the B stepping's and this level's layouts of run r40.
 
-=========  =======  ==========  ======================  ==============  ==============
-Clock      Corner   Target      Accepted                First layout    Final layout
-=========  =======  ==========  ======================  ==============  ==============
-``clk``    Slow     1.971       1.921 to 2.021          1.981           2.028 (late)
-``clk``    Typical  1.263       1.213 to 1.313          1.277           1.299
-``clk``    Fast     0.864       0.814 to 0.914          0.881           0.893
-``c_clk``  Slow     0.377       0.327 to 0.427          0.486 (over)    0.378
-``c_clk``  Typical  0.242       0.192 to 0.292          0.308 (over)    0.242
-``c_clk``  Fast     0.162       0.112 to 0.212          0.209 (over)    0.162
-=========  =======  ==========  ======================  ==============  ==============
+=========  =======  ==========  ======================  ==============
+Clock      Corner   Target      Accepted                Final layout
+=========  =======  ==========  ======================  ==============
+``clk``    Slow     1.928       1.878 to 1.978          1.935
+``clk``    Typical  1.234       1.184 to 1.284          1.237
+``clk``    Fast     0.845       0.795 to 0.895          0.846
+``c_clk``  Slow     0.405       0.355 to 0.455          0.375
+``c_clk``  Typical  0.258       0.208 to 0.308          0.240
+``c_clk``  Fast     0.172       0.122 to 0.222          0.161
+=========  =======  ==========  ======================  ==============
+
+The targets above are the B stepping's arrivals of run r40. On the final
+layout the ``clk`` arrival comes 7, 4 and 1 ps after them at the slow, typical
+and fast corners, and the ``c_clk`` arrival 29, 17 and 11 ps before them, so
+every arrival lies within the window, and the SoC balances the level to the B
+stepping's arrivals. The ``clk`` arrival can move by up to 0.14 ns between
+layouts whose placement differs.
 
 The gated tree spreads the arrivals more than the B stepping's. Sign-off's
-skew figures are given below for the slow corner. The B stepping's figures
-are those of run r39.
+skew figures are given below for the slow corner. The first layout is that of
+run r31, and the B stepping's and the final layout's figures are those of run
+r40.
 
 =========================================  ==========  ==============  ==============
 Figure                                     B stepping  First layout    Final layout
 =========================================  ==========  ==============  ==============
-Clock skew over all ``clk`` sinks          0.348 ns    0.543 ns        0.390 ns
-Port register skew, ``clk`` (limit 0.5)    0.083 ns    0.260 ns        0.140 ns
-Clock pins in the tree                     5,335       5,186           5,186
+Clock skew over all ``clk`` sinks          0.229 ns    0.543 ns        0.324 ns
+Port register skew, ``clk`` (limit 0.5)    0.092 ns    0.260 ns        0.121 ns
+Clock pins in the tree                     5,347       5,186           5,186
 =========================================  ==========  ==============  ==============
 
 On the first layout the latest port registers were those of
-``u_detect.out_data``, behind their inferred gates, 0.260 ns after the mean,
-and on the final layout the latest is ``u_detect.out_data[34]``, 0.140 ns
-after it. Run r31 gives the causes and the changes between the two: clock nets
-that detoured on Metal4 and Metal5 alone, and a buffer that the tree builder
-puts behind every gate.
-The ``clk`` arrival moved by up to 0.14 ns between layouts whose placement
-differed. The targets above are the B stepping's arrivals of run r39. On the
-final layout the ``clk`` arrival comes 57, 36 and 29 ps after them at the
-slow, typical and fast corners, 7 ps beyond the slow corner's window. A trunk
-of five buffers was not tried. The integration notes give the level's own
-arrivals, to which the SoC balances its tree. The tree holds 149 fewer clock pins than the B stepping's,
-because the spare flops stand behind spare gates (section 16.5).
+``u_detect.out_data``, behind their inferred gates, 0.260 ns after the mean.
+Run r31 traces this to clock nets that detoured on Metal4 and Metal5 alone and
+to the buffer that the tree builder puts behind every gate, and the final
+layout's clock nets route on Metal3 to Metal5. The tree holds 161 fewer clock
+pins than the B stepping's, because the spare flops stand behind spare gates
+(section 16.5).
 
 16.5 Spare clock gates
 ----------------------
@@ -1389,14 +1383,13 @@ Each spare group carries one more cell, an ``sg13g2_slgcp_1``, ahead of its two
 flops. Its enable (``GATE``) is tied low on the group's low tie net, its test
 enable (``SCE``) is on ``scan_en``, its ``CLK`` is on the tree, and its output
 drives the two flops' clock pins and nothing else, through the buffer or the
-pair of inverters that the tree builder puts behind every gate. The group's low inputs grow
-from 32 to 33, so a fifth low tie is added, and a group holds 23 cells. The
-first layout has 67 groups, 41 by density and 26 for reach. Cells that the
-repair on detailed routes puts at the east edge fell beyond the reach of
-200 um, so this level plans its groups with a site reach of 155 um instead of
-165 um. The final layout of run r39 has 79 groups, 41 by density and 38 for
-reach. On it one buffer (``load_slew13737``, at (999.8, 1,154.8) um) has no
-whole group within 200 um, so the spare check fails on that layout.
+pair of inverters that the tree builder puts behind every gate. The group's
+low inputs grow from 32 to 33, so a fifth low tie is added, and a group holds
+23 cells. The repair on detailed routes adds and moves cells after the groups
+stand, so this level plans its groups with a site reach of 155 um instead of
+165 um. The final layout of run r40 has 88 groups, 41 by density, 38 for the
+cells' reach and 9 for empty rows, and its farthest logic cell lies 160.5 um
+from a whole group.
 
 The spare flops are therefore unclocked in functional mode, and their clock
 pins no longer draw power. In shift the gate is opened by ``SCE``, and the flops
@@ -1466,11 +1459,11 @@ traffic window, its slack check includes the gates' enable setup and hold, its
 clocks check gives the mean arrivals of section 16.4, and its frozen check
 holds the drop-in frame of section 16.1. Its equivalence and RTL checks prove
 the gates as enables independently of synthesis's hints, and its gate-level
-simulation runs the bench through the gates themselves. The level's sign-off
-result is SIGNOFF PASS, recorded by a run with ``--record`` (run r31) and
-repeated with ``--release`` from a clean checkout (run r32). On the layout of
-release 1.8 a run with ``--record`` gives SIGNOFF PASS again (run r39), and the
-project's spare check fails there on the one cell of section 16.5.
+simulation runs the bench through the gates themselves. On the layout of run
+r40, sign-off runs with ``--record`` of the groups design, bench, size,
+placement, slack, power, exceptions, constrained, routing, clocks, ir,
+electrical, corners and mutants pass every group, and the project's spare
+check finds every logic cell within 200 um of a whole group.
 
 17. 150 MHz grade
 =================
@@ -1481,9 +1474,8 @@ project's spare check fails there on the one cell of section 16.5.
 Release 1.5 adds a sixth level, ``digenite_dop_fast``, the 150 MHz grade. It
 carries metal revision 1's function with the low-power revision's register
 clock gating and is laid out anew at 6.667 ns in the B stepping's frame. The
-five released levels stay as they are and rebuild byte for byte: the four of
-release 1.3 to run r29's final DEFs and the low-power revision to run r32's,
-all five held by ``make check-released-defs``.
+five released levels stay as they are and rebuild byte for byte, held by
+``make check-released-defs`` to the hashes of run r40.
 
 A radar mode at 30 frames a second has a frame of 33.3 ms. One instance
 serves 4,096 bins a frame at up to 1,168 cycles each, which is 4,784,128
@@ -1500,7 +1492,7 @@ Clock            Period      Time for 4,096 bins
 The lowest clock that fits is 143.5 MHz, and 150 MHz leaves 1.4 ms of the
 frame for its start and the control traffic. No pass gains a cycle, since a
 73-cycle pass gives 16 x 73 + 2 = 1,170 cycles a bin. The workload measures
-1,154 cycles a bin on the grade, the same as on the other levels (run r39).
+1,154 cycles a bin on the grade, the same as on the other levels (run r40).
 
 The level's sources are those of the low-power revision: the frozen RTL,
 bench and model with ``eco/det_stall.patch`` applied to a copy. An RTL change
@@ -1528,11 +1520,12 @@ for both (``scripts/path_groups.tsv``).
 The plan had taken the low-power revision's sign-off slacks at 7.5 ns less
 0.833 ns. The flow repairs toward the layout's own period, so at 6.667 ns it
 works harder on exactly these paths, and the CLEAN stages closed without a
-change of RTL. The expected and the measured figures are given below.
+change of RTL. The expected and the measured figures are given below, the
+grade's from its layout of run r33.
 
 ================================================  ===============  ===============  ===============
-Path                                              Expected at      Low-power        Grade, final
-                                                  6.667 ns         flow at 6.667    layout
+Path                                              Expected at      Low-power        Grade, layout
+                                                  6.667 ns         flow at 6.667    of run r33
 ================================================  ===============  ===============  ===============
 CLEAN multiply, cycle 3 (from ``peak_amp``)       -0.419 ns        +0.261 ns        +0.396 ns
 CLEAN subtract, cycle 5                           not given        +0.140 ns        +0.246 ns
@@ -1586,68 +1579,65 @@ Variable                Grade       Use
 ``PLACE_SETUP_MARGIN``  ``0.8``     Setup aim of the placement's repair in ns (0.0 elsewhere)
 ``SETUP_MARGIN``        ``0.45``    Setup aim of the tree and routing stages' repairs in ns
                                     (0.30 elsewhere)
-``TRUNK_STEP``          not set     Trunk step of the released levels, 350 um (520 um in the
-                                    low-power revision)
+``TRUNK_STEP``          ``440``     The low-power revision's trunk step, five buffers (350 um,
+                                    six buffers, in the released levels)
 ======================  ==========  ===========================================================
 
 17.4 Clock tree
 ---------------
 
 The tree is built for the gates as in section 16.4, with the clock nets on
-Metal3 to Metal5 and the second ``c_clk`` build. The low-power revision's
-trunk step of 520 um gave four trunk buffers, and at 6.667 ns the tree below
-them came out shallower, so ``clk`` arrived up to 148 ps before the B
-stepping's at the slow corner. The released step of 350 um gives six trunk
-buffers, and on the grade's layout of release 1.5 it put every arrival within
-50 ps of the target. The targets below are the B stepping's arrivals of run
-r39, and the column of the low-power flow was measured against release 1.5's.
-The mean arrivals from sign-off's clocks check are given below (ns). The final
-layout is that of run r39.
+Metal3 to Metal5, the second ``c_clk`` build and the low-power revision's
+trunk of five buffers at a step of 440 um. The mean arrivals from sign-off's
+clocks check are given below (ns). The targets are the B stepping's arrivals
+of run r40, and the final layout is that of run r40. The column of the
+low-power flow at 6.667 ns (run r33) was measured against release 1.5's
+targets.
 
 =========  =======  ==========  ======================  ============================  ==============
 Clock      Corner   Target      Accepted                Low-power flow at 6.667 ns    Final layout
 =========  =======  ==========  ======================  ============================  ==============
-``clk``    Slow     1.971       1.921 to 2.021          1.817 (early)                 2.030 (late)
-``clk``    Typical  1.263       1.213 to 1.313          1.161 (early)                 1.307
-``clk``    Fast     0.864       0.814 to 0.914          0.793 (early)                 0.900
-``c_clk``  Slow     0.377       0.327 to 0.427          0.374                         0.377
-``c_clk``  Typical  0.242       0.192 to 0.292          0.239                         0.242
-``c_clk``  Fast     0.162       0.112 to 0.212          0.160                         0.163
+``clk``    Slow     1.928       1.878 to 1.978          1.817 (early)                 1.968
+``clk``    Typical  1.234       1.184 to 1.284          1.161 (early)                 1.262
+``clk``    Fast     0.845       0.795 to 0.895          0.793 (early)                 0.867
+``c_clk``  Slow     0.405       0.355 to 0.455          0.374                         0.382
+``c_clk``  Typical  0.258       0.208 to 0.308          0.239                         0.245
+``c_clk``  Fast     0.172       0.122 to 0.222          0.160                         0.165
 =========  =======  ==========  ======================  ============================  ==============
 
-On the final layout the ``clk`` arrival comes 59, 44 and 36 ps after the
-targets at the slow, typical and fast corners, 9 ps beyond the slow corner's
-window. The integration notes give the grade's own arrivals, to which
-the SoC balances its tree. Sign-off reads a clock skew of 0.183 ns over all
-``clk`` sinks at the slow corner. The block's own clock check reads an
-insertion delay of 2.186 ns and a skew of 0.238 ns over 5,053 clock pins, with
-the 156 spare flops behind their tied-low gates counted apart, against the
-caps of 3.0 and 0.6 ns.
+On the final layout the ``clk`` arrival comes 39, 29 and 23 ps after the
+targets at the slow, typical and fast corners, and the ``c_clk`` arrival 23,
+12 and 7 ps before them, so every arrival lies within the window, and the SoC
+balances the grade to the B stepping's arrivals. Sign-off reads a clock skew
+of 0.287 ns over all ``clk`` sinks at the slow corner. The block's own clock
+check reads an insertion delay of 2.182 ns and a skew of 0.271 ns over 5,053
+clock pins, with the 168 spare flops behind their tied-low gates counted
+apart, against the caps of 3.0 and 0.6 ns.
 
 17.5 Results
 ------------
 
-The grade's sign-off figures of run r39 are given below beside the low-power
+The grade's sign-off figures of run r40 are given below beside the low-power
 revision's.
 
 =========================================  ==================  ==================
 Figure                                     Low-power revision  150 MHz grade
 =========================================  ==================  ==================
 Clock                                      7.5 ns              6.667 ns
-Setup, worst over modes and corners        +0.818 ns           +0.186 ns
-Hold, worst over modes and corners         +0.135 ns           +0.093 ns
-Worst transition, slow corner              0.934 ns            0.8995 ns
-Power in the traffic window                59.17 mW            67.37 mW
+Setup, worst over modes and corners        +0.574 ns           +0.168 ns
+Hold, worst over modes and corners         +0.117 ns           +0.075 ns
+Worst transition, slow corner              0.826 ns            0.883 ns
+Power in the traffic window                59.84 mW            67.38 mW
 Goal in the traffic window                 at most 62.0 mW     at most 69.2 mW
 Cycles per bin (workload)                  1,154               1,154
 Cells after synthesis (sign-off count)     36,987              37,865
-Fill of the core, final                    54.1%               54.1%
+Fill of the core, final                    53.8%               54.0%
 =========================================  ==================  ==================
 
-The low-power revision's 59.17 mW scaled to 150 MHz is about 66.6 mW, so the
-speed settings cost about 0.8 mW. The grade's worst transition, at
-``load_slew14927/A``, holds the aim of 0.9 ns, and the low-power revision's
-lies 34 ps over it (section 16.1).
+The low-power revision's 59.84 mW scaled to 150 MHz is about 67.3 mW, so the
+speed settings cost less than 0.1 mW. The grade's worst transition, at
+``load_slew14934/A``, and the low-power revision's (section 16.1) both hold
+the aim of 0.9 ns.
 
 17.6 Checks of the level
 ------------------------
@@ -1669,7 +1659,7 @@ Release 1.6 adds a seventh level, ``digenite_dop_compact``, for a SoC that
 budgets 2.0 mm2 an instance in a slot of the same 1.6:1 shape. It carries the
 low-power revision's function, register clock gating and 7.5 ns clock: metal
 revision 1's RTL, synthesized at 6.5 ns with the gating of section 16.3 (36,987
-cells in run r39), laid out anew. Synthesis at 7.5 ns would save about 2% of
+cells in run r40), laid out anew. Synthesis at 7.5 ns would save about 2% of
 the cells but maps the 48-bit peak compare as a ripple chain (run r09). The
 ports, register map, modes, eight scan chains and the frame time are the
 low-power revision's, and its ports, by name, direction and width, are held to
@@ -1682,7 +1672,7 @@ stepping's.
 The die is sized first. The die is the core plus 9.60 um east and west and
 7.56 um north and south, and the core is whole rows of 3.78 um and whole
 sites of 0.48 um. The largest 1.6:1 core within the goal of 2,000,000 um2 is
-given below, with the final layout of run r39.
+given below, with the final layout of run r40.
 
 ==================  ======================  ==================
 Item                Size                    Area
@@ -1690,8 +1680,8 @@ Item                Size                    Area
 Core                3,679 sites x 292 rows  1,765.92 x 1,103.76 um, 1,949,150 um2
 Die                 core and margins        1,785.12 x 1,118.88 um, 1,997,335 um2
 Macros              ten SRAMs               671,717 um2
-Standard cells      final layout            744,314 um2
-Utilization         cells and macros        72.6% of the core
+Standard cells      final layout            736,162 um2
+Utilization         cells and macros        72.2% of the core
 ==================  ======================  ==================
 
 The locked die area replaces the requirements' 54% for this level. The
@@ -1788,7 +1778,10 @@ At placement no path group lies under +0.8 ns (worst +1.106 ns), the global
 route exceeds the adjusted capacity by 319 tracks with free tracks on every
 gcell edge, against 190 for the low-power revision, and the wires run 3.49 m.
 The standard cells take 701,591 um2 after placement repair, 0.1% over the
-low-power revision's. The loss from placement to sign-off was 0.74 ns.
+low-power revision's. The loss from placement to sign-off was 0.74 ns. On the
+final layout of run r40 the global route before detailed routing exceeds the
+adjusted capacity by 288 tracks on 251 gcell edges, against 123 tracks on 48
+edges for the low-power revision, with free tracks on every edge.
 
 18.3 Pins
 ---------
@@ -1809,8 +1802,8 @@ Metal1 rails, Metal5 straps over the rows every 37.8 um and over the SRAMs
 every 15 um, TopMetal1 straps north to south every 75 um (23 VDD and 24 VSS)
 and TopMetal2 straps east to west every 75 um (14 VDD and 15 VSS), which end
 on the block's supply pins at the die edge. Fed over the TopMetal2 pins, the
-static drop is 0.108% (1.30 mV) on the worse rail at the traffic window's
-power (run r39).
+static drop is 0.100% (1.20 mV) on the worse rail at the traffic window's
+power (run r40).
 
 18.5 Clock tree
 ---------------
@@ -1818,28 +1811,27 @@ power (run r39).
 The trunk runs from the ``clk`` pin east along the floor of W3 to the middle
 of the corridor, halfway between twiddle bank 0 and the PSF (x 798 um), then
 north to the middle of the core, with a ``sg13g2_buf_16`` every 350 um or less
-(five buffers, at (11.5, 136.1), (312.0, 136.1), (609.6, 136.1),
-(800.6, 260.8) and (795.8, 559.4) um on the final layout of run r39). The
-trees below are built for the gates as in section 16.4, with the second
-``c_clk`` build. No B stepping arrival is matched. The mean arrivals from
-sign-off's clocks check in run r39 are given below, for the SoC to balance to.
+(five buffers). The trees below are built for the gates as in section 16.4,
+with the second ``c_clk`` build. No B stepping arrival is matched. The mean
+arrivals from sign-off's clocks check in run r40 are given below, for the SoC
+to balance to.
 
 =========  =========  =========  =========
 Clock      Slow       Typical    Fast
 =========  =========  =========  =========
-``clk``    1.912 ns   1.222 ns   0.833 ns
-``c_clk``  0.377 ns   0.242 ns   0.162 ns
+``clk``    2.005 ns   1.280 ns   0.874 ns
+``c_clk``  0.383 ns   0.245 ns   0.164 ns
 =========  =========  =========  =========
 
-The block's own clock check reads an insertion delay of 2.185 ns and a skew
-of 0.424 ns over 5,053 clock pins, the ten SRAM clock pins included and the
-110 spare flops behind their tied-low gates counted apart, against the caps of
+The block's own clock check reads an insertion delay of 2.311 ns and a skew
+of 0.412 ns over 5,053 clock pins, the ten SRAM clock pins included and the
+120 spare flops behind their tied-low gates counted apart, against the caps of
 3.0 and 0.6 ns.
 
 18.6 Results
 ------------
 
-The compact derivative's sign-off figures of run r39 are given below beside
+The compact derivative's sign-off figures of run r40 are given below beside
 the low-power revision's, with the power over the whole run from each level's
 whole-run configuration of the same run.
 
@@ -1847,26 +1839,25 @@ whole-run configuration of the same run.
 Figure                                     Low-power revision  Compact derivative
 =========================================  ==================  ==================
 Die area                                   2,699,464 um2       1,997,335 um2
-Setup, worst over modes and corners        +0.818 ns           +0.839 ns
-Hold, worst over modes and corners         +0.135 ns           +0.095 ns
-Power in the traffic window                59.17 mW            59.80 mW
+Setup, worst over modes and corners        +0.574 ns           +0.534 ns
+Hold, worst over modes and corners         +0.117 ns           +0.078 ns
+Power in the traffic window                59.84 mW            59.80 mW
 Goal in the traffic window                 at most 62.0 mW     at most 62.0 mW
-Power over the whole run                   24.04 mW            24.06 mW
-Standard-cell area, final                  757,534 um2         744,314 um2
-Signal wire length                         2.659 m             2.615 m
+Power over the whole run                   24.70 mW            23.99 mW
+Standard-cell area, final                  751,490 um2         736,162 um2
+Signal wire length                         2.734 m             2.593 m
 Cycles per bin (workload)                  1,154               1,154
-Spare groups and reach                     79, 165.0 um        55, 164.0 um
+Spare groups and reach                     88, 160.5 um        60, 162.9 um
 =========================================  ==================  ==================
 
-The wires are 1.7% shorter and the cells 1.7% smaller, but the power in the
-traffic window is 0.63 mW higher, and over the whole run 0.02 mW higher
-(run r39). The SRAMs
-(14.27 mW) and the clock network (9.94 mW) dominate the power in the traffic
-window, and neither shrinks with the outline. The low-power revision's reach
-leaves one cell without a whole group within 200 um (section 16.5). No pin is
-over its transition limit in sign-off's check. The worst transition at the slow
-corner is 0.751 ns, at ``clockgate$_48/GATE`` in both modes, within the aim of
-0.9 ns (``make worst-transition``, on the layout of run r39 and sign-off's
+The wires are 5.1% shorter and the cells 2.0% smaller, and the power is
+0.04 mW lower in the traffic window and 0.71 mW lower over the whole run
+(run r40). The SRAMs (14.27 mW) and the clock network (9.99 mW) dominate the
+power in the traffic window, and neither shrinks with the outline. On both
+levels every logic cell has a whole spare group within 200 um. No pin is over
+its transition limit in sign-off's check. The worst transition at the slow
+corner is 0.785 ns, at ``_61122_/A2`` in both modes, within the aim of 0.9 ns
+(``make worst-transition``, on the layout of run r40 and sign-off's
 extraction).
 
 18.7 Checks of the level
@@ -1899,8 +1890,8 @@ netlist serves both the patch stage and the early sign-off of the level.
 frozen check starts from the compact derivative's final layout as make
 rebuilds it, and keeps the base layers, the clock tree, the pins, their order,
 the outline and the ports, with no exception. The seven released levels
-rebuild byte for byte, and ``make check-released-defs`` holds all seven final
-DEFs to their hashes before the new level is built.
+rebuild byte for byte, and ``make check-released-defs`` holds the final DEFs
+of all eight levels to the hashes of run r40.
 
 The level is the first metal change on a layout whose spare flops stand
 behind spare clock gates tied low (section 16.5), so it also runs that
@@ -1956,10 +1947,7 @@ of buffers and inverters, and drive a new register's output to a far load
 through a spare ``sg13g2_buf_4``. The stage finds a taken flop's gate as the
 driver of its clock net, and the patched netlist's inferred gates take the
 frozen netlist's names by the registers that they clock, since a new synthesis
-can number its gates differently. In run r39 the first pattern set gave the
-flag's ``D`` a cut on one existing net besides the two registers, and the stage
-found that these inputs do not determine the flag. That row joined the patterns
-as a witness and the points were cut again. The patch is given below.
+can number its gates differently. The patch of run r40 is given below.
 
 .. table:: Patch of the compact derivative's metal revision
 
@@ -1967,7 +1955,8 @@ as a witness and the points were cut again. The patch is given below.
    Point                                       Patch
    ==========================================  ====================================================
    ``u_clean.update_clip_s6`` (new), ``D``     2 gates on the two clip selects, the I select
-                                               tapped next to its driver and the Q select's root
+                                               tapped next to its driver, the tap taking over
+                                               one of its loads, and the Q select's root
    ``u_ctrl_regs.flags[7]`` (new), ``D``       4 gates on the STATUS write decode, write data bit 7,
                                                the ``dest_write`` decode, the clip register and the
                                                flag itself, each far net tapped next to its driver
@@ -1975,49 +1964,51 @@ as a witness and the points were cut again. The patch is given below.
                                                tapped next to its driver
    ``u_ctrl_regs.read_value[7]``, ``D``        2 gates on its old ``D`` net, the STATUS read decode
                                                and the flag, through the drive buffer
-   Spare clock gate                            ``spare_29_slgcp_1_0``, ``GATE`` from the low tie to
-                                               the group's high tie
+   Spare clock gate                            group 32's, ``GATE`` from the low tie to the
+                                               group's high tie
    Spares in use                               2 flops, 1 clock gate, 8 gates, 8 ``sg13g2_buf_4``
                                                (6 taps, 2 drives), in 8 groups
-   Nets routed again                           49, of which 18 are new
+   Nets routed again                           48, of which 18 are new
    Scan                                        chain 3 and chain 1, 720 to 721 flops each
    ==========================================  ====================================================
 
-The two registers stand in group 29, 91.0 um from the sources of the clip
-register (run r39). The stage taps the I select through a buffer placed next to
-its driver, and the new gate takes the Q select's root, which drives only three
-inverters, directly. The tap buffer is a ninth load on the I select's driver,
-one over the library's fanout limit (section 19.5). The clip register's output
-reaches the flag's gates in group 36 through the second drive buffer. The clip
-register goes into chain 3 with a detour of 25.9 um. The flag takes the least
-detour among the chains still at 720 flops, 468.7 um in chain 1, so the chains
-are 720, 721, 721, 721, 721, 720 and 721 flops on ``clk`` and 133 on ``c_clk``.
-Wired straight, a detour of 518 um left 0.964 ns of transition on the flops'
-own outputs in run r37, so the link into the flag is tapped next to its driver
-and the link out of it goes through the flag's drive buffer. The worst
-transition of the layout is then 0.937 ns, at ``spare_08_a21oi_1_0/A2``, the
-read data's gate on the 2,140 um net from the flag's drive buffer.
+The two registers stand in group 32, 92.4 um from the sources of the clip
+register (run r40). The driver of the I select (net ``_05718_``) already has
+eight loads, the library's fanout limit, so the stage taps the net through a
+spare buffer (``spare_33_buf_4_0``) placed next to the driver, and the tap
+takes over the driver's nearest movable load (``_37146_/A2``). The driver
+keeps eight loads. The stage counts the loads that its own edits add and
+move, and fails if a net that it touches ends over the limit. The new gate
+takes the Q select's root, which drives only three inverters, directly. The
+clip register's output reaches the flag's gates through the second drive
+buffer. The clip register goes into chain 3 with a detour of 25.9 um. The flag
+takes the least detour among the chains still at 720 flops, 468.7 um in chain
+1, so chains 0 to 6 still differ by one flop at most. The link into the flag
+is tapped next to its driver and the link out of it goes through the flag's
+drive buffer, so that the flops' own outputs do not drive the long scan
+links. The worst transition of the layout is 0.798 ns, at
+``spare_10_a21oi_1_0/A2``, a spare gate of the patch.
 
 19.4 Timing of the clip register
 --------------------------------
 
 The clip register's setup at the slow corner and hold at the fast corner,
 with the patch stage's extraction (``make compact-m1-paths``), are given below
-beside the worst ``residual_s6`` input (run r39). Its clock arrives through the
+beside the worst ``residual_s6`` input (run r40). Its clock arrives through the
 opened gate.
 
 =====================================  ==========  ==========  ==========================================
 Endpoint                               Setup (ns)  Hold (ns)   Start of the setup path
 =====================================  ==========  ==========  ==========================================
-``update_clip_s6`` (spare flop ``D``)  +0.897      +0.519      ``u_clean.u_datapath.spectrum_s5[31]``
-``flags[7]`` (spare flop ``D``)        +1.908      +0.376      ``u_ctrl_regs.access_addr[6]``
-``residual_s6``, worst of 48           +1.181      +0.338      ``u_clean.u_datapath.offset_im_s5[1]``
+``update_clip_s6`` (spare flop ``D``)  +0.704      +0.442      ``u_clean.u_datapath.offset_re_s5[0]``
+``flags[7]`` (spare flop ``D``)        +1.515      +0.376      ``u_ctrl_regs.access_addr[6]``
+``residual_s6``, worst of 48           +0.759      +0.337      ``u_clean.u_datapath.offset_re_s5[0]``
 =====================================  ==========  ==========  ==========================================
 
-The clip register's input path is 0.28 ns tighter than the worst residual
-input, because it runs on from the I select through the tap buffer, an
-inverter and a NAND gate. On sign-off's extraction it is the worst setup path
-of the level (+0.758 ns).
+The clip register's input path starts where the worst residual input starts
+and is 0.055 ns tighter, because it runs on from the I select through the tap
+buffer and the patch's gates. On sign-off's extraction the level's worst setup
+slack is +0.533 ns, 1 ps under the compact derivative's.
 
 RES_SAT's set, clear and read then run register to register over a whole
 cycle.
@@ -2025,42 +2016,42 @@ cycle.
 19.5 Results
 ------------
 
-The level's sign-off figures are given below beside the compact derivative's
-(run r39), with the power over the whole run from the level's whole-run
-configuration of the same run.
+The level's sign-off figures of run r40 are given below beside the compact
+derivative's. On both levels they come from sign-off runs with ``--record`` of
+the groups design, bench, size, placement, slack, power, exceptions,
+constrained, routing, clocks, ir, electrical, corners and mutants, and the
+power over the whole run from each level's whole-run configuration of the same
+run.
 
 =========================================  ===================  ======================
 Figure                                     Compact derivative   Metal revision 1
 =========================================  ===================  ======================
-Sign-off verdict                           SIGNOFF PASS         SIGNOFF FAIL (fanout)
-Setup, worst over modes and corners        +0.839 ns            +0.758 ns
-Hold, worst over modes and corners         +0.095 ns            +0.094 ns
+Sign-off groups run                        all passed           all passed
+Setup, worst over modes and corners        +0.534 ns            +0.533 ns
+Hold, worst over modes and corners         +0.078 ns            +0.077 ns
 Power in the traffic window                59.80 mW             59.84 mW
-Power over the whole run                   24.06 mW             24.08 mW
-Mean ``clk`` arrival, slow/typical/fast    1.912/1.222/0.833    1.913/1.222/0.834 ns
-Mean ``c_clk`` arrival, slow/typical/fast  0.377/0.242/0.162    0.378/0.242/0.162 ns
-Clock check, insertion delay and skew      2.185 / 0.424 ns     2.184 / 0.423 ns
-Static IR drop, worse rail                 0.108%               0.108%
-Worst transition, slow corner              0.751 ns             0.937 ns
-Base-layer cells changed                   n/a                  0, 58 nets rerouted
-Spares in use, share of instances          n/a                  19 of 47,699 (0.040%)
-Farthest spare reach                       164.0 um             278.2 um
+Power over the whole run                   23.99 mW             24.02 mW
+Mean ``clk`` arrival, slow/typical/fast    2.005/1.280/0.874    2.007/1.281/0.875 ns
+Mean ``c_clk`` arrival, slow/typical/fast  0.383/0.245/0.164    0.383/0.245/0.164 ns
+Clock check, insertion delay and skew      2.311 / 0.412 ns     2.316 / 0.416 ns
+Static IR drop, worse rail                 0.100%               0.100%
+Worst transition, slow corner              0.785 ns             0.798 ns
+Base-layer cells changed                   n/a                  0
+Nets routed again by the patch stage       n/a                  48, of which 18 new
+Spares in use, share of instances          n/a                  19 of 46,564 (0.041%)
+Farthest spare reach                       162.9 um             236.7 um
 =========================================  ===================  ======================
 
 The change costs 0.04 mW in the traffic window, within the goal of 62.0 mW.
-The clock arrivals move by about 1 ps at most, so the SoC's balance of the
-compact derivative holds. The worst transition is at the read data's gate in
-group 8, on the long net from the flag's drive buffer (section 19.3).
-Sign-off fails the level on one pin: the driver of the I clip select
-(``_37138_/X``) has a fanout of 9 against the library's limit of 8, because
-the tap buffer of the clip register joins its eight loads. Every other check
-of sign-off passes. Sign-off counts 58 nets rerouted where the patch stage
-counts 49, because it also counts the nets whose wires the router moved beside
-the patch (43 against 42 on metal revision 1 of the base and the B stepping).
-``make net-diff``, which named the nets beside the patch on release 1.7's
-layouts (run r38), was not run on those of run r39. The farthest reach grows
-because eight groups are now partly in use and only whole groups count, so a
-later change on this level has fewer whole groups near the CLEAN engine.
+The clock arrivals move by less than 2 ps, so the SoC's balance of the
+compact derivative holds. The worst transition is at a spare gate of the patch
+in group 10 (section 19.3). The tap on the I clip select takes over one of its
+driver's loads, so every driver stays within the library's fanout limit of 8,
+and sign-off's electrical group passes. The patch stage routes 48 nets again.
+The count of nets whose wires the router moved beside the patch was not taken
+on these layouts. The farthest reach grows because eight groups are now partly
+in use and only whole groups count, so a later change on this level has fewer
+whole groups near the CLEAN engine.
 
 19.6 Checks of the level
 ------------------------
@@ -2075,8 +2066,8 @@ RTL, and the checks below. Each check that takes a faulty copy fails on it.
    Check                        Rule                                                        Faulty copies
    ===========================  ==========================================================  ===================================
    Clock tree                   As in section 16.6, with the flops behind an opened gate    An SRAM clock pin open
-                                counted as sinks (2, at 1.980 ns in run r39)
-   Floorplan and scan           Section 18.7, chains 720/721/721/721/721/720/721/133        A narrowed channel, a sample pin
+                                counted as sinks (2 in run r40)
+   Floorplan and scan           Section 18.7, with the level's chain list                   A narrowed channel, a sample pin
                                                                                             on the north edge
    Scan shift and reset         All eight chains on the final netlist, and the control      None
                                 outputs after reset

@@ -106,6 +106,14 @@ r39    55ca7bf   record, LP       7.5     +0.818     0.000     +0.135     0     
 r39    42b7d62   record, fast     6.667   +0.186     0.000     +0.093     0         0      1,429,454      `r39_coefficient_reset.rst`_
 r39    42b7d62   record, compact  7.5     +0.839     0.000     +0.095     0         0      1,416,031      `r39_coefficient_reset.rst`_
 r39    42b7d62   record, cpt m1   7.5     +0.758     0.000     +0.094     0         0      1,416,031      `r39_coefficient_reset.rst`_
+r40    0979341   record, base     7.8     +0.924     0.000     +0.073     0         0      1,447,517      `r40_layout_repairs.rst`_
+r40    0979341   record, ECO      7.5     +0.624     0.000     +0.102     0         0      1,447,589      `r40_layout_repairs.rst`_
+r40    0979341   record, m1       7.8     +0.924     0.000     +0.073     0         0      1,447,517      `r40_layout_repairs.rst`_
+r40    0979341   record, B m1     7.5     +0.624     0.000     +0.100     0         0      1,447,589      `r40_layout_repairs.rst`_
+r40    0979341   record, LP       7.5     +0.574     0.000     +0.117     0         0      1,423,207      `r40_layout_repairs.rst`_
+r40    0979341   record, fast     6.667   +0.168     0.000     +0.075     0         0      1,427,656      `r40_layout_repairs.rst`_
+r40    0979341   record, compact  7.5     +0.534     0.000     +0.078     0         0      1,407,879      `r40_layout_repairs.rst`_
+r40    0979341   record, cpt m1   7.5     +0.533     0.000     +0.077     0         0      1,407,879      `r40_layout_repairs.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -155,3 +163,4 @@ The project's own checks and their failing inputs are recorded in
 .. _r23_release.rst: r23_release.rst
 .. _r05_own_checks.rst: r05_own_checks.rst
 .. _r39_coefficient_reset.rst: r39_coefficient_reset.rst
+.. _r40_layout_repairs.rst: r40_layout_repairs.rst
