@@ -1462,8 +1462,9 @@ the gates as enables independently of synthesis's hints, and its gate-level
 simulation runs the bench through the gates themselves. On the layout of run
 r40, sign-off runs with ``--record`` of the groups design, bench, size,
 placement, slack, power, exceptions, constrained, routing, clocks, ir,
-electrical, corners and mutants pass every group, and the project's spare
-check finds every logic cell within 200 um of a whole group.
+electrical, corners and mutants pass every group, the release run (run r41)
+gives SIGNOFF PASS on the whole command, and the project's spare check finds
+every logic cell within 200 um of a whole group.
 
 17. 150 MHz grade
 =================
@@ -2019,14 +2020,15 @@ cycle.
 The level's sign-off figures of run r40 are given below beside the compact
 derivative's. On both levels they come from sign-off runs with ``--record`` of
 the groups design, bench, size, placement, slack, power, exceptions,
-constrained, routing, clocks, ir, electrical, corners and mutants, and the
+constrained, routing, clocks, ir, electrical, corners and mutants, the
+verdict from the release run (run r41), whose figures are the same, and the
 power over the whole run from each level's whole-run configuration of the same
 run.
 
 =========================================  ===================  ======================
 Figure                                     Compact derivative   Metal revision 1
 =========================================  ===================  ======================
-Sign-off groups run                        all passed           all passed
+Sign-off verdict, release run r41         SIGNOFF PASS         SIGNOFF PASS
 Setup, worst over modes and corners        +0.534 ns            +0.533 ns
 Hold, worst over modes and corners         +0.078 ns            +0.077 ns
 Power in the traffic window                59.80 mW             59.84 mW
@@ -2047,9 +2049,10 @@ The clock arrivals move by less than 2 ps, so the SoC's balance of the
 compact derivative holds. The worst transition is at a spare gate of the patch
 in group 10 (section 19.3). The tap on the I clip select takes over one of its
 driver's loads, so every driver stays within the library's fanout limit of 8,
-and sign-off's electrical group passes. The patch stage routes 48 nets again.
-The count of nets whose wires the router moved beside the patch was not taken
-on these layouts. The farthest reach grows because eight groups are now partly
+and sign-off's electrical group passes. The patch stage routes 48 nets again,
+and sign-off's frozen check counts 76 rerouted nets (run r41), because the
+router also moved the wires of 28 nets beside the patch without changing their
+connections, none of them a clock net (``make net-diff``). The farthest reach grows because eight groups are now partly
 in use and only whole groups count, so a later change on this level has fewer
 whole groups near the CLEAN engine.
 

@@ -114,6 +114,14 @@ r40    0979341   record, LP       7.5     +0.574     0.000     +0.117     0     
 r40    0979341   record, fast     6.667   +0.168     0.000     +0.075     0         0      1,427,656      `r40_layout_repairs.rst`_
 r40    0979341   record, compact  7.5     +0.534     0.000     +0.078     0         0      1,407,879      `r40_layout_repairs.rst`_
 r40    0979341   record, cpt m1   7.5     +0.533     0.000     +0.077     0         0      1,407,879      `r40_layout_repairs.rst`_
+r41    7f630d5   release, base    7.8     +0.924     0.000     +0.073     0         0      1,447,517      `r41_release.rst`_
+r41    7f630d5   release, ECO     7.5     +0.624     0.000     +0.102     0         0      1,447,589      `r41_release.rst`_
+r41    7f630d5   release, m1      7.8     +0.924     0.000     +0.073     0         0      1,447,517      `r41_release.rst`_
+r41    7f630d5   release, B m1    7.5     +0.624     0.000     +0.100     0         0      1,447,589      `r41_release.rst`_
+r41    7f630d5   release, LP      7.5     +0.574     0.000     +0.117     0         0      1,423,207      `r41_release.rst`_
+r41    7f630d5   release, fast    6.667   +0.168     0.000     +0.075     0         0      1,427,656      `r41_release.rst`_
+r41    7f630d5   compact release  7.5     +0.534     0.000     +0.078     0         0      1,407,879      `r41_release.rst`_
+r41    7f630d5   release, cpt m1  7.5     +0.533     0.000     +0.077     0         0      1,407,879      `r41_release.rst`_
 =====  ========  ===============  ======  =========  ========  =========  ========  =====  =============  ==============================
 
 n/a marks a figure that the stage does not have, and n/r one that the run did
@@ -164,3 +172,4 @@ The project's own checks and their failing inputs are recorded in
 .. _r05_own_checks.rst: r05_own_checks.rst
 .. _r39_coefficient_reset.rst: r39_coefficient_reset.rst
 .. _r40_layout_repairs.rst: r40_layout_repairs.rst
+.. _r41_release.rst: r41_release.rst
