@@ -59,3 +59,10 @@ them into the patch's nets and those beside it (run r40, section 6).
 The figures equal those of run r40 (``runs/signoff.csv``), as the record
 check shows, and ``doc/timing_summary.rst`` is written by ``make summary``
 from this run's reports.
+
+4. CI
+=====
+
+``.ci/run`` passed in a clean clone of commit a2d6cdd, which holds this
+record and the README of the release, with an empty HOME, alone on the
+machine, in 15 minutes 56 seconds.
