@@ -53,6 +53,17 @@ B stepping's metal revisions and 76 on the compact derivative's, with no
 base-layer cell added, removed, resized or moved; ``make net-diff`` sorts
 them into the patch's nets and those beside it (run r40, section 6).
 
+A first release run, started on commit 0979341 with ``--release --record``
+so that it would also record the figures, stopped at the base's sign-off
+with ``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``. It was ended after the ECO revision's layout, and
+the figures were recorded in run r40 before this run.
+
+Commit e347fc1, after this run, makes the patch stage's test for a movable
+load call its test for an input pin instead of repeating it. The patch
+stages of the three metal revisions ran again on it, and their final DEFs
+equal the recorded hashes.
+
 3. Figures
 ==========
 
